@@ -1,0 +1,202 @@
+Brunig-LSU design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Rows R1 to R10 come from that
+review, and rows S1 to S5 from a second review worked the same way. Each row gives the failing case, its
+severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
+reason for none), and the test or run that covers it. Testbench runs are named
+by their plusarg. A status of "not yet run" means that the test or run does not
+exist yet or has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 16 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Ready is registered at both ends of a link. When the L1 drops
+       ``l1_req_ready`` for one cycle, the port partition either pops its
+       head request on the stale ready and loses it, or keeps it and sends it
+       twice (a duplicated store, and a 33rd response for 32 staging
+       entries), or sends only every other cycle (2.0 requests per cycle in
+       all). ``pe_out`` and ``cfg_out`` fail the same way, and the skid
+       between a quad and the port partition overflows or halves its rate.
+     - high
+     - A receiver drives ready from a register, and a sender uses the
+       incoming ready directly as the load enable of its output register.
+       Requests from the quads to the port partition move on credits.
+     - ``+test=backpressure`` (one-cycle ready drops on ``pe_out``,
+       ``l1_req`` and ``cfg_out``, checked for loss and duplication),
+       ``+test=workload``
+     - not yet run
+   * - R2
+     - Sixteen unit-stride streams start from 32-byte aligned bases. The
+       round-robin merge in each quad sends runs of four requests to one
+       bank, all four quads meet on bank 0 and then move from bank to bank
+       together, giving 1.0 to 2.3 requests per cycle against 3.96. Random
+       gathers stop at 2.6 per cycle because of head-of-line blocking.
+     - high
+     - Each bank's 4-entry queue keeps one entry for each quad, each quad
+       holds one credit per bank, and the quad arbiter grants only elements
+       whose head request goes to a bank for which it holds a credit.
+     - ``+test=workload`` (common aligned start), ``+test=random``,
+       ``make model`` (``lsu_messages.m``)
+     - not yet run
+   * - R3
+     - Latency was counted from a sampling edge to a launching edge. Counted
+       that way at the pins, a store takes 7 cycles and a staged return 8, so
+       the spare cycle for a repeater register does not exist, and a register
+       on the pick's read address misses both limits.
+     - medium
+     - Latency is the number of register stages. A store goes from the macro
+       reads straight into the quad request register (6 cycles), a response
+       bypasses an empty staging buffer (6 cycles back, 8 when staged), and
+       no register may be added on ``mem_req``, ``mem_rsp`` or the pick's
+       read address.
+     - ``+test=single`` and ``+test=store`` (forward and return latency of
+       loads and stores at the pins), flat timing with extracted parasitics
+     - not yet run
+   * - R4
+     - A follower with a 4-entry replay queue faces a credit loop of 4 to 7
+       cycles (the quad port register and repeaters on the 250 um route to
+       quad 0). It replays only 0.57 to 0.8 tags per cycle, so the tag FIFO
+       fills and holds the leader back.
+     - medium
+     - The replay queue has 8 entries, sized from a loop of about 5 cycles
+       with a repeater register each way.
+     - ``+test=indirect`` (leader pair in quad 3, follower in quad 0, full
+       rate)
+     - not yet run
+   * - R5
+     - Sleep strands a transfer. The top drops ``wake`` at edge W,
+       ``pe_in_ready`` is still high at W+1 and takes a lone pointer-chase
+       address, the clock stops at W+3, and no wake cause fires again, so the
+       PE waits forever. A response owed to a sleeping partition has no ready
+       to hold it.
+     - high
+     - Sleep is a handshake. ``idle`` requires no tag outstanding, every
+       credit home and every skid empty. The partition lowers its readies and
+       raises ``asleep`` only if nothing arrived, the top stops the clock only
+       after ``asleep``, and any input valid after ``wake`` falls cancels the
+       sleep.
+     - ``+test=sleep`` (an access in every cycle of the shutdown window, a
+       response owed at sleep time)
+     - not yet run
+   * - R6
+     - Reset arrives with tags 0 to 9 outstanding at one bank. Credits and
+       tags reset but the L1 does not, so the stale response for the old tag 0
+       is released as the data of the first new load, and the bank later owes
+       42 responses to 32 staging entries. A sleeping partition never sees a
+       synchronous reset, so a one-cycle reset leaves it configured.
+     - high
+     - L1 responses are dropped for 128 cycles after reset and
+       ``pe_in_ready`` stays low until then, and the interface requires the
+       L1 to answer within 128 cycles. The root gates pass the clock while any
+       reset stage is asserted, and ``rst_n`` must be held for at least 4
+       cycles.
+     - ``+test=reset`` (responses in flight and arriving after reset, quads
+       asleep, an access in the first cycle after reset)
+     - not yet run
+   * - R7
+     - One element alone with a stride of 32 bytes sends every request to
+       bank 0, with an L1 latency of 40 cycles. Its tag loop of about 51
+       cycles is within the depth of 64, but the bank's 32 staging credits
+       allow 0.74 accesses per cycle, and one bank-queue entry per quad allows
+       one request every three cycles.
+     - medium
+     - No design fix, because the requirements fix the 32-entry staging
+       buffer and the 4-entry bank queue. The throughput targets are stated
+       for streams spread across banks, and the one-bank rate is stated in
+       the plan and the interface.
+     - ``+test=single`` (one-bank rate reported beside the unit-stride rate)
+     - not yet run
+   * - R8
+     - The port partition planned at 200 x 27 um has 2,099 um2 at 54% for
+       20,000 cells and about 4,000 flops (0.04 um2 a cell). A vertical cut
+       through its middle carries about 816 nets against about 900 M4 and M6
+       tracks, fewer where it crosses a staging macro.
+     - high
+     - About 170 x 41 um (7,000 um2), with the staging macros kept off the
+       centre line and the track use checked at the first global route.
+     - First global route of ``lsu_port`` with its congestion map
+     - not yet run
+   * - R9
+     - Partitions sized at 54% of the synthesized area. Scan flops (0.073 um2
+       more each), hold buffers at 312 macro inputs, the clock tree and repair
+       (8 to 24%) take a quad to about 59% after placement and 64% after
+       routing.
+     - medium
+     - Each core is sized so that its utilization after placement and
+       routing comes to 54% (quads about 6,800 um2, die about 392 x 129 um),
+       and the floorplan step sizes it again from the synthesized netlist.
+     - Utilization check at placement and after routing at every level
+       (``scripts/check_floorplan.py``)
+     - not yet run
+   * - R10
+     - Partition budgets of 300 ps on each side and 400 ps of top wire use
+       the whole period and leave nothing for 30 ps of uncertainty, skew
+       between partitions and OCV.
+     - medium
+     - 250 ps on each side and 350 ps of top wire, leaving 150 ps.
+     - Flat timing with extracted parasitics
+     - planned, not yet run
+   * - S1
+     - A PE holds ``pe_out_ready`` low while a word waits in an element's
+       output register, and the quad goes to sleep. With its clock stopped
+       the register keeps ``pe_out_valid`` high and can't clear, so once the
+       PE raises ready it takes the same word at every edge.
+     - high
+     - ``idle`` includes every output register, so an untaken ``pe_out``
+       word keeps its quad awake until it is taken, exactly once.
+     - ``+test=sleep`` (``pe_out_ready`` held low across the sleep window)
+     - not yet run
+   * - S2
+     - The tag FIFO replays entries to a follower whose quad is asleep. The
+       pulses reach a partition without a clock and are lost, and the
+       follower waits for a tag that never comes.
+     - high
+     - A pending replay tag wakes the follower's quad, and the tag FIFO sends
+       to a follower only while its quad is awake.
+     - ``make model`` (``lsu_messages.m``), ``+test=indirect``,
+       ``+test=sleep``
+     - not yet run
+   * - S3
+     - A ``MODE`` write turns a store pair into a load element while a store
+       response is outstanding. The tag counter restarts, a new load takes the
+       same tag, and the late store response is written as its load data.
+     - high
+     - A ``MODE`` write closes the inputs of the pair and takes effect only
+       when neither element has an L1 request outstanding, stores included.
+     - ``+test=config`` (mode change with stores in flight),
+       ``make model`` (``lsu_messages.m``)
+     - not yet run
+   * - S4
+     - In one quad, elements 0 and 1 send to bank 0, element 2 to bank 1 and
+       element 3 to bank 2. With one round-robin pointer over the elements
+       the grants settle into 0, 2, 3, 0, 2, 3, because bank 0's credit comes
+       back just as the pointer wraps to element 0. Element 1 is never
+       granted.
+     - high
+     - The quad arbiter keeps a round-robin pointer over the elements for
+       each bank, then grants round robin between the banks.
+     - ``+test=config`` (arbiter fairness), ``make model``
+       (``lsu_messages.m``)
+     - not yet run
+   * - S5
+     - A load from one element reaches the L1 ahead of another element's
+       store to the same address and returns the old value, and software has
+       no way to learn when the store has completed.
+     - medium
+     - The order between elements is free, as the interface states. Each
+       store pair reports ``stores_done`` in its ``STATUS`` register, which
+       software reads before it sends dependent addresses.
+     - ``+test=store`` (``stores_done`` read before dependent loads)
+     - not yet run

@@ -1,0 +1,578 @@
+Brunig-LSU plan
+===============
+
+Brunig-LSU is the load-store ring on the memory side of one compute tile.
+Sixteen load-store elements take address and store-data streams from the PE
+array, tag every request, send it to four L1 bank ports ahead of the
+computation and hand the returned data back in the order that the program
+needs. The ring is built in ASAP7 at 1.0 GHz as four quad partitions and one
+port partition under the top ``brunig_lsu``, with 24 SRAM macros, memory BIST
+and scan, about 114,000 placed cells in all. The element follows the decoupled
+access-execute element of "Design of Memory Access Structure for Coarse-Grained
+Reconfigurable Array with Decoupled Access Execute" (Computer Engineering,
+2021), sections 2.1 to 2.3.
+
+What you see at the ports and in the registers is specified in "Brunig-LSU
+interface" and is not repeated here.
+
+Levels and units
+----------------
+
+================ ============== =============================== ================= ==========================
+Level            Module         Instances                       Cells (estimate)  Macros
+================ ============== =============================== ================= ==========================
+quad partition   ``lsu_quad``   ``u_quad0`` to ``u_quad3``      21,000 each       4 x ``fakeregfile_64x64``
+port partition   ``lsu_port``   ``u_port``                      20,000            8 x ``fakeregfile_32x46``
+top              ``brunig_lsu``                                 10,000 of its own
+================ ============== =============================== ================= ==========================
+
+Every level has its own sign-off configuration in ``signoff/``. One quad
+netlist serves all four instances, and a quad learns its index from its
+``quad_id`` pins, which the top ties off.
+
+``BUFFER_DEPTH`` in ``lsu_pkg`` sets the depth of the tags, ready tables and
+element buffers. It is 64 as planned, and any value from 32 to 128 is accepted.
+It is fixed after the first synthesis at the value that brings the quad nearest
+to its estimate, and the macro follows it (``fakeregfile_128x64`` at 128, half
+of the 64x64 macro at 32, because the kit has no 32-word macro of 64 bits).
+
+==================== ============ ==================================================================
+Unit                 Level        Function
+==================== ============ ==================================================================
+``lse_element``      quad         input skid, tag counter, request buffer, ready table, output
+                                  register, 8-entry replay queue, configuration registers
+``lse_pair``         quad         chain and align control of two elements
+``lse_pick``         quad         ready-tag pick of a pair, one release per cycle
+``quad_arbiter``     quad         one request per cycle from four elements, return decode by tag
+``bist_collar``      quad, port   BIST muxes at the macro pins, compare, sticky fail bit
+``ring_stop``        quad, port   ring registers, register reads and writes, ``bist_enable``
+``request_crossbar`` port         bank credits, 4-entry bank queues, bank arbiters
+``staging_buffer``   port         two 32x46 macros per bank, 32 entries and 32 credits, bypass
+``return_crossbar``  port         one response per quad per cycle, round robin over the banks
+``cfg_decoder``      top          configuration packets, register access, BIST start and result
+``tag_fifo``         top          shared tag FIFO of 64 entries, a read pointer per follower
+``bist_controller``  top          March C- sequence on the ring
+``clock_root``       top          root clock gate per partition, sleep handshake, reset pipeline
+==================== ============ ==================================================================
+
+The SRAMs and clock gates are reached only through the wrappers
+``sram_64x64_1r1w``, ``sram_32x46_1r1w`` and ``clock_gate``. The kit's
+behavioral models of the register files do not match their LEF pins, so the
+project keeps its own models with the LEF's pin names, used in simulation only.
+There is one clock and no clock-domain crossing, so there is no synchronizer.
+
+Element operation
+-----------------
+
+An element takes one 64-bit word per cycle from its ``pe_in`` port and gives
+it the next tag from a counter as deep as its buffer. It takes a word only
+while the buffer entry at that tag is free. A load goes out at once, and its
+response is written into the 64x64 buffer at the tag's entry, which sets the
+entry's ready bit. The ready table holds a valid and a ready bit per entry,
+and the pair's pick chooses the entry to release in the order of the mode.
+The modes (FIFO load, chain, store align, indirect align, follower load and
+follower value) and their release orders are listed in "Brunig-LSU interface".
+
+The pick of a pair releases one tag per cycle over 64 entries. Its result
+drives the read address of both macros of the pair through the BIST collar
+muxes with no register in between, because the return latency has no cycle to
+spare for one. This path sets the quad's critical timing. In store align the
+address and the data are both written into the pair's buffers at the iteration
+tag, and the pick releases the oldest tag that has both halves straight from
+the two macro reads into the quad request register.
+
+In indirect align the leader pair logs the entry of every release to the tag
+FIFO at the top. Each follower element replays that order from its own read
+pointer through an 8-entry replay queue in the element.
+
+Pipeline and latency
+--------------------
+
+Every partition and top output is driven straight from a register. A
+receiver drives its ready from a register, set from the fill state of its
+2-entry skid, and a sender uses the incoming ready directly as the load
+enable of its output register. Every input therefore ends at a register
+through at most that enable. Between the quads and the port partition,
+requests move on credits and responses have no ready.
+
+Latency is counted in register stages, as "Brunig-LSU interface" defines it.
+Each row below is one edge after the previous one, and the last row is the
+edge at which the far side first samples the word.
+
+=================================================== ===== =====
+Forward stage                                       Load  Store
+=================================================== ===== =====
+PE word sampled into the element input skid         0     0
+buffer write, ready bit set                                1
+pick, read of both macros                                  2
+element request buffer                              1
+quad request register, drives ``mem_req``           2     3
+bank queue entry                                    3     4
+L1 request register, drives ``l1_req``              4     5
+L1 samples the request                              5     6
+=================================================== ===== =====
+
+=================================================== ======== ======
+Return stage                                        Bypassed Staged
+=================================================== ======== ======
+L1 response sampled into the L1 response register   0        0
+staging macro write                                          1
+staging macro read                                           2
+port return register, drives ``quad_rsp``           1        3
+quad return register                                2        4
+element buffer write, ready bit set                 3        5
+pick, buffer read                                   4        6
+element output register, drives ``pe_out``          5        7
+PE samples the word                                 6        8
+=================================================== ======== ======
+
+The forward latencies of 5 and 6 cycles are within the limit of 7, and the
+return latencies of 6 and 8 within the limit of 8. A response bypasses the
+staging buffer when its bank's staging buffer is empty and its quad's return
+port is free in that cycle. The staged return uses the whole limit, so no
+register may be added on ``mem_req``, ``mem_rsp`` or the pick's read address,
+and the floorplan must keep these routes within one cycle. The figures hold
+without contention and with the partitions awake.
+
+Flow control
+------------
+
+Bank credits
+~~~~~~~~~~~~
+
+Each bank's request queue has 4 entries, one for each quad, so every quad
+holds exactly one credit per bank after reset and a queue can never overflow.
+The port partition returns the credit of quad q for bank b on
+``quad_req_credit[4q+b]``, a one-cycle pulse from a register, on the edge at
+which that quad's entry leaves for the L1 request register. The quad may use
+a returning credit in the cycle it arrives.
+
+======= ===========================================================
+Edge    Event
+======= ===========================================================
+n       request for bank b enters the quad request register
+n+1     request enters the quad's entry in bank b's queue
+n+2     entry leaves for the L1 request register, credit pulse set
+n+3     next request for bank b enters the quad request register
+======= ===========================================================
+
+The credit loop is therefore 3 cycles. A quad sends one request per cycle
+whenever its traffic covers at least three banks, and a stream confined to
+one bank runs at one request every three cycles per quad.
+
+The quad arbiter keeps a round-robin pointer over the elements for each bank
+and grants round robin between the banks for which it holds a credit and has
+a waiting head request. A bank that is blocked never holds back requests to
+the other banks, and quads can't fall into step on one bank. Each bank serves
+its occupied queue entries round robin into its L1 request register, which
+loads when ``!l1_req_valid || l1_req_ready``.
+
+Staging credits
+~~~~~~~~~~~~~~~
+
+The L1 response has no ready, so each bank holds one credit for each of its
+32 staging entries. A credit is taken when a request enters the L1 request
+register and comes back when its response leaves the staging buffer or
+bypasses it, which is the L1 round trip plus about four cycles. A bank
+therefore takes one request per cycle only while the L1 round trip stays below
+about 28 cycles, and beyond that it takes 32 requests per credit round trip. A
+staging entry holds a 76-bit response across its two macros (46 and 30 bits).
+The return crossbar gives each quad one response per cycle, round robin over
+each bank's bypass and staged head.
+
+The throughput targets of four requests and four returns per cycle, and of one
+access per cycle for an element alone, hold for streams spread across the
+banks. A leader pair's two loads share one quad port, so an indirect loop runs
+at most one iteration every two cycles.
+
+Tag FIFO and replay
+~~~~~~~~~~~~~~~~~~~
+
+The leader quad pulses ``tag_log_valid`` with the released entry on
+``tag_log_data``, from a register, once per release of the pair whose leader
+has the log bit set. Only one pair in the ring may have it set. The top raises
+``tag_log_stop`` from a register while the tag FIFO has fewer than 8 free
+entries (``TAG_LOG_STOP_LEVEL``), and the leader pair doesn't release while it
+is high. Fewer than 8 entries can be in flight on the log path, so the FIFO
+never overflows. An entry is freed when every enabled follower has read it.
+
+The top sends a follower its next entry on ``tag_replay_valid[e]`` only while
+it holds a credit for that follower and the follower's quad is awake. Each
+follower has 8 credits (``REPLAY_DEPTH``), restored by a write to
+``TOP_TAG_CONTROL`` or ``TOP_FOLLOWERS`` and by reset. The quad pulses
+``tag_replay_credit[e]`` from a register when the element releases a replayed
+tag. The longest route, from the tag FIFO in the east corner to quad 0, is
+about 250 um and has a repeater register each way, so the credit loop is about
+5 cycles and 8 entries let a follower replay one tag per cycle. A ``MODE``
+write that clears a replay queue does not return its credits, so you must
+write the tag FIFO registers again after changing a follower's mode.
+
+Configuration ring
+------------------
+
+Configuration and BIST commands travel on a ring that runs from the top
+through ``u_quad0`` to ``u_quad3``, then through ``u_port`` and back to the
+top. A flit is ``{kind[1:0], address[9:0], data[31:0]}`` (``RING_BITS`` = 44)
+with a valid bit. The ring has no back-pressure, and every flit moves one
+register per cycle, with one register stage at the input and one at the output
+of each partition. The top injects flits only while every partition is awake.
+
+============== ==================================================================
+Kind           Action at a stop
+============== ==================================================================
+``RING_WRITE`` the stop numbered ``address[9:6]`` writes register ``address[5:0]``
+``RING_READ``  the addressed stop loads the register value and turns the kind
+               into ``RING_REPLY``, and a read that nobody answers returns 0
+``RING_BIST``  every stop acts on the command in ``data`` (see BIST)
+============== ==================================================================
+
+A quad's stop number is its ``quad_id`` and the port partition's is
+``STOP_PORT``. The register map is in "Brunig-LSU interface".
+
+Clocks and reset
+----------------
+
+There is one clock, ``clk``. The top gates it with one root clock gate per
+partition, placed in the channel next to the partition's clock pin, and built
+from the kit's ICG cell through the ``clock_gate`` wrapper with its scan
+enable on ``test_mode``. Each root gate is enabled while its partition is
+running, while any reset stage is asserted and while ``test_mode`` is high.
+The gates put each partition behind a different insertion delay, so the top's
+clock tree balances the partitions' internal latencies to within 30 ps at
+their registers.
+
+Sleep
+~~~~~
+
+A partition raises ``idle`` from a register when nothing is in flight in it:
+no tag allocated in any ready table, no L1 request outstanding, every bank
+credit home, every skid, queue and output register empty (every
+``pe_out_valid`` low), every replay queue empty, the ring stop empty,
+``bist_enable`` low and no mode change pending. The port partition is idle
+when all 32 staging credits of every bank are home and its queues and
+registers are empty.
+
+======================= ==================================================================
+Edge                    Action
+======================= ==================================================================
+W                       the top drops ``wake`` after 16 consecutive idle cycles
+W+1                     the partition lowers every ready output
+W+3                     the partition raises ``asleep`` if it took no input and is still idle
+after ``asleep``        the top stops the partition's clock
+======================= ==================================================================
+
+A wake cause seen after ``wake`` has dropped cancels the sleep. The top
+raises ``wake`` again, and the partition drops ``asleep`` and reopens its
+readies. A quad wakes on an input valid of any of its elements, on a pending
+replay tag for one of its followers and on ring traffic, for which the top
+wakes every partition. The port partition stays awake while any quad is awake.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low, and resets the whole design, which
+is one clock domain. Hold it low for at least 4 cycles. The top samples it
+into one register and sends that copy to every partition, which samples it
+again and uses only its own copy. The logic of a partition therefore enters
+reset on the third edge at which ``rst_n`` is sampled low, and runs again from
+the second edge after ``rst_n`` is first sampled high. Until the logic enters
+reset a ready output can still be high, and a word accepted in that time is
+discarded with the rest of the state. Every ready output resets to 0, so no
+port accepts a transfer while the logic behind it is in reset. A sleeping partition sees the reset, because its root gate
+opens while any reset stage is asserted.
+
+The L1 is not reset with the ring and can still answer requests issued before
+the reset. Each element therefore holds ``pe_in_ready`` low for 128 cycles
+(``DRAIN_CYCLES``) after its own reset ends, and the port partition drops
+every L1 response that arrives in reset or in the 128 cycles after, counting
+them in ``PORT_DROPPED``. This relies on the L1 answering every request within
+128 cycles.
+
+Modes
+-----
+
+========= ======== ==========================================================
+Mode      Period   Case analysis
+========= ======== ==========================================================
+``func``  1.0 ns   ``test_mode`` = 0, ``scan_en`` = 0, ``bist_enable`` = 0
+``bist``  1.0 ns   ``test_mode`` = 0, ``scan_en`` = 0, ``bist_enable`` = 1
+``shift`` 10.0 ns  ``test_mode`` = 1, ``scan_en`` = 1
+========= ======== ==========================================================
+
+``bist_enable`` is the single flop of that name in each partition's
+``ring_stop`` instance, and the case analysis is set on its output. It selects
+the collar muxes at every macro pin. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps in every mode. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% OCV. The macros have only a typical view, so they
+carry a 10% derate and every figure that rests on them is an estimate. No
+timing exception is needed beyond the case analysis.
+
+Timing budgets
+--------------
+
+The external port delays count from the mean clock arrival. A path between
+two partitions has one cycle from register to register, shared as below.
+
+=========================================== ========
+Share of a path between partitions          Budget
+=========================================== ========
+launching partition, clock to pin           250 ps
+top wire and repeaters                      350 ps
+receiving partition, pin to register        250 ps
+setup uncertainty                           30 ps
+skew between partitions                     30 ps
+OCV, 5% of one cycle                        50 ps
+remaining margin                            40 ps
+total                                       1000 ps
+=========================================== ========
+
+Each partition is constrained as if the other side took the rest of the
+cycle, which gives these port delays, input and output alike.
+
+==================== ============== ============ =================
+Boundary             Level          Port delay   Left for the level
+==================== ============== ============ =================
+PE array             top            400 ps       600 ps
+L1 banks             top            450 ps       550 ps
+configuration        top            550 ps       450 ps
+between partitions   each partition 750 ps       250 ps
+PE array             ``lsu_quad``   450 ps       550 ps
+L1 banks             ``lsu_port``   500 ps       500 ps
+==================== ============== ============ =================
+
+The quads and the port partition sit against the die edge, and the 50 ps
+between the top's and the partition's port delay covers the port buffers in
+the 3 um edge strip. The same 250 ps rule applies to the top's own logic on
+the tag FIFO, ring and sleep signals. Every
+path into or out of a macro keeps 50 ps of setup slack in ``func`` with the
+collars in place, and the macro inputs need 50 ps of hold, met with hold
+buffers next to the macro pins.
+
+Floorplan
+---------
+
+::
+
+      0                                                                   392 um
+  129 +------------------------------------------------------------------------+
+      |       PE ports in element order, quad scan ports (north edge)          |
+      | +-------------+   +-------------+   +-------------+   +-------------+  |
+      | | u_quad0     |   | u_quad1     |   | u_quad2     |   | u_quad3     |  |
+      | | 92 x 74     |   |             |   |             |   |             |  |
+      | +-------------+   +-------------+   +-------------+   +-------------+  |
+      |   channel 8 um: root clock gates, tag FIFO buses, wake, reset          |
+   44 | west corner        +-----------------------------+  east corner        |
+      | cfg_decoder        | u_port 170 x 41             |  tag_fifo           |
+      | bist_controller    | banks 0 to 3, west to east  |                     |
+      | clock_root         +-----------------------------+                     |
+    0 +------------------------------------------------------------------------+
+        clk, rst_n, cfg and test on the west edge    L1 ports on the south edge
+
+The die is about 392 x 129 um, with a 3 um strip inside every edge for the
+top's port buffers. The quads sit in a row along the north edge with 6 um
+channels between them (4 x 92 + 3 x 6 + 2 x 3 = 392 um). The port partition is
+centred to the south under an 8 um channel (74 + 8 + 41 + 2 x 3 = 129 um). Every
+channel between partitions is at most 10 um wide. The corner regions west and
+east of the port partition hold the top's logic, and the buses of quads 0 and 3
+pass through them to the port partition's west and east edges. Quads 1 and 2
+drop straight into its north edge.
+
+Inside a quad, the four macros lie in a band across the middle. Pair 0 takes
+the west half and pair 1 the east half. In each pair the even element's macro
+is mirrored (MY) so that the pin edges of both macros face the pick logic
+between them. The PE datapath lies north of the band, and the request and
+return logic south of it, next to the ``mem_*`` pins at the middle of the
+south edge. Inside the port partition, each bank's two staging macros face
+each other near that bank's L1 pins, with the crossbars above them. No macro
+may sit on the vertical centre line. A strip of about 2 um along every macro
+pin edge is kept for the hold buffers (two at each of 78 inputs of a 64x64
+macro, about 11 um2 along a 28 um edge).
+
+================ =================== ========================================================
+Partition        Edge                Pins
+================ =================== ========================================================
+``lsu_quad``     north               ``pe_in_*``, ``pe_out_*`` in element order, scan
+``lsu_quad``     south, middle       ``mem_*``, ``tag_log_*``, ``tag_replay_*``, clock,
+                                     reset, sleep and test controls
+``lsu_quad``     west, east          ``ring_in_*`` west and ``ring_out_*`` east, at the
+                                     south end of the edge
+``lsu_port``     north               ``quad_req_*``, ``quad_rsp_*`` of quads 1 and 2, clock,
+                                     reset, sleep and test controls
+``lsu_port``     west, east          quad 0 and ``ring_out_*`` west, quad 3 and
+                                     ``ring_in_*`` east
+``lsu_port``     south               ``l1_*`` in bank order, scan
+================ =================== ========================================================
+
+Pins lie on M5 on the north and south edges and on M4 on the west and east
+edges, on every second track. Partitions route on M1 to M6, with M1 and M2
+rails, M5 straps over the macros' M4 rails and M6 straps that serve as the
+block's power pins. The top routes signals up to M7, which runs north to
+south, and carries power on M8 and M9. Its horizontal routes can therefore
+use only the channels and corner regions.
+
+Derived sizes
+-------------
+
+Area
+~~~~
+
+Each partition's core is sized so that its utilization after placement and
+routing, counting cells and macros, comes to 54%. The estimate starts from the
+synthesized area, with logic cells of 0.075 um2 and flops of 0.29 um2, and adds
+the growth of every flop to a scan flop (0.073 um2), two hold buffers of
+0.073 um2 at every macro input, and 8 to 24% of the cell area for the clock
+tree and repair. The flop counts are estimates from the unit registers (about
+640 for each element).
+
+=============================================== ============ ============
+Item                                            ``lsu_quad`` ``lsu_port``
+=============================================== ============ ============
+cells                                           21,000       20,000
+flops (estimate)                                3,100        4,000
+logic cells at 0.075 um2                        1,342 um2    1,200 um2
+flops at 0.29 um2                               904 um2      1,166 um2
+scan growth at 0.073 um2 a flop                 226 um2      292 um2
+hold buffers at 312 and 464 macro inputs        45 um2       68 um2
+macros (8.36 x 28.0 and 6.08 x 16.8 um)         936 um2      817 um2
+total with 8% for clock tree and repair         3,634 um2    3,732 um2
+total with 24% for clock tree and repair        3,993 um2    4,111 um2
+core at 54%, 8% allowance                       6,730 um2    6,911 um2
+core at 54%, 24% allowance                      7,395 um2    7,612 um2
+planned core                                    92 x 74 um   170 x 41 um
+utilization of the planned core, 8% and 24%     53% and 59%  54% and 59%
+=============================================== ============ ============
+
+The planned cores of about 6,800 and 7,000 um2 hold 54% only at the low end
+of the allowance. The floorplan step therefore sizes every core from its own
+synthesized netlist with the allowances in the partition's settings, and the
+arrangement above stays when the sizes change. If the partitions grow, the
+die grows with them and the channels keep their widths.
+
+The locked limits state ``cells`` as 42,000 for ``lsu_quad``, 40,000 for
+``lsu_port`` and 20,000 for ``brunig_lsu``, twice these estimates. This is a
+pending item.
+
+Cell counts
+~~~~~~~~~~~
+
+================ ========================= ================================== ================
+Level            Estimate                  First synthesis                    BUFFER_DEPTH
+================ ========================= ================================== ================
+``lsu_quad``     21,000                    from first synthesis, in runs/     64 planned
+``lsu_port``     20,000                    from first synthesis, in runs/     64 planned
+``brunig_lsu``   10,000 of its own         from first synthesis, in runs/     64 planned
+================ ========================= ================================== ================
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+The track counts use the ASAP7 pitches of 48 nm on M4 and M5 and 64 nm on M6.
+
+=============================================== ========= ===================================
+Edge or cut                                     Nets      Tracks
+=============================================== ========= ===================================
+quad north edge, 92 um                          544       958 M5 pin slots
+port partition south edge, 170 um               844       1,770 M5 pin slots
+port partition west or east edge, 41 um         255       427 M4 pin slots
+port partition vertical centre line, 41 um      816       854 M4 and 640 M6
+channel under the quads, 8 um                   about 160 166 M4 and 125 M6
+die north edge, 392 um                          2,176     4,083 M5 pin slots
+=============================================== ========= ===================================
+
+The 816 nets across the port partition's centre line are the 128-bit requests
+of two quads and the 76-bit responses of two banks in each direction
+(2 x 2 x 128 + 2 x 2 x 76). They need 55% of its 1,494 horizontal M4 and M6
+tracks before power straps and local wiring, so the first global route of
+``lsu_port`` checks the congestion map on that line. The channel under the
+quads carries, at its busiest point, the tag FIFO buses of three quads (50
+nets each) and the sleep, reset and gate controls, about 160 nets by estimate.
+The load must stay under 60% of its 291 M4 and M6 tracks (174 nets), which the
+first global route of the top checks.
+
+Power
+-----
+
+The top's M8 straps lie over the partitions' M6 straps, so every partition's
+M6 strap pitch and offset must line up with the top's M8 wherever the
+partition is placed. The quads share one row, so one offset serves all four,
+and the port partition's offset is set for its own row. The top is fed at M9
+points on a 40 um grid, which stand for the tile's bumps.
+
+The static IR drop of 3% per rail is split into 1% for each partition and 2%
+for the top, because their drops add. Each 64x64 macro is counted at 1.5 mW
+(6 mW per quad) and each 32x46 macro at 1 mW (8 mW in the port partition), so
+the top's grid carries 32 mW of macro power besides the cells.
+
+Synthesis maps to LVT and RVT cells. SLVT cells are used only where repair
+needs them, and make up at most 35% of the cells at every level.
+
+With the elements configured and no requests, the standard-cell power must be
+at most 15% of the power of the workload run. Once the root gates are off, it
+comes mainly from leakage and from the top's ungated clock tree.
+
+Scan
+----
+
+Each partition has 8 scan chains and the top 4, declared in the RTL, and no
+chain holds more than 800 flops or leaves its partition. At the top, bits 8q to
+8q+7 of ``scan_in`` and ``scan_out`` belong to quad q, bits 32 to 39 to the port
+partition and bits 40 to 43 to the top. The chains are stitched in the netlist,
+and their ports sit on the die edge next to their partition. A partition's 8
+chains hold up to 6,400 flops against the estimates of about 3,100 and 4,000.
+The ASAP7 scan flop has no asynchronous reset, so every reset is synchronous.
+Shift runs at 100 MHz.
+
+BIST
+----
+
+The BIST controller at the top sends one March C- command per cycle on the
+ring as a ``RING_BIST`` flit, with ``{address[10:4], value[3], op[2:0]}`` in
+``data``. Every stop acts on it, ignoring the address field of the flit.
+
+================= =================================================================
+Command           Action at every collar of the stop
+================= =================================================================
+``BIST_ENTER``    sets ``bist_enable`` and clears the sticky fail bits
+``BIST_WRITE``    writes the solid value to the address in every macro
+``BIST_READ``     reads the address, compares every bit one cycle later, a mismatch
+                  sets the sticky fail bit
+``BIST_COLLECT``  ORs the fail bits into ``data`` from bit ``BIST_RESULT_LSB``, at
+                  the macro's number
+``BIST_EXIT``     clears ``bist_enable``
+================= =================================================================
+
+A command reaches the collars of a partition on the edge at which it enters
+that partition's ring input register, and the collars act from registers, so
+there is no path from ``ring_in`` to a macro pin. Every collar runs the same
+sequence, delayed by its position on the ring. The 32x46 macros ignore
+addresses 32 and above. The write masks are tied high, because every write is
+a full word in both modes. While ``bist_enable`` is high every functional input
+of the partition is closed and the partition is not idle.
+
+March C- over 64 addresses takes 640 commands (64 x 10 operations), and the
+enter, collect and exit commands, the ring of about 12 stages and the packet
+handling add a few tens of cycles. The whole test of 24 macros is therefore
+about 650 to 700 cycles against the limit of 5,000, and its result is read as
+registers.
+
+Decisions from the second review
+--------------------------------
+
+These rules were settled after the second review, and each is also stated in
+"Brunig-LSU interface".
+
+* An output register that still holds a word counts as busy, so an untaken
+  ``pe_out`` word keeps its quad awake until the PE takes it.
+* A pending replay tag wakes the follower's quad, and the tag FIFO sends to a
+  follower only while its quad is awake.
+* A ``MODE`` write closes the inputs of the pair and takes effect only when
+  neither element has an L1 request outstanding, stores included.
+* The quad arbiter keeps a round-robin pointer per bank and grants round robin
+  between the banks.
+* The order of requests between different elements is free. A store pair
+  reports ``stores_done`` in its ``STATUS`` register, which software reads
+  before it sends addresses that depend on the stores.
+
+The message-level Murphi model (``model/murphi/lsu_messages.m``) and the
+cycle-level model of the pair's pick (``model/murphi/lsu_pick.m``) run with
+``make model``, outside CI.

@@ -1,0 +1,3 @@
+# Port partition power grid
+
+source flow/partition_pdn.tcl

@@ -1,0 +1,3 @@
+# Quad partition power grid
+
+source flow/partition_pdn.tcl

@@ -1,0 +1,19 @@
+// Root clock gate
+
+module clock_gate
+  import lsu_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule

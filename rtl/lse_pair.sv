@@ -1,0 +1,421 @@
+// Element pair with its buffers
+
+module lse_pair
+  import lsu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // MODE writes and status, element 0 is the leader
+  input  logic [1:0]                    mode_write,
+  input  logic [3:0]                    mode_write_data,
+  output logic [7:0]                    mode_register,
+  output logic [63:0]                   status,
+
+  // PE ports
+  input  logic                          input_enable,
+  input  logic [1:0]                    pe_in_valid,
+  output logic [1:0]                    pe_in_ready,
+  input  logic [2*DATA_BITS-1:0]        pe_in_data,
+  output logic [1:0]                    pe_out_valid,
+  input  logic [1:0]                    pe_out_ready,
+  output logic [2*DATA_BITS-1:0]        pe_out_data,
+
+  // load requests
+  output logic [1:0]                    request_valid,
+  output logic [2*ADDRESS_BITS-1:0]     request_address,
+  output logic [2*ENTRY_BITS-1:0]       request_entry,
+  input  logic [1:0]                    request_grant,
+
+  // store release
+  output logic                          store_valid,
+  output logic [1:0]                    store_bank,
+  output logic [ENTRY_BITS-1:0]         store_entry,
+  input  logic                          store_grant,
+  output logic [ADDRESS_BITS-1:0]       store_address,
+  output logic [MASK_BITS-1:0]          store_mask,
+  output logic [DATA_BITS-1:0]          store_data,
+
+  // requests in flight and responses
+  input  logic [1:0]                    issued,
+  input  logic                          store_in_flight,
+  input  logic [1:0]                    return_valid,
+  input  logic [ENTRY_BITS-1:0]         return_entry,
+  input  logic [DATA_BITS-1:0]          return_data,
+
+  // tag FIFO
+  input  logic                          log_stop,
+  output logic                          log_valid,
+  output logic [ENTRY_BITS-1:0]         log_data,
+  input  logic [1:0]                    replay_valid,
+  input  logic [2*ENTRY_BITS-1:0]       replay_data,
+  output logic [1:0]                    replay_credit,
+
+  // BIST
+  input  logic                          bist_enable,
+  input  logic                          bist_command_valid,
+  input  logic [2:0]                    bist_op,
+  input  logic [BIST_ADDRESS_BITS-1:0]  bist_address,
+  input  logic                          bist_value,
+  output logic [1:0]                    bist_fail,
+
+  output logic                          changing,
+  output logic                          idle
+);
+
+  localparam int INDEX_BITS = BUFFER_INDEX_BITS;
+  localparam int DEPTH = BUFFER_DEPTH;
+
+  // per element, index 0 leader, 1 partner
+  logic [3:0]            mode_effective [2];
+  logic                  role_load [2];
+  logic                  role_write [2];
+  logic                  role_follower [2];
+  logic                  input_open [2];
+  logic                  entry_free [2];
+  logic                  allocate [2];
+  logic [INDEX_BITS:0]   allocate_pointer [2];
+  logic [DATA_BITS-1:0]  allocate_word [2];
+  logic                  table_allocate [2];
+  logic                  table_allocate_ready [2];
+  logic [INDEX_BITS-1:0] table_allocate_index [2];
+  logic                  table_fill [2];
+  logic [INDEX_BITS-1:0] table_fill_index [2];
+  logic                  table_release [2];
+  logic [DEPTH-1:0]      table_release_select [2];
+  logic [DEPTH-1:0]      table_valid [2];
+  logic [DEPTH-1:0]      table_ready [2];
+  logic                  release_advance [2];
+  logic [INDEX_BITS:0]   release_pointer [2];
+  logic                  replay_head_valid [2];
+  logic [INDEX_BITS-1:0] replay_head [2];
+  logic                  replay_pop [2];
+  logic                  read_issue [2];
+  logic                  read_from_partner [2];
+  logic [DATA_BITS-1:0]  read_data [2];
+  logic                  output_enable [2];
+  logic                  output_free [2];
+  logic                  output_room [2];
+  logic [7:0]            outstanding [2];
+  logic                  skid_empty [2];
+  logic                  request_empty [2];
+  logic                  table_empty [2];
+  logic                  element_idle [2];
+
+  logic                  read_enable [2];
+  logic [INDEX_BITS-1:0] read_address [2];
+  logic                  write_enable [2];
+  logic [INDEX_BITS-1:0] write_address [2];
+  logic [DATA_BITS-1:0]  write_data [2];
+
+  logic [2:0]            mode_leader;
+  logic [2:0]            mode_partner;
+  logic                  chain;
+  logic                  store;
+  logic                  indirect;
+  logic                  pair_mode;
+  logic                  fifo [2];
+  logic                  follow_load [2];
+  logic                  follow_value [2];
+  logic                  chain_upper_allocate;
+  logic                  chain_upper_return;
+  logic [DATA_BITS-1:0]  store_word;
+  logic [MASK_BITS-1:0]  store_word_mask;
+  logic [1:0]            bank [DEPTH];
+
+  logic                  mode_apply;
+  logic                  drained;
+  logic                  stores_done;
+  logic                  pick_store_valid;
+  logic                  pick_log_valid;
+  logic [INDEX_BITS-1:0] pick_log_index;
+
+  // roles, the leader's mode decides for the pair
+  assign mode_leader = mode_effective[0][2:0];
+  assign mode_partner = mode_effective[1][2:0];
+  assign chain = (mode_leader == MODE_CHAIN);
+  assign store = (mode_leader == MODE_STORE);
+  assign indirect = (mode_leader == MODE_INDIRECT);
+  assign pair_mode = chain || store || indirect;
+
+  assign fifo[0] = (mode_leader == MODE_FIFO);
+  assign follow_load[0] = (mode_leader == MODE_FOLLOW_LOAD);
+  assign follow_value[0] = (mode_leader == MODE_FOLLOW_VALUE);
+  assign fifo[1] = !pair_mode && (mode_partner == MODE_FIFO);
+  assign follow_load[1] = !pair_mode && (mode_partner == MODE_FOLLOW_LOAD);
+  assign follow_value[1] = !pair_mode && (mode_partner == MODE_FOLLOW_VALUE);
+
+  assign role_load[0] = fifo[0] || chain || indirect || follow_load[0];
+  assign role_load[1] = fifo[1] || indirect || follow_load[1];
+  assign role_write[0] = store || follow_value[0];
+  assign role_write[1] = store || follow_value[1];
+  assign role_follower[0] = follow_load[0] || follow_value[0];
+  assign role_follower[1] = follow_load[1] || follow_value[1];
+
+  // Mode change: close both inputs and hold the skids, let every issued
+  // request come back, then apply both MODE registers together.
+  assign drained = request_empty[0] && request_empty[1]
+                   && (outstanding[0] == 8'd0) && (outstanding[1] == 8'd0)
+                   && !(|issued) && !store_in_flight && !pick_store_valid;
+  assign mode_apply = changing && drained;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      changing <= 1'b0;
+    end else if (|mode_write) begin
+      changing <= 1'b1;
+    end else if (mode_apply) begin
+      changing <= 1'b0;
+    end
+  end
+
+  assign input_open[0] = role_load[0] || role_write[0];
+  assign input_open[1] = role_load[1] || role_write[1];
+
+  // allocation, chain entries from depth upward lie in the partner
+  assign chain_upper_allocate = chain && allocate_pointer[0][INDEX_BITS];
+  assign entry_free[0] = chain_upper_allocate ? !table_valid[1][allocate_pointer[0][INDEX_BITS-1:0]]
+                                              : !table_valid[0][allocate_pointer[0][INDEX_BITS-1:0]];
+  assign entry_free[1] = !table_valid[1][allocate_pointer[1][INDEX_BITS-1:0]];
+
+  assign table_allocate[0] = allocate[0] && !chain_upper_allocate;
+  assign table_allocate[1] = allocate[1] || (allocate[0] && chain_upper_allocate);
+  assign table_allocate_ready[0] = role_write[0];
+  assign table_allocate_ready[1] = role_write[1];
+  assign table_allocate_index[0] = allocate_pointer[0][INDEX_BITS-1:0];
+  assign table_allocate_index[1] = chain ? allocate_pointer[0][INDEX_BITS-1:0]
+                                         : allocate_pointer[1][INDEX_BITS-1:0];
+
+  // returned load data, store responses only count
+  assign chain_upper_return = chain && return_entry[INDEX_BITS];
+  assign table_fill[0] = return_valid[0] && !store && !chain_upper_return;
+  assign table_fill[1] = return_valid[1] || (return_valid[0] && chain_upper_return);
+  assign table_fill_index[0] = return_entry[INDEX_BITS-1:0];
+  assign table_fill_index[1] = return_entry[INDEX_BITS-1:0];
+
+  // A zero byte mask means all eight bytes, resolved before the write so that
+  // the store path out of the macro has no logic.
+  assign store_word_mask = (allocate_word[0][STORE_MASK_LSB +: MASK_BITS] == '0)
+                           ? '1 : allocate_word[0][STORE_MASK_LSB +: MASK_BITS];
+
+  always_comb begin
+    store_word = allocate_word[0];
+    store_word[STORE_MASK_LSB +: MASK_BITS] = store_word_mask;
+  end
+
+  // bank of each store address, beside the ready table
+  always_ff @(posedge clk) begin
+    if (allocate[0] && store) begin
+      bank[allocate_pointer[0][INDEX_BITS-1:0]] <= allocate_word[0][BANK_LSB +: 2];
+    end
+  end
+
+  // buffer writes, from the skid in store align and follower value, else from L1
+  assign write_enable[0] = table_fill[0] || (allocate[0] && role_write[0]);
+  assign write_enable[1] = table_fill[1] || (allocate[1] && role_write[1]);
+  assign write_address[0] = role_write[0] ? allocate_pointer[0][INDEX_BITS-1:0] : return_entry[INDEX_BITS-1:0];
+  assign write_address[1] = role_write[1] ? allocate_pointer[1][INDEX_BITS-1:0] : return_entry[INDEX_BITS-1:0];
+  assign write_data[0] = store ? store_word : (role_write[0] ? allocate_word[0] : return_data);
+  assign write_data[1] = role_write[1] ? allocate_word[1] : return_data;
+
+  // elements
+  for (genvar e = 0; e < 2; e++) begin : g_element
+    lse_element u_element (
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .mode_write           (mode_write[e]),
+      .mode_write_data      (mode_write_data),
+      .mode_apply           (mode_apply),
+      .mode_register        (mode_register[4*e +: 4]),
+      .mode_effective       (mode_effective[e]),
+      .role_load            (role_load[e]),
+      .role_write           (role_write[e]),
+      .role_follower        (role_follower[e]),
+      .role_chain           (chain && (e == 0)),
+      .input_enable         (input_enable),
+      .input_open           (input_open[e] && !changing && !(|mode_write)),
+      .input_freeze         (changing),
+      .pe_in_valid          (pe_in_valid[e]),
+      .pe_in_ready          (pe_in_ready[e]),
+      .pe_in_data           (pe_in_data[DATA_BITS*e +: DATA_BITS]),
+      .entry_free           (entry_free[e]),
+      .allocate             (allocate[e]),
+      .allocate_pointer     (allocate_pointer[e]),
+      .allocate_word        (allocate_word[e]),
+      .request_valid        (request_valid[e]),
+      .request_address      (request_address[ADDRESS_BITS*e +: ADDRESS_BITS]),
+      .request_entry        (request_entry[ENTRY_BITS*e +: ENTRY_BITS]),
+      .request_grant        (request_grant[e]),
+      .table_allocate       (table_allocate[e]),
+      .table_allocate_ready (table_allocate_ready[e]),
+      .table_allocate_index (table_allocate_index[e]),
+      .table_fill           (table_fill[e]),
+      .table_fill_index     (table_fill_index[e]),
+      .table_release        (table_release[e]),
+      .table_release_select (table_release_select[e]),
+      .table_valid          (table_valid[e]),
+      .table_ready          (table_ready[e]),
+      .release_advance      (release_advance[e]),
+      .release_pointer      (release_pointer[e]),
+      .replay_valid         (replay_valid[e]),
+      .replay_data          (replay_data[ENTRY_BITS*e +: ENTRY_BITS]),
+      .replay_head_valid    (replay_head_valid[e]),
+      .replay_head          (replay_head[e]),
+      .replay_pop           (replay_pop[e]),
+      .replay_credit        (replay_credit[e]),
+      .read_issue           (read_issue[e]),
+      .read_from_partner    (read_from_partner[e]),
+      .own_read_data        (read_data[e]),
+      .partner_read_data    (read_data[1-e]),
+      .output_enable        (output_enable[e]),
+      .output_free          (output_free[e]),
+      .output_room          (output_room[e]),
+      .pe_out_valid         (pe_out_valid[e]),
+      .pe_out_ready         (pe_out_ready[e]),
+      .pe_out_data          (pe_out_data[DATA_BITS*e +: DATA_BITS]),
+      .issued               (issued[e]),
+      .responded            (return_valid[e]),
+      .outstanding          (outstanding[e]),
+      .skid_empty           (skid_empty[e]),
+      .request_empty        (request_empty[e]),
+      .table_empty          (table_empty[e]),
+      .idle                 (element_idle[e])
+    );
+  end
+
+  // indirect align loads both output registers on the same edge
+  assign output_enable[0] = indirect ? (output_free[0] && output_free[1]) : output_free[0];
+  assign output_enable[1] = indirect ? (output_free[0] && output_free[1]) : output_free[1];
+
+  // ready-tag pick
+  lse_pick u_pick (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .fifo_leader            (fifo[0]),
+    .fifo_partner           (fifo[1]),
+    .follower_leader        (role_follower[0]),
+    .follower_partner       (role_follower[1]),
+    .chain                  (chain),
+    .store                  (store),
+    .indirect               (indirect),
+    .log_enable             (indirect && mode_effective[0][3]),
+    .ready_leader           (table_ready[0]),
+    .ready_partner          (table_ready[1]),
+    .release_leader         (release_pointer[0]),
+    .release_partner        (release_pointer[1][INDEX_BITS-1:0]),
+    .allocate_leader        (allocate_pointer[0]),
+    .allocate_partner       (allocate_pointer[1]),
+    .replay_valid_leader    (replay_head_valid[0]),
+    .replay_head_leader     (replay_head[0]),
+    .replay_valid_partner   (replay_head_valid[1]),
+    .replay_head_partner    (replay_head[1]),
+    .room_leader            (output_room[0]),
+    .room_partner           (output_room[1]),
+    .log_stop               (log_stop),
+    .store_grant            (store_grant),
+    .read_enable_leader     (read_enable[0]),
+    .read_address_leader    (read_address[0]),
+    .read_enable_partner    (read_enable[1]),
+    .read_address_partner   (read_address[1]),
+    .release_table_leader   (table_release[0]),
+    .release_select_leader  (table_release_select[0]),
+    .release_table_partner  (table_release[1]),
+    .release_select_partner (table_release_select[1]),
+    .advance_leader         (release_advance[0]),
+    .advance_partner        (release_advance[1]),
+    .replay_pop_leader      (replay_pop[0]),
+    .replay_pop_partner     (replay_pop[1]),
+    .issue_leader           (read_issue[0]),
+    .issue_from_partner     (read_from_partner[0]),
+    .issue_partner          (read_issue[1]),
+    .store_valid            (pick_store_valid),
+    .log_valid              (pick_log_valid),
+    .log_index              (pick_log_index)
+  );
+
+  assign read_from_partner[1] = 1'b0;
+
+  // buffers behind their BIST collars
+  for (genvar e = 0; e < 2; e++) begin : g_buffer
+    logic                  macro_read_enable;
+    logic [INDEX_BITS-1:0] macro_read_address;
+    logic                  macro_write_enable;
+    logic [INDEX_BITS-1:0] macro_write_address;
+    logic [DATA_BITS-1:0]  macro_write_data;
+    logic [DATA_BITS-1:0]  macro_write_mask;
+
+    bist_collar #(
+      .DEPTH      (DEPTH),
+      .INDEX_BITS (INDEX_BITS),
+      .WIDTH      (DATA_BITS)
+    ) u_collar (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .bist_enable         (bist_enable),
+      .bist_command_valid  (bist_command_valid),
+      .bist_op             (bist_op),
+      .bist_address        (bist_address),
+      .bist_value          (bist_value),
+      .read_enable         (read_enable[e]),
+      .read_address        (read_address[e]),
+      .write_enable        (write_enable[e]),
+      .write_address       (write_address[e]),
+      .write_data          (write_data[e]),
+      .write_mask          ('1),
+      .macro_read_enable   (macro_read_enable),
+      .macro_read_address  (macro_read_address),
+      .macro_write_enable  (macro_write_enable),
+      .macro_write_address (macro_write_address),
+      .macro_write_data    (macro_write_data),
+      .macro_write_mask    (macro_write_mask),
+      .macro_read_data     (read_data[e]),
+      .fail                (bist_fail[e])
+    );
+
+    sram_64x64_1r1w u_buffer (
+      .clk           (clk),
+      .read_enable   (macro_read_enable),
+      .read_address  (macro_read_address),
+      .read_data     (read_data[e]),
+      .write_enable  (macro_write_enable),
+      .write_address (macro_write_address),
+      .write_data    (macro_write_data),
+      .write_mask    (macro_write_mask)
+    );
+  end
+
+  // store release out of the two macros
+  assign store_valid = pick_store_valid;
+  assign store_bank = bank[release_pointer[0][INDEX_BITS-1:0]];
+  assign store_entry = ENTRY_BITS'(release_pointer[0][INDEX_BITS-1:0]);
+  assign store_address = read_data[0][ADDRESS_BITS-1:0];
+  assign store_mask = read_data[0][STORE_MASK_LSB +: MASK_BITS];
+  assign store_data = read_data[1];
+
+  // release order to the tag FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_valid <= 1'b0;
+    end else begin
+      log_valid <= pick_log_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_log_valid) begin
+      log_data <= ENTRY_BITS'(pick_log_index);
+    end
+  end
+
+  // status words
+  assign stores_done = !store || (skid_empty[0] && skid_empty[1] && table_empty[0] && table_empty[1]
+                                  && (outstanding[0] == 8'd0) && !issued[0] && !store_in_flight);
+
+  for (genvar e = 0; e < 2; e++) begin : g_status
+    assign status[32*e +: 32] = {13'd0, mode_effective[e][2:0], 5'd0, element_idle[e], stores_done,
+                                 changing, outstanding[e]};
+  end
+
+  assign idle = element_idle[0] && element_idle[1] && !changing && !log_valid;
+
+endmodule

@@ -1,0 +1,282 @@
+// Quad request arbiter and return decode
+
+module quad_arbiter
+  import lsu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [1:0]                        quad_id,
+
+  // load request buffer heads of the four elements
+  input  logic [QUAD_ELEMENTS-1:0]          load_valid,
+  input  logic [QUAD_ELEMENTS*ADDRESS_BITS-1:0] load_address,
+  input  logic [QUAD_ELEMENTS*ENTRY_BITS-1:0]   load_entry,
+  output logic [QUAD_ELEMENTS-1:0]          load_grant,
+
+  // store releases of the two pairs
+  input  logic [1:0]                        store_valid,
+  input  logic [3:0]                        store_bank,
+  input  logic [2*ENTRY_BITS-1:0]           store_entry,
+  output logic [1:0]                        store_grant,
+  input  logic [2*ADDRESS_BITS-1:0]         store_address,
+  input  logic [2*MASK_BITS-1:0]            store_mask,
+  input  logic [2*DATA_BITS-1:0]            store_data,
+  output logic [1:0]                        store_in_flight,
+
+  // port partition request and credits
+  output logic                              mem_req_valid,
+  output logic [REQUEST_BITS-1:0]           mem_req_data,
+  input  logic [BANKS-1:0]                  mem_req_credit,
+  output logic [BANKS-1:0]                  credits,
+  output logic [QUAD_ELEMENTS-1:0]          issued,
+
+  // port partition responses
+  input  logic                              mem_rsp_valid,
+  input  logic [RESPONSE_BITS-1:0]          mem_rsp_data,
+  output logic [QUAD_ELEMENTS-1:0]          return_valid,
+  output logic [ENTRY_BITS-1:0]             return_entry,
+  output logic [DATA_BITS-1:0]              return_data,
+
+  output logic                              busy
+);
+
+  localparam int CANDIDATES = QUAD_ELEMENTS + 2;
+
+  logic [1:0]                   candidate_bank [CANDIDATES];
+  logic [CANDIDATES-1:0]        want;
+  logic [CANDIDATES-1:0]        bank_request [BANKS];
+  logic [CANDIDATES-1:0]        bank_winner [BANKS];
+  logic [CANDIDATES-1:0]        bank_last [BANKS];
+  logic [BANKS-1:0]             bank_active;
+  logic [BANKS-1:0]             credit_available;
+  logic [BANKS-1:0]             bank_ready;
+  logic [BANKS-1:0]             bank_grant;
+  logic [BANKS-1:0]             last_bank;
+  logic [CANDIDATES-1:0]        grant;
+  logic                         any_grant;
+
+  logic [ADDRESS_BITS-1:0]      winner_address [BANKS];
+  logic [ENTRY_BITS-1:0]        winner_entry [BANKS];
+  logic [1:0]                   winner_element [BANKS];
+  logic [ADDRESS_BITS-1:0]      load_request_address;
+  logic [ENTRY_BITS-1:0]        load_request_entry;
+  logic [1:0]                   load_request_element;
+
+  logic                         store_stage_valid;
+  logic                         store_stage_pair;
+  logic [ENTRY_BITS-1:0]        store_stage_entry;
+  logic [REQUEST_BITS-1:0]      request_next;
+
+  logic                         return_register_valid;
+  logic [RESPONSE_BITS-1:0]     return_register;
+
+  // Round robin among the set bits of request, starting after the one-hot last.
+  function automatic logic [CANDIDATES-1:0] round_robin(input logic [CANDIDATES-1:0] request,
+                                                        input logic [CANDIDATES-1:0] last);
+    logic [2*CANDIDATES-1:0] doubled;
+    logic [2*CANDIDATES-1:0] after_last;
+    logic                    found;
+    logic [CANDIDATES-1:0]   pick;
+    doubled = {request, request};
+    after_last = '0;
+    for (int i = 1; i < 2 * CANDIDATES; i++) begin
+      after_last[i] = after_last[i-1] || ((i <= CANDIDATES) && last[i-1]);
+    end
+    found = 1'b0;
+    pick = '0;
+    for (int i = 0; i < 2 * CANDIDATES; i++) begin
+      if (doubled[i] && after_last[i] && !found) begin
+        pick[i % CANDIDATES] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [BANKS-1:0] round_robin_bank(input logic [BANKS-1:0] request,
+                                                        input logic [BANKS-1:0] last);
+    logic [2*BANKS-1:0] doubled;
+    logic [2*BANKS-1:0] after_last;
+    logic               found;
+    logic [BANKS-1:0]   pick;
+    doubled = {request, request};
+    after_last = '0;
+    for (int i = 1; i < 2 * BANKS; i++) begin
+      after_last[i] = after_last[i-1] || ((i <= BANKS) && last[i-1]);
+    end
+    found = 1'b0;
+    pick = '0;
+    for (int i = 0; i < 2 * BANKS; i++) begin
+      if (doubled[i] && after_last[i] && !found) begin
+        pick[i % BANKS] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  // candidates: four load heads, then the two store releases
+  for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_load_bank
+    assign candidate_bank[e] = load_address[ADDRESS_BITS*e + BANK_LSB +: 2];
+  end
+  assign candidate_bank[QUAD_ELEMENTS] = store_bank[1:0];
+  assign candidate_bank[QUAD_ELEMENTS+1] = store_bank[3:2];
+
+  // A store granted last cycle takes the request register on this edge's
+  // successor, so no load may be granted now.
+  assign want = {store_valid, load_valid & {QUAD_ELEMENTS{!store_stage_valid}}};
+
+  // round robin per bank over the candidates that want it
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    always_comb begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        bank_request[b][c] = want[c] && (candidate_bank[c] == 2'(b));
+      end
+    end
+
+    assign bank_winner[b] = round_robin(bank_request[b], bank_last[b]);
+    assign bank_active[b] = |bank_request[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_last[b] <= CANDIDATES'(1) << (CANDIDATES - 1);
+      end else if (bank_grant[b]) begin
+        bank_last[b] <= bank_winner[b];
+      end
+    end
+
+    // load fields of this bank's winner, ahead of the late bank choice
+    always_comb begin
+      winner_address[b] = '0;
+      winner_entry[b] = '0;
+      winner_element[b] = '0;
+      for (int e = 0; e < QUAD_ELEMENTS; e++) begin
+        if (bank_winner[b][e]) begin
+          winner_address[b] = winner_address[b] | load_address[ADDRESS_BITS*e +: ADDRESS_BITS];
+          winner_entry[b] = winner_entry[b] | load_entry[ENTRY_BITS*e +: ENTRY_BITS];
+          winner_element[b] = winner_element[b] | 2'(e);
+        end
+      end
+    end
+  end
+
+  // Round robin over the banks that have a request and a credit. A credit that
+  // returns in this cycle can be used at once, which keeps the loop at three cycles.
+  assign credit_available = credits | mem_req_credit;
+  assign bank_ready = bank_active & credit_available;
+  assign bank_grant = round_robin_bank(bank_ready, last_bank);
+  assign any_grant = |bank_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bank <= BANKS'(1) << (BANKS - 1);
+      credits <= '1;
+    end else begin
+      if (any_grant) begin
+        last_bank <= bank_grant;
+      end
+      credits <= credit_available & ~bank_grant;
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_grant[b]) begin
+        grant = grant | bank_winner[b];
+      end
+    end
+  end
+
+  assign load_grant = grant[QUAD_ELEMENTS-1:0];
+  assign store_grant = grant[QUAD_ELEMENTS +: 2];
+
+  // load fields of the granted bank
+  always_comb begin
+    load_request_address = '0;
+    load_request_entry = '0;
+    load_request_element = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_grant[b]) begin
+        load_request_address = load_request_address | winner_address[b];
+        load_request_entry = load_request_entry | winner_entry[b];
+        load_request_element = load_request_element | winner_element[b];
+      end
+    end
+  end
+
+  // store stage: the pair reads both macros on the grant edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_stage_valid <= 1'b0;
+    end else begin
+      store_stage_valid <= |store_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|store_grant) begin
+      store_stage_pair <= store_grant[1];
+      store_stage_entry <= store_grant[1] ? store_entry[ENTRY_BITS +: ENTRY_BITS] : store_entry[0 +: ENTRY_BITS];
+    end
+  end
+
+  assign store_in_flight[0] = store_stage_valid && !store_stage_pair;
+  assign store_in_flight[1] = store_stage_valid && store_stage_pair;
+
+  // quad request register
+  always_comb begin
+    request_next = '0;
+    if (store_stage_valid) begin
+      request_next[REQUEST_ADDRESS_LSB +: ADDRESS_BITS] =
+        store_address[ADDRESS_BITS*store_stage_pair +: ADDRESS_BITS];
+      request_next[REQUEST_DATA_LSB +: DATA_BITS] = store_data[DATA_BITS*store_stage_pair +: DATA_BITS];
+      request_next[REQUEST_MASK_LSB +: MASK_BITS] = store_mask[MASK_BITS*store_stage_pair +: MASK_BITS];
+      request_next[REQUEST_TAG_LSB +: TAG_BITS] = {quad_id, store_stage_pair, 1'b0, store_stage_entry};
+    end else begin
+      request_next[REQUEST_ADDRESS_LSB +: ADDRESS_BITS] = load_request_address;
+      request_next[REQUEST_TAG_LSB +: TAG_BITS] = {quad_id, load_request_element, load_request_entry};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_req_valid <= 1'b0;
+    end else begin
+      mem_req_valid <= (any_grant && !(|store_grant)) || store_stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_req_data <= request_next;
+  end
+
+  // requests on their way to the L1, for the outstanding counters
+  for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_issued
+    assign issued[e] = mem_req_valid && (mem_req_data[REQUEST_TAG_LSB + TAG_ELEMENT_LSB +: 2] == 2'(e));
+  end
+
+  // quad return register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_register_valid <= 1'b0;
+    end else begin
+      return_register_valid <= mem_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_register <= mem_rsp_data;
+  end
+
+  for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_return
+    assign return_valid[e] = return_register_valid
+                             && (return_register[RESPONSE_TAG_LSB + TAG_ELEMENT_LSB +: 2] == 2'(e));
+  end
+
+  assign return_entry = return_register[RESPONSE_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS];
+  assign return_data = return_register[RESPONSE_DATA_LSB +: DATA_BITS];
+
+  assign busy = mem_req_valid || store_stage_valid || return_register_valid || (credits != '1);
+
+endmodule

@@ -1,0 +1,58 @@
+include = "signoff/lsu_port.limits.toml"
+design = "designs/lsu_port.json"
+
+[files]
+synth = "build/lsu_port/synth.v"
+odb = "build/lsu_port/final.odb"
+gds = "build/lsu_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_port/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lsu_port/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_port/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# port budgets: L1 ports carry the top's 450 ps plus about 50 ps of top wire, partition-to-partition ports leave 250 ps inside
+[[timing.port]]
+name = "l1_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "quad_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
