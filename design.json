@@ -11,6 +11,8 @@
     "rtl/quad_arbiter.sv",
     "rtl/lsu_quad.sv",
     "rtl/sram_32x46_1r1w.sv",
+    "rtl/round_robin.sv",
+    "rtl/bank_queue.sv",
     "rtl/request_crossbar.sv",
     "rtl/staging_buffer.sv",
     "rtl/return_crossbar.sv",

@@ -5,6 +5,8 @@
     "rtl/bist_collar.sv",
     "rtl/ring_stop.sv",
     "rtl/sram_32x46_1r1w.sv",
+    "rtl/round_robin.sv",
+    "rtl/bank_queue.sv",
     "rtl/request_crossbar.sv",
     "rtl/staging_buffer.sv",
     "rtl/return_crossbar.sv",

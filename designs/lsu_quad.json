@@ -41,6 +41,8 @@
     "top": "brunig_lsu_tb",
     "files": [
       "rtl/sram_32x46_1r1w.sv",
+      "rtl/round_robin.sv",
+      "rtl/bank_queue.sv",
       "rtl/request_crossbar.sv",
       "rtl/staging_buffer.sv",
       "rtl/return_crossbar.sv",

@@ -253,9 +253,9 @@ Port partition registers (stop 4):
 ====== ============ ==== ===== ==========================================================
 Offset Name         Type Reset Fields
 ====== ============ ==== ===== ==========================================================
-0x00   PORT_STATUS  RO   1     [0] idle, [1] BIST enable
+0x00   PORT_STATUS  RO   0     [0] idle, [1] BIST enable
 0x01   PORT_BIST    RO   0     [7:0] sticky BIST fail bit of staging macro 2b+k of bank b
-0x02   PORT_DROPPED RO   0     [15:0] L1 responses dropped after reset (saturates)
+0x02   PORT_DROPPED RO   0     [15:0] L1 responses dropped in the drain window (saturates)
 ====== ============ ==== ===== ==========================================================
 
 Top registers (stop 8):
@@ -320,8 +320,11 @@ is empty. A transfer offered in the first two cycles of a reset pulse may still
 be taken, and is then lost with the rest of the state.
 
 The L1 is not reset with the ring and may still answer requests issued before
-the reset. Every L1 response that arrives while ``rst_n`` is low or within 128
-cycles after it rises is dropped and counted in ``PORT_DROPPED``. A sleeping
+the reset. Every L1 response that arrives while the reset is in progress or
+within 128 cycles after ``rst_n`` rises is dropped. The port partition stays
+busy (``PORT_STATUS`` idle reads 0) through this drain window, and
+``PORT_DROPPED`` counts the responses dropped in it, not those that arrive
+while the reset is asserted. A sleeping
 partition sees the reset, because the clock roots pass the clock while any
 reset stage is asserted.
 

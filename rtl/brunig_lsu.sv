@@ -36,6 +36,9 @@ module brunig_lsu
   output logic [SCAN_CHAINS-1:0]          scan_out
 );
 
+  localparam int PORT_SCAN_LSB = QUADS * PARTITION_SCAN_CHAINS;
+  localparam int TOP_SCAN_LSB = PORT_SCAN_LSB + PARTITION_SCAN_CHAINS;
+
   logic                            reset_n;
   logic [QUADS:0]                  partition_clk;
   logic [QUADS:0]                  wake;
@@ -312,11 +315,11 @@ module brunig_lsu
     .asleep          (asleep[QUADS]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[39:32]),
-    .scan_out        (scan_out[39:32])
+    .scan_in         (scan_in[PORT_SCAN_LSB +: PARTITION_SCAN_CHAINS]),
+    .scan_out        (scan_out[PORT_SCAN_LSB +: PARTITION_SCAN_CHAINS])
   );
 
   // top scan chains, stitched after placement
-  assign scan_out[SCAN_CHAINS-1:40] = scan_in[SCAN_CHAINS-1:40];
+  assign scan_out[TOP_SCAN_LSB +: TOP_SCAN_CHAINS] = scan_in[TOP_SCAN_LSB +: TOP_SCAN_CHAINS];
 
 endmodule

@@ -125,7 +125,7 @@ package lsu_pkg;
   parameter int STAGING_WORD_BITS = 46;
   parameter int STAGING_MACROS = 2;
   parameter int STAGING_COUNT_BITS = $clog2(STAGING_DEPTH + 1);
-  parameter int DRAIN_COUNT_BITS = $clog2(DRAIN_CYCLES + 1);
+  parameter int DRAIN_COUNT_BITS = $clog2(DRAIN_CYCLES);
   parameter int DROPPED_BITS = 16;
 
 endpackage

@@ -85,7 +85,14 @@ module lsu_port
     end
   end
 
-  assign draining = drain_count != DRAIN_COUNT_BITS'(DRAIN_CYCLES);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      draining <= 1'b1;
+    end else if (drain_count == DRAIN_COUNT_BITS'(DRAIN_CYCLES - 1)) begin
+      draining <= 1'b0;
+    end
+  end
+
   assign drop = !reset_n || draining;
 
   // configuration and BIST ring
@@ -181,7 +188,8 @@ module lsu_port
 
   assign dropped_sum = {1'b0, dropped_count} + (DROPPED_BITS + 1)'(dropped_now);
 
-  // Clear the count while in reset, so only drops after reset release are counted.
+  // Hold the count at zero in reset, because a reset of unknown start gives no
+  // edge to clear it on. Responses dropped while in reset are not counted.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       dropped_count <= '0;

@@ -47,8 +47,8 @@ module staging_buffer
   /* verilator lint_on UNUSEDSIGNAL */
 
   // L1 response register
-  // The valid bit has no reset on purpose: responses that arrive while the
-  // partition is held in reset must still be seen to be dropped.
+  // The valid bit samples in reset as well, so that it lines up with the reset
+  // register and the response taken on the edge that ends reset is dropped.
   always_ff @(posedge clk) begin
     response_valid <= l1_rsp_valid;
   end

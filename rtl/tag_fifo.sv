@@ -44,10 +44,12 @@ module tag_fifo
   logic [ELEMENTS-1:0]       credit_return;
   logic [ELEMENTS-1:0]       candidate;
   logic [ELEMENTS-1:0]       grant;
+  logic [ELEMENTS-1:0]       read_lane;
 
   logic [1:0]                last [QUADS];
   logic [1:0]                element;
   logic [POINTER_BITS-1:0]   read_pointer [QUADS];
+  logic [INDEX_BITS-1:0]     read_index [QUADS];
   logic [ENTRY_BITS-1:0]     replay_data [QUADS];
 
   // configuration registers
@@ -138,7 +140,7 @@ module tag_fifo
     end
   end
 
-  // read the granted follower's entry
+  // select the granted follower's pointer
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
       read_pointer[q] = '0;
@@ -148,6 +150,9 @@ module tag_fifo
     end
   end
 
+  // Read the entry one cycle after the grant to keep the arbiter and the
+  // 64-to-1 read multiplexer in separate cycles. The pointer has already
+  // moved on, but the entry stays valid because the tail waits for it.
   for (genvar q = 0; q < QUADS; q++) begin : gen_quad
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
@@ -159,7 +164,13 @@ module tag_fifo
 
     always_ff @(posedge clk) begin
       if (|grant[q*QUAD_ELEMENTS +: QUAD_ELEMENTS]) begin
-        replay_data[q] <= entry[read_pointer[q][INDEX_BITS-1:0]];
+        read_index[q] <= read_pointer[q][INDEX_BITS-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|read_lane[q*QUAD_ELEMENTS +: QUAD_ELEMENTS]) begin
+        replay_data[q] <= entry[read_index[q]];
       end
     end
 
@@ -182,11 +193,13 @@ module tag_fifo
       if (!rst_n || clear) begin
         pointer[f] <= '0;
         credit[f] <= CREDIT_BITS'(REPLAY_DEPTH);
+        read_lane[f] <= 1'b0;
         tag_replay_valid[f] <= 1'b0;
       end else begin
         pointer[f] <= pointer[f] + POINTER_BITS'(grant[f]);
         credit[f] <= credit[f] + CREDIT_BITS'(credit_return[f]) - CREDIT_BITS'(grant[f]);
-        tag_replay_valid[f] <= grant[f];
+        read_lane[f] <= grant[f];
+        tag_replay_valid[f] <= read_lane[f];
       end
     end
   end
