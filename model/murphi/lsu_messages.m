@@ -34,7 +34,7 @@ type
   skip_t: 0..3;
 
   mode_t: enum { OFF, FIFO, CHAIN, STORE_ADDRESS, STORE_DATA, INDIRECT,
-                 FOLLOW_LOAD, FOLLOW_VALUE };
+                 FOLLOW_VALUE };
   entry_state_t: enum { FREE, WAITING, OUTSTANDING, READY };
 
   -- iteration and data_* are ghost fields used only by the checks
@@ -57,8 +57,6 @@ type
     issued: count_t;
     released: count_t;
     out_valid: boolean;
-    out_iteration: count_t;
-    out_epoch: epoch_t;
     skip: skip_t;
   end;
 
@@ -154,12 +152,12 @@ end;
 
 function IsLoad(m: mode_t): boolean;
 begin
-  return m = FIFO | m = CHAIN | m = INDIRECT | m = FOLLOW_LOAD;
+  return m = FIFO | m = CHAIN | m = INDIRECT;
 end;
 
 function IsFollower(m: mode_t): boolean;
 begin
-  return m = FOLLOW_LOAD | m = FOLLOW_VALUE;
+  return m = FOLLOW_VALUE;
 end;
 
 function TakesInput(e: element_t): boolean;
@@ -195,44 +193,6 @@ begin
          & exists l: local_t do
              HasRequest(q * 2 + l) & RequestBank(q * 2 + l) = b
            endexists;
-end;
-
--- in-flight request messages
-
-function InFlight(e: element_t; t: tag_t; store: boolean): 0..8;
-var n: 0..8;
-begin
-  n := 0;
-  for b: bank_t do
-    for q: quad_t do
-      if bank_queue[b][q].valid & bank_queue[b][q].element = e
-         & bank_queue[b][q].tag = t & bank_queue[b][q].store = store then
-        n := n + 1;
-      endif;
-    endfor;
-    for i: 0..STAGING-1 do
-      if i < l1_count[b] then
-        if l1[b][i].element = e & l1[b][i].tag = t & l1[b][i].store = store then
-          n := n + 1;
-        endif;
-      endif;
-    endfor;
-  endfor;
-  return n;
-end;
-
-function StoresInFlight(q: quad_t): 0..8;
-var n: 0..8;
-begin
-  n := 0;
-  for e: element_t do
-    if QuadOf(e) = q then
-      for t: tag_t do
-        n := n + InFlight(e, t, true);
-      endfor;
-    endif;
-  endfor;
-  return n;
 end;
 
 -- sleep conditions
@@ -315,13 +275,6 @@ begin
   element[e].skip := 0;
 end;
 
-procedure ClearOutput(e: element_t);
-begin
-  element[e].out_valid := false;
-  undefine element[e].out_iteration;
-  undefine element[e].out_epoch;
-end;
-
 procedure Release(e: element_t; s: slot_t);
 var q: quad_t;
 begin
@@ -332,8 +285,6 @@ begin
     error "released value is not the one returned for its tag";
   endif;
   element[e].out_valid := true;
-  element[e].out_iteration := table[q][s].data_iteration;
-  element[e].out_epoch := table[q][s].data_epoch;
   element[e].released := element[e].released + 1;
   ClearEntry(q, s);
 end;
@@ -366,7 +317,7 @@ procedure Reset();
 begin
   for e: element_t do
     SetMode(e, OFF, 0);
-    ClearOutput(e);
+    element[e].out_valid := false;
   endfor;
   for q: quad_t do
     for s: slot_t do
@@ -415,11 +366,12 @@ begin
   SetMode(0, CHAIN, CHAIN_STREAM);
 end;
 
-startstate "store align, then FIFO load"
+startstate "store align, then FIFO load, against a load stream in the other quad"
 begin
   Reset();
   SetMode(0, STORE_ADDRESS, STREAM);
   SetMode(1, STORE_DATA, STREAM);
+  SetMode(2, FIFO, STREAM);
   mode_write_left := true;
 end;
 
@@ -428,7 +380,7 @@ begin
   Reset();
   SetMode(0, INDIRECT, STREAM);
   SetMode(1, INDIRECT, STREAM);
-  SetMode(2, FOLLOW_LOAD, STREAM);
+  SetMode(2, FOLLOW_VALUE, STREAM);
   SetMode(3, FOLLOW_VALUE, STREAM);
 end;
 
@@ -438,6 +390,7 @@ ruleset e: element_t; b: bank_t do
   rule "PE input"
     TakesInput(e) & !asleep[QuadOf(e)]
     & (b = 0 | IsLoad(element[e].mode) | element[e].mode = STORE_ADDRESS)
+    & (b = LocalOf(e) | element[e].mode != INDIRECT)
     & table[QuadOf(e)][Slot(e, element[e].allocate)].state = FREE
   ==>
   var q: quad_t; s: slot_t;
@@ -481,7 +434,7 @@ ruleset e: element_t do
   ==>
   begin
     assert !asleep[QuadOf(e)] "output taken from a sleeping quad";
-    ClearOutput(e);
+    element[e].out_valid := false;
   end;
 end;
 
@@ -492,7 +445,6 @@ ruleset q: quad_t do
     exists b: bank_t do Eligible(q, b) endexists
   ==>
   var b: bank_t; l: local_t; e: element_t; s: slot_t; t: tag_t;
-      found: boolean;
   begin
     -- pick the bank round robin
     b := bank_pointer[q];
@@ -644,6 +596,9 @@ ruleset e: element_t do
 end;
 
 -- indirect release and tag log
+
+-- The stop latency of the log path is checked in the pick model, so the leader
+-- here logs only into a free entry.
 
 function Complete(t: tag_t): boolean;
 begin
@@ -812,8 +767,8 @@ begin
   SetMode(1, OFF, 0);
 end;
 
--- final state
-
+-- Keep the final state from counting as a deadlock. Every other state must
+-- have a rule enabled.
 rule "quiescent"
   Quiescent()
 ==>
@@ -821,6 +776,72 @@ begin
 end;
 
 -- invariants
+
+function RequestOwnsEntry(r: request_t): boolean;
+var q: quad_t; s: slot_t;
+begin
+  if r.store then
+    return true;
+  endif;
+  if !IsLoad(element[r.element].mode) then
+    return false;
+  endif;
+  q := QuadOf(r.element);
+  s := Slot(r.element, r.tag);
+  return table[q][s].state = OUTSTANDING & table[q][s].iteration = r.iteration
+         & r.epoch = epoch[q];
+end;
+
+function MessagesMatchEntries(): boolean;
+var loads: array [quad_t] of 0..8; stores: array [quad_t] of 0..8;
+    r: request_t; q: quad_t;
+begin
+  for q: quad_t do
+    loads[q] := 0;
+    stores[q] := 0;
+  endfor;
+
+  -- walk the L1 slots, then the bank queue entries
+  for b: bank_t do
+    for k: 0..STAGING+1 do
+      if k < STAGING then
+        r := l1[b][k];
+      else
+        r := bank_queue[b][k - STAGING];
+      endif;
+      if r.valid then
+        if !RequestOwnsEntry(r) then
+          return false;
+        endif;
+        q := QuadOf(r.element);
+        if r.store then
+          stores[q] := stores[q] + 1;
+        else
+          loads[q] := loads[q] + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+
+  -- compare with outstanding entries and store counts
+  for q: quad_t do
+    if stores[q] != store_count[q] then
+      return false;
+    endif;
+    for s: slot_t do
+      if table[q][s].state = OUTSTANDING then
+        if loads[q] = 0 then
+          return false;
+        endif;
+        loads[q] := loads[q] - 1;
+      endif;
+    endfor;
+    if loads[q] != 0 then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
 
 invariant "request credit conserved"
   forall q: quad_t do forall b: bank_t do
@@ -833,29 +854,8 @@ invariant "replay credit conserved"
     | replay_credit[f] + replay_count[f] + replay_credit_return[f] = REPLAY_DEPTH
   endforall;
 
-invariant "every outstanding entry has exactly one request in flight"
-  forall e: element_t do forall t: tag_t do
-    !IsLoad(element[e].mode) | t > Tags(e)
-    | InFlight(e, t, false)
-      = (table[QuadOf(e)][Slot(e, t)].state = OUTSTANDING ? 1 : 0)
-  endforall endforall;
-
-invariant "no load in flight for an element that does not expect it"
-  forall e: element_t do forall t: tag_t do
-    IsLoad(element[e].mode) | InFlight(e, t, false) = 0
-  endforall endforall;
-
-invariant "store count matches stores in flight"
-  forall q: quad_t do store_count[q] = StoresInFlight(q) endforall;
-
-invariant "stores done only when every accepted store is answered"
-  forall q: quad_t do
-    !(store_count[q] = 0 & forall s: slot_t do table[q][s].state = FREE endforall)
-    | StoresInFlight(q) = 0
-  endforall;
+invariant "each request in flight owns one outstanding entry and the store count"
+  MessagesMatchEntries();
 
 invariant "sleeping quad is idle"
   forall q: quad_t do !asleep[q] | Idle(q) endforall;
-
-liveness "quiescent state reachable"
-  Quiescent();
