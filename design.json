@@ -53,6 +53,7 @@
   "bench": {
     "top": "brunig_lsu_tb",
     "files": [
+      "tb/l1_bank_model.sv",
       "tb/brunig_lsu_tb.sv"
     ],
     "inc": [],
@@ -71,7 +72,8 @@
       "+test=sleep",
       "+test=reset",
       "+test=config",
-      "+test=bist"
+      "+test=bist",
+      "+test=mixed"
     ]
   },
   "macros": [

@@ -53,6 +53,7 @@
       "rtl/bist_controller.sv",
       "rtl/clock_root.sv",
       "rtl/brunig_lsu.sv",
+      "tb/l1_bank_model.sv",
       "tb/brunig_lsu_tb.sv"
     ],
     "inc": [],
@@ -72,7 +73,8 @@
       "+test=sleep",
       "+test=reset",
       "+test=config",
-      "+test=bist"
+      "+test=bist",
+      "+test=mixed"
     ]
   },
   "macros": [

@@ -113,10 +113,12 @@ Input words
 
 Tags
   Each element has a tag counter as deep as its buffer (64 entries, the
-  ``BUFFER_DEPTH`` of the design). Every accepted input word takes the next
-  tag, and the counter wraps. An element takes an input word only while the
-  entry at its next tag is free, so no more than 64 iterations are in an
-  element at once. In chain mode the leader counts to 128 and entries 64 to 127
+  ``BUFFER_DEPTH`` of the design). Every input word takes the next tag as it
+  leaves the element's two-entry input skid, and the counter wraps. A word
+  takes its tag only while the entry at that tag is free, so no more than 64
+  iterations hold a tag in an element at once. Up to two more words can wait
+  in the skid, so an element accepts at most 66 words that it has not
+  released. In chain mode the leader counts to 128 and entries 64 to 127
   lie in the partner's buffer. The entry field of an L1 tag is the iteration
   tag, the element field is the element that issued the load (the leader for
   chain and store align), and the quad field is the quad's index.
@@ -183,11 +185,15 @@ These rules apply wherever two requests can meet on one address or resource.
   over the banks. The other response waits in its bank's staging buffer. Both
   are delivered, and their order is free.
 * A ``MODE`` write to an element closes the inputs of the element and its
-  partner (``pe_in_ready`` low) until neither has an L1 request outstanding,
-  stores included. The write then takes effect and clears the tag counters,
-  ready tables and replay queues of both elements. Data that was returned but
-  not yet released is discarded. A word already in an output register is still
-  handed over. A late store response can therefore never be taken as load data.
+  partner (``pe_in_ready`` low) as soon as it reaches the quad, and ``STATUS``
+  shows the inputs closed. Words already in a skid still take tags, and every
+  request that holds a tag still issues, complete stores included. When
+  neither element has a word waiting or an L1 request outstanding, stores
+  included, the write takes effect and clears the tag counters, ready tables
+  and replay queues of both elements. A store half without its partner and
+  data that was returned but not yet released are discarded. A word already in
+  an output register is still handed over. A late store response can therefore
+  never be taken as load data.
 * A follower that lags by the full depth stalls the leader, as above. A full tag
   FIFO stalls the leader's releases and never drops a tag.
 * Replay tags for a follower in a sleeping quad are held in the tag FIFO until
@@ -231,20 +237,23 @@ Element registers (offset ``4e + n`` in the quad's stop):
 Offset Name       Type Reset     Fields
 ====== ========== ==== ========= ==================================================================
 4e+0   MODE       RW   0         [2:0] mode, [3] log (leader only: release order goes to the tag FIFO)
-4e+1   STATUS     RO   0         [7:0] L1 requests outstanding, [8] inputs closed for a mode change,
+4e+1   STATUS     RO   0x600     [7:0] L1 requests outstanding, [8] inputs closed for a mode change,
                                  [9] stores_done, [10] idle, [18:16] mode in effect
 ====== ========== ==== ========= ==================================================================
 
 ``stores_done`` is 1 when no store that the pair accepted (address or data) is
 still waiting in the element, in its buffer or for its L1 response. It is read
-on the leader of a store pair.
+on the leader of a store pair. ``idle`` is 1 when the element holds no tag, no
+word in its skid and no word in its output register. The quad's ``idle`` bit
+also reads 0 during the drain window after reset, because the quad stays awake
+to count it.
 
 Quad registers:
 
 ====== ============ ==== ===== ==========================================================
 Offset Name         Type Reset Fields
 ====== ============ ==== ===== ==========================================================
-0x10   QUAD_STATUS  RO   1     [0] idle, [1] BIST enable, [5:2] bank credits held
+0x10   QUAD_STATUS  RO   0x3d  [0] idle, [1] BIST enable, [5:2] bank credits held
 0x11   QUAD_BIST    RO   0     [3:0] sticky BIST fail bit of element 0 to 3's buffer
 ====== ============ ==== ===== ==========================================================
 
@@ -332,6 +341,8 @@ Test
 ----
 
 ``test_mode`` high enables every clock root and holds ``l1_req_valid`` and
-``pe_out_valid`` low. With ``scan_en`` high the flip-flops shift. Bits 8q to
+``pe_out_valid`` low. Functional operation is not defined while it is high, so
+raise it only while the ring is idle or in reset, and reset the design after
+scan. With ``scan_en`` high the flip-flops shift. Bits 8q to
 8q+7 of ``scan_in`` and ``scan_out`` belong to quad q, bits 32 to 39 to the port
 partition and bits 40 to 43 to the top, with at most 800 flip-flops in a chain.

@@ -41,11 +41,11 @@ REGISTERS = []
 for _quad in range(QUADS):
     for _element in range(QUAD_ELEMENTS):
         REGISTERS.append((f"Q{_quad}_E{_element}_MODE", register_address(_quad, 4 * _element), "RW", 0, 0xF))
-        REGISTERS.append((f"Q{_quad}_E{_element}_STATUS", register_address(_quad, 4 * _element + 1), "RO", 0, 0x707FF))
-    REGISTERS.append((f"Q{_quad}_QUAD_STATUS", register_address(_quad, 0x10), "RO", 1, 0x3F))
+        REGISTERS.append((f"Q{_quad}_E{_element}_STATUS", register_address(_quad, 4 * _element + 1), "RO", 0x600, 0x707FF))
+    REGISTERS.append((f"Q{_quad}_QUAD_STATUS", register_address(_quad, 0x10), "RO", 0x3D, 0x3F))
     REGISTERS.append((f"Q{_quad}_QUAD_BIST", register_address(_quad, 0x11), "RO", 0, 0xF))
 REGISTERS += [
-    ("PORT_STATUS", register_address(STOP_PORT, 0x00), "RO", 1, 0x3),
+    ("PORT_STATUS", register_address(STOP_PORT, 0x00), "RO", 0, 0x3),
     ("PORT_BIST", register_address(STOP_PORT, 0x01), "RO", 0, 0xFF),
     ("PORT_DROPPED", register_address(STOP_PORT, 0x02), "RO", 0, 0xFFFF),
     ("TOP_ID", register_address(STOP_TOP, 0x00), "RO", 0x42524C01, 0xFFFFFFFF),
@@ -56,14 +56,10 @@ REGISTERS += [
 ]
 REGISTER = {name: (address, access, reset, fields) for name, address, access, reset, fields in REGISTERS}
 
-# STATUS stores_done [9] and idle [10] are left out of the reset check: the
-# reset column gives 0 while the field definitions give 1 for an empty element.
-STATUS_RESET_FIELDS = 0x701FF
-
-
 def reset_check_fields(name):
-    if name.endswith("_STATUS") and name.startswith("Q") and "_E" in name:
-        return STATUS_RESET_FIELDS
+    """Fields whose reset value still holds once the drain window is over and the ring is quiet."""
+    if name == "PORT_STATUS":
+        return 0x2
     if name == "TOP_AWAKE":
         return 0
     return REGISTER[name][3]

@@ -150,6 +150,11 @@ def run_single():
     run.stores(6, store_pairs(run.random, region))
     run.next_phase()
     run.loads(5, region)
+    run.next_phase()
+    run.set_mode(4, m.FIFO)
+    run.set_mode(5, m.FIFO)
+    run.loads(4, stride(0xA_0300_0000, 32, 20))
+    run.loads(5, stride(0xA_0300_0008, 32, 20))
     return run
 
 
@@ -171,12 +176,11 @@ def run_chain():
     run = Run("chain", 4)
     run.next_phase()
     run.set_mode(0, m.CHAIN)
-    run.set_mode(10, m.CHAIN)
     run.loads(0, stride(0x5_0000_0000, 8, 300))
-    run.loads(10, stride(0x5_0100_0008, 8, 300))
     run.next_phase()
+    run.set_mode(10, m.CHAIN)
     run.loads(0, gathers(run.random, 150))
-    run.loads(10, gathers(run.random, 150))
+    run.loads(10, stride(0x5_0100_0008, 8, 100) + gathers(run.random, 150))
     return run
 
 
@@ -217,14 +221,14 @@ def run_indirect():
     run.loads(13, distinct(run.random, 0x7_0100_0000, 4096, 160))
     for phase, followers, count in ((2, (0, 6), 160), (3, (0, 6, 9), 200)):
         run.next_phase()
-        run.write(m.register_address(m.STOP_TOP, 0x02), sum(1 << f for f in followers))
-        run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(3, 0))
         run.set_mode(0, m.FOLLOW_LOAD)
         run.set_mode(6, m.FOLLOW_VALUE)
         if 9 in followers:
             run.set_mode(9, m.FOLLOW_LOAD)
             run.loads(9, stride(0x7_0300_0000, 8, count))
             run.start(9, 100)
+        run.write(m.register_address(m.STOP_TOP, 0x02), sum(1 << f for f in followers))
+        run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(3, 0))
         run.set_mode(12, m.INDIRECT | m.LOG)
         run.loads(12, distinct(run.random, 0x7_0000_0000 + phase * 0x8_0000, 4096, count))
         run.loads(13, distinct(run.random, 0x7_0100_0000 + phase * 0x8_0000, 4096, count))
@@ -281,7 +285,9 @@ def run_reset():
     run.read(m.status_address(5), 0, 0x700FF)
     run.read(m.register_address(m.STOP_PORT, 0x02), 0, 0xFFFF)
     run.set_mode(5, m.FIFO)
+    run.set_mode(13, m.FIFO)
     run.loads(5, stride(0xB_0300_0000, 8, 5))
+    run.loads(13, stride(0xB_0400_0000, 8, 5))
     return run
 
 
@@ -350,14 +356,14 @@ def run_bist():
 def run_mixed():
     run = Run("mixed", 12)
     run.next_phase()
-    run.write(m.register_address(m.STOP_TOP, 0x02), (1 << 7) | (1 << 14))
-    run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(2, 0))
     for element in (0, 1, 6, 10, 11, 12, 13, 15):
         run.set_mode(element, m.FIFO)
     run.set_mode(2, m.CHAIN)
     run.set_mode(4, m.STORE)
     run.set_mode(7, m.FOLLOW_VALUE)
     run.set_mode(14, m.FOLLOW_LOAD)
+    run.write(m.register_address(m.STOP_TOP, 0x02), (1 << 7) | (1 << 14))
+    run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(2, 0))
     run.set_mode(8, m.INDIRECT | m.LOG)
     for element in (0, 1, 6, 10, 11, 12, 13, 15):
         run.loads(element, gathers(run.random, 100))

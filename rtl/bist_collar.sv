@@ -50,7 +50,7 @@ module bist_collar
   assign test_read = bist_command_valid && (bist_op == BIST_READ) && in_range;
   assign test_write = bist_command_valid && (bist_op == BIST_WRITE) && in_range;
 
-  // macro pin muxes
+  // select the macro pins
   assign macro_read_enable = bist_enable ? test_read : read_enable;
   assign macro_read_address = bist_enable ? bist_address[INDEX_BITS-1:0] : read_address;
   assign macro_write_enable = bist_enable ? test_write : write_enable;

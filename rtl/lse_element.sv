@@ -11,7 +11,7 @@ module lse_element
   input  logic [3:0]                   mode_write_data,
   input  logic                         mode_apply,
   output logic [3:0]                   mode_register,
-  output logic [3:0]                   mode_effective,
+  output logic [2:0]                   mode_effective,
 
   // role in effect, decoded by the pair
   input  logic                         role_load,
@@ -42,9 +42,9 @@ module lse_element
   // ready table
   input  logic                         table_allocate,
   input  logic                         table_allocate_ready,
-  input  logic [BUFFER_INDEX_BITS-1:0] table_allocate_index,
+  input  logic [BUFFER_DEPTH-1:0]      table_allocate_select,
   input  logic                         table_fill,
-  input  logic [BUFFER_INDEX_BITS-1:0] table_fill_index,
+  input  logic [BUFFER_DEPTH-1:0]      table_fill_select,
   input  logic                         table_release,
   input  logic [BUFFER_DEPTH-1:0]      table_release_select,
   output logic [BUFFER_DEPTH-1:0]      table_valid,
@@ -70,6 +70,7 @@ module lse_element
   input  logic                         output_enable,
   output logic                         output_free,
   output logic                         output_room,
+  output logic                         read_pending,
   output logic                         pe_out_valid,
   input  logic                         pe_out_ready,
   output logic [DATA_BITS-1:0]         pe_out_data,
@@ -86,7 +87,6 @@ module lse_element
   output logic                         idle
 );
 
-  localparam int POINTER_BITS = BUFFER_INDEX_BITS + 1;
   localparam int REPLAY_INDEX_BITS = $clog2(REPLAY_DEPTH);
 
   logic [DATA_BITS-1:0]         skid_word [2];
@@ -114,7 +114,7 @@ module lse_element
   logic                         pending_from_partner;
   logic                         output_move;
 
-  // MODE register and mode in effect
+  // hold the written and the applied mode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_register <= '0;
@@ -127,11 +127,11 @@ module lse_element
     if (!rst_n) begin
       mode_effective <= '0;
     end else if (mode_apply) begin
-      mode_effective <= mode_register;
+      mode_effective <= mode_register[2:0];
     end
   end
 
-  // input skid
+  // count the input skid
   assign skid_push = pe_in_valid && pe_in_ready;
   assign skid_empty = (skid_count == 2'd0);
 
@@ -169,8 +169,10 @@ module lse_element
     end
   end
 
+  // While ready is high the write slot is free, so it can load without
+  // waiting for valid, which keeps the PE input off the enable.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (pe_in_ready) begin
       skid_word[skid_write_slot] <= pe_in_data;
     end
   end
@@ -192,11 +194,11 @@ module lse_element
     end
   end
 
-  // L1 entry field, chain counts over both buffers
+  // form the L1 entry field, chain counts over both buffers
   assign allocate_entry = role_chain ? ENTRY_BITS'(allocate_pointer)
                                      : ENTRY_BITS'(allocate_pointer[BUFFER_INDEX_BITS-1:0]);
 
-  // request buffer
+  // queue load requests
   assign request_push = allocate && role_load;
   assign request_valid = (request_count != 2'd0);
   assign request_empty = !request_valid;
@@ -223,14 +225,16 @@ module lse_element
     end
   end
 
+  // The free slot follows the skid head until a push moves the pointer, so the
+  // slot load does not wait for the allocation decision.
   always_ff @(posedge clk) begin
-    if (request_push) begin
+    if (request_count != 2'd2) begin
       request_address_slot[request_write_slot] <= allocate_word[ADDRESS_BITS-1:0];
       request_entry_slot[request_write_slot] <= allocate_entry;
     end
   end
 
-  // ready table
+  // update the ready table
   always_ff @(posedge clk) begin
     if (!rst_n || mode_apply) begin
       table_valid <= '0;
@@ -241,11 +245,11 @@ module lse_element
           table_valid[i] <= 1'b0;
           table_ready[i] <= 1'b0;
         end else begin
-          if (table_allocate && (table_allocate_index == BUFFER_INDEX_BITS'(i))) begin
+          if (table_allocate && table_allocate_select[i]) begin
             table_valid[i] <= 1'b1;
             table_ready[i] <= table_allocate_ready;
           end
-          if (table_fill && (table_fill_index == BUFFER_INDEX_BITS'(i))) begin
+          if (table_fill && table_fill_select[i]) begin
             table_ready[i] <= 1'b1;
           end
         end
@@ -255,7 +259,7 @@ module lse_element
 
   assign table_empty = !(|table_valid);
 
-  // release pointer
+  // advance the release pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_pointer <= '0;
@@ -266,10 +270,9 @@ module lse_element
     end
   end
 
-  // replay queue, followers only
+  // queue replayed tags, followers only
   assign replay_push = replay_valid && role_follower;
   assign replay_head_valid = (replay_count != '0);
-  assign replay_head = replay_slot[replay_read_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n || mode_apply) begin
@@ -297,6 +300,16 @@ module lse_element
     end
   end
 
+  // Keep the head tag in its own register, so that the follower's read
+  // address does not pass the queue mux.
+  always_ff @(posedge clk) begin
+    if (replay_push && ((replay_count == '0) || (replay_pop && (replay_count == 1)))) begin
+      replay_head <= replay_data[BUFFER_INDEX_BITS-1:0];
+    end else if (replay_pop) begin
+      replay_head <= replay_slot[replay_read_slot + 1'b1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_credit <= 1'b0;
@@ -305,12 +318,12 @@ module lse_element
     end
   end
 
-  // output stage
   // A word read from the macro waits at the macro output until the output
   // register can take it, so a new read is issued only when that slot will be free.
   assign output_free = !pe_out_valid || pe_out_ready;
   assign output_move = pending && output_enable;
   assign output_room = !pending || output_enable;
+  assign read_pending = pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,7 +349,7 @@ module lse_element
     end
   end
 
-  // L1 requests outstanding
+  // count L1 requests outstanding
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;

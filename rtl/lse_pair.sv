@@ -31,7 +31,6 @@ module lse_pair
   output logic                          store_valid,
   output logic [1:0]                    store_bank,
   output logic [ENTRY_BITS-1:0]         store_entry,
-  input  logic                          store_grant,
   output logic [ADDRESS_BITS-1:0]       store_address,
   output logic [MASK_BITS-1:0]          store_mask,
   output logic [DATA_BITS-1:0]          store_data,
@@ -67,10 +66,11 @@ module lse_pair
   localparam int DEPTH = BUFFER_DEPTH;
 
   // per element, index 0 leader, 1 partner
-  logic [3:0]            mode_effective [2];
+  logic [2:0]            mode_effective [2];
   logic                  role_load [2];
   logic                  role_write [2];
   logic                  role_follower [2];
+  logic                  role_chain [2];
   logic                  input_open [2];
   logic                  entry_free [2];
   logic                  allocate [2];
@@ -78,9 +78,10 @@ module lse_pair
   logic [DATA_BITS-1:0]  allocate_word [2];
   logic                  table_allocate [2];
   logic                  table_allocate_ready [2];
-  logic [INDEX_BITS-1:0] table_allocate_index [2];
+  logic [DEPTH-1:0]      allocate_decoded [2];
+  logic [DEPTH-1:0]      table_allocate_select [2];
   logic                  table_fill [2];
-  logic [INDEX_BITS-1:0] table_fill_index [2];
+  logic [DEPTH-1:0]      fill_decoded;
   logic                  table_release [2];
   logic [DEPTH-1:0]      table_release_select [2];
   logic [DEPTH-1:0]      table_valid [2];
@@ -96,6 +97,7 @@ module lse_pair
   logic                  output_enable [2];
   logic                  output_free [2];
   logic                  output_room [2];
+  logic                  read_pending [2];
   logic [7:0]            outstanding [2];
   logic                  skid_empty [2];
   logic                  request_empty [2];
@@ -110,6 +112,7 @@ module lse_pair
 
   logic [2:0]            mode_leader;
   logic [2:0]            mode_partner;
+  logic                  log_enable;
   logic                  chain;
   logic                  store;
   logic                  indirect;
@@ -119,31 +122,49 @@ module lse_pair
   logic                  follow_value [2];
   logic                  chain_upper_allocate;
   logic                  chain_upper_return;
-  logic [DATA_BITS-1:0]  store_word;
-  logic [MASK_BITS-1:0]  store_word_mask;
   logic [1:0]            bank [DEPTH];
 
   logic                  mode_apply;
   logic                  drained;
   logic                  stores_done;
   logic                  pick_store_valid;
+  logic [INDEX_BITS-1:0] store_index;
+  logic [MASK_BITS-1:0]  stored_mask;
   logic                  pick_log_valid;
   logic [INDEX_BITS-1:0] pick_log_index;
 
-  // roles, the leader's mode decides for the pair
-  assign mode_leader = mode_effective[0][2:0];
-  assign mode_partner = mode_effective[1][2:0];
-  assign chain = (mode_leader == MODE_CHAIN);
-  assign store = (mode_leader == MODE_STORE);
-  assign indirect = (mode_leader == MODE_INDIRECT);
-  assign pair_mode = chain || store || indirect;
+  // Roles are decoded from both MODE registers when a change takes effect, so
+  // the pick and the buffer muxes start from flops. The leader's mode decides
+  // for the pair.
+  assign mode_leader = mode_register[2:0];
+  assign mode_partner = mode_register[6:4];
+  assign pair_mode = (mode_leader == MODE_CHAIN) || (mode_leader == MODE_STORE) || (mode_leader == MODE_INDIRECT);
 
-  assign fifo[0] = (mode_leader == MODE_FIFO);
-  assign follow_load[0] = (mode_leader == MODE_FOLLOW_LOAD);
-  assign follow_value[0] = (mode_leader == MODE_FOLLOW_VALUE);
-  assign fifo[1] = !pair_mode && (mode_partner == MODE_FIFO);
-  assign follow_load[1] = !pair_mode && (mode_partner == MODE_FOLLOW_LOAD);
-  assign follow_value[1] = !pair_mode && (mode_partner == MODE_FOLLOW_VALUE);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain <= 1'b0;
+      store <= 1'b0;
+      indirect <= 1'b0;
+      log_enable <= 1'b0;
+      fifo[0] <= 1'b0;
+      fifo[1] <= 1'b0;
+      follow_load[0] <= 1'b0;
+      follow_load[1] <= 1'b0;
+      follow_value[0] <= 1'b0;
+      follow_value[1] <= 1'b0;
+    end else if (mode_apply) begin
+      chain <= (mode_leader == MODE_CHAIN);
+      store <= (mode_leader == MODE_STORE);
+      indirect <= (mode_leader == MODE_INDIRECT);
+      log_enable <= (mode_leader == MODE_INDIRECT) && mode_register[3];
+      fifo[0] <= (mode_leader == MODE_FIFO);
+      fifo[1] <= !pair_mode && (mode_partner == MODE_FIFO);
+      follow_load[0] <= (mode_leader == MODE_FOLLOW_LOAD);
+      follow_load[1] <= !pair_mode && (mode_partner == MODE_FOLLOW_LOAD);
+      follow_value[0] <= (mode_leader == MODE_FOLLOW_VALUE);
+      follow_value[1] <= !pair_mode && (mode_partner == MODE_FOLLOW_VALUE);
+    end
+  end
 
   assign role_load[0] = fifo[0] || chain || indirect || follow_load[0];
   assign role_load[1] = fifo[1] || indirect || follow_load[1];
@@ -151,10 +172,14 @@ module lse_pair
   assign role_write[1] = store || follow_value[1];
   assign role_follower[0] = follow_load[0] || follow_value[0];
   assign role_follower[1] = follow_load[1] || follow_value[1];
+  assign role_chain[0] = chain;
+  assign role_chain[1] = 1'b0;
 
   // Mode change: close both inputs and hold the skids, let every issued
-  // request come back, then apply both MODE registers together.
-  assign drained = request_empty[0] && request_empty[1]
+  // request come back, then apply both MODE registers together. A word read
+  // but still waiting at a macro output must reach its output register first,
+  // because the new mode may read that macro for another element.
+  assign drained = request_empty[0] && request_empty[1] && !read_pending[0] && !read_pending[1]
                    && (outstanding[0] == 8'd0) && (outstanding[1] == 8'd0)
                    && !(|issued) && !store_in_flight && !pick_store_valid;
   assign mode_apply = changing && drained;
@@ -172,7 +197,7 @@ module lse_pair
   assign input_open[0] = role_load[0] || role_write[0];
   assign input_open[1] = role_load[1] || role_write[1];
 
-  // allocation, chain entries from depth upward lie in the partner
+  // check the next entry, chain entries from depth upward lie in the partner
   assign chain_upper_allocate = chain && allocate_pointer[0][INDEX_BITS];
   assign entry_free[0] = chain_upper_allocate ? !table_valid[1][allocate_pointer[0][INDEX_BITS-1:0]]
                                               : !table_valid[0][allocate_pointer[0][INDEX_BITS-1:0]];
@@ -182,40 +207,36 @@ module lse_pair
   assign table_allocate[1] = allocate[1] || (allocate[0] && chain_upper_allocate);
   assign table_allocate_ready[0] = role_write[0];
   assign table_allocate_ready[1] = role_write[1];
-  assign table_allocate_index[0] = allocate_pointer[0][INDEX_BITS-1:0];
-  assign table_allocate_index[1] = chain ? allocate_pointer[0][INDEX_BITS-1:0]
-                                         : allocate_pointer[1][INDEX_BITS-1:0];
+  // decode entries once for both tables, the bank bits and the pick
+  assign allocate_decoded[0] = DEPTH'(1) << allocate_pointer[0][INDEX_BITS-1:0];
+  assign allocate_decoded[1] = DEPTH'(1) << allocate_pointer[1][INDEX_BITS-1:0];
+  assign fill_decoded = DEPTH'(1) << return_entry[INDEX_BITS-1:0];
 
-  // returned load data, store responses only count
+  assign table_allocate_select[0] = allocate_decoded[0];
+  assign table_allocate_select[1] = chain ? allocate_decoded[0] : allocate_decoded[1];
+
+  // mark returned load data, store responses only count
   assign chain_upper_return = chain && return_entry[INDEX_BITS];
   assign table_fill[0] = return_valid[0] && !store && !chain_upper_return;
   assign table_fill[1] = return_valid[1] || (return_valid[0] && chain_upper_return);
-  assign table_fill_index[0] = return_entry[INDEX_BITS-1:0];
-  assign table_fill_index[1] = return_entry[INDEX_BITS-1:0];
 
-  // A zero byte mask means all eight bytes, resolved before the write so that
-  // the store path out of the macro has no logic.
-  assign store_word_mask = (allocate_word[0][STORE_MASK_LSB +: MASK_BITS] == '0)
-                           ? '1 : allocate_word[0][STORE_MASK_LSB +: MASK_BITS];
-
-  always_comb begin
-    store_word = allocate_word[0];
-    store_word[STORE_MASK_LSB +: MASK_BITS] = store_word_mask;
-  end
-
-  // bank of each store address, beside the ready table
+  // Bank of each store address, beside the ready table. A free entry at the
+  // allocation pointer follows the skid head until it is taken, so the write
+  // does not wait for the allocation decision.
   always_ff @(posedge clk) begin
-    if (allocate[0] && store) begin
-      bank[allocate_pointer[0][INDEX_BITS-1:0]] <= allocate_word[0][BANK_LSB +: 2];
+    for (int i = 0; i < DEPTH; i++) begin
+      if (allocate_decoded[0][i] && !table_valid[0][i]) begin
+        bank[i] <= allocate_word[0][BANK_LSB +: 2];
+      end
     end
   end
 
-  // buffer writes, from the skid in store align and follower value, else from L1
+  // write the buffers from the skid in store align and follower value, else from L1
   assign write_enable[0] = table_fill[0] || (allocate[0] && role_write[0]);
   assign write_enable[1] = table_fill[1] || (allocate[1] && role_write[1]);
   assign write_address[0] = role_write[0] ? allocate_pointer[0][INDEX_BITS-1:0] : return_entry[INDEX_BITS-1:0];
   assign write_address[1] = role_write[1] ? allocate_pointer[1][INDEX_BITS-1:0] : return_entry[INDEX_BITS-1:0];
-  assign write_data[0] = store ? store_word : (role_write[0] ? allocate_word[0] : return_data);
+  assign write_data[0] = role_write[0] ? allocate_word[0] : return_data;
   assign write_data[1] = role_write[1] ? allocate_word[1] : return_data;
 
   // elements
@@ -231,7 +252,7 @@ module lse_pair
       .role_load            (role_load[e]),
       .role_write           (role_write[e]),
       .role_follower        (role_follower[e]),
-      .role_chain           (chain && (e == 0)),
+      .role_chain           (role_chain[e]),
       .input_enable         (input_enable),
       .input_open           (input_open[e] && !changing && !(|mode_write)),
       .input_freeze         (changing),
@@ -248,9 +269,9 @@ module lse_pair
       .request_grant        (request_grant[e]),
       .table_allocate       (table_allocate[e]),
       .table_allocate_ready (table_allocate_ready[e]),
-      .table_allocate_index (table_allocate_index[e]),
+      .table_allocate_select (table_allocate_select[e]),
       .table_fill           (table_fill[e]),
-      .table_fill_index     (table_fill_index[e]),
+      .table_fill_select    (fill_decoded),
       .table_release        (table_release[e]),
       .table_release_select (table_release_select[e]),
       .table_valid          (table_valid[e]),
@@ -270,6 +291,7 @@ module lse_pair
       .output_enable        (output_enable[e]),
       .output_free          (output_free[e]),
       .output_room          (output_room[e]),
+      .read_pending         (read_pending[e]),
       .pe_out_valid         (pe_out_valid[e]),
       .pe_out_ready         (pe_out_ready[e]),
       .pe_out_data          (pe_out_data[DATA_BITS*e +: DATA_BITS]),
@@ -298,7 +320,7 @@ module lse_pair
     .chain                  (chain),
     .store                  (store),
     .indirect               (indirect),
-    .log_enable             (indirect && mode_effective[0][3]),
+    .log_enable             (log_enable),
     .ready_leader           (table_ready[0]),
     .ready_partner          (table_ready[1]),
     .release_leader         (release_pointer[0]),
@@ -311,8 +333,13 @@ module lse_pair
     .replay_head_partner    (replay_head[1]),
     .room_leader            (output_room[0]),
     .room_partner           (output_room[1]),
+    .fill_leader            (table_fill[0]),
+    .fill_partner           (table_fill[1]),
+    .fill_index             (return_entry[INDEX_BITS-1:0]),
+    .fill_decoded           (fill_decoded),
+    .clear                  (mode_apply),
     .log_stop               (log_stop),
-    .store_grant            (store_grant),
+    .store_in_flight        (store_in_flight),
     .read_enable_leader     (read_enable[0]),
     .read_address_leader    (read_address[0]),
     .read_enable_partner    (read_enable[1]),
@@ -329,13 +356,14 @@ module lse_pair
     .issue_from_partner     (read_from_partner[0]),
     .issue_partner          (read_issue[1]),
     .store_valid            (pick_store_valid),
+    .store_index            (store_index),
     .log_valid              (pick_log_valid),
     .log_index              (pick_log_index)
   );
 
   assign read_from_partner[1] = 1'b0;
 
-  // buffers behind their BIST collars
+  // place the buffers behind their BIST collars
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     logic                  macro_read_enable;
     logic [INDEX_BITS-1:0] macro_read_address;
@@ -384,15 +412,20 @@ module lse_pair
     );
   end
 
-  // store release out of the two macros
+  // send the store from the two macros
   assign store_valid = pick_store_valid;
-  assign store_bank = bank[release_pointer[0][INDEX_BITS-1:0]];
-  assign store_entry = ENTRY_BITS'(release_pointer[0][INDEX_BITS-1:0]);
+  assign store_bank = store_in_flight ? bank[release_pointer[0][INDEX_BITS-1:0] + 1'b1]
+                                      : bank[release_pointer[0][INDEX_BITS-1:0]];
+  assign store_entry = ENTRY_BITS'(store_index);
   assign store_address = read_data[0][ADDRESS_BITS-1:0];
-  assign store_mask = read_data[0][STORE_MASK_LSB +: MASK_BITS];
+
+  // A zero byte mask means all eight bytes. It is resolved after the macro,
+  // where the path has slack, rather than on the buffer write.
+  assign stored_mask = read_data[0][STORE_MASK_LSB +: MASK_BITS];
+  assign store_mask = (stored_mask == '0) ? '1 : stored_mask;
   assign store_data = read_data[1];
 
-  // release order to the tag FIFO
+  // log the release order to the tag FIFO
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_valid <= 1'b0;
@@ -407,12 +440,12 @@ module lse_pair
     end
   end
 
-  // status words
+  // assemble the status words
   assign stores_done = !store || (skid_empty[0] && skid_empty[1] && table_empty[0] && table_empty[1]
                                   && (outstanding[0] == 8'd0) && !issued[0] && !store_in_flight);
 
   for (genvar e = 0; e < 2; e++) begin : g_status
-    assign status[32*e +: 32] = {13'd0, mode_effective[e][2:0], 5'd0, element_idle[e], stores_done,
+    assign status[32*e +: 32] = {13'd0, mode_effective[e], 5'd0, element_idle[e], stores_done,
                                  changing, outstanding[e]};
   end
 

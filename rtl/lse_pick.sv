@@ -28,11 +28,18 @@ module lse_pick
   input  logic                         replay_valid_partner,
   input  logic [BUFFER_INDEX_BITS-1:0] replay_head_partner,
 
+  // table fills of this cycle and mode change
+  input  logic                         fill_leader,
+  input  logic                         fill_partner,
+  input  logic [BUFFER_INDEX_BITS-1:0] fill_index,
+  input  logic [BUFFER_DEPTH-1:0]      fill_decoded,
+  input  logic                         clear,
+
   // space at the output registers, tag FIFO and L1
   input  logic                         room_leader,
   input  logic                         room_partner,
   input  logic                         log_stop,
-  input  logic                         store_grant,
+  input  logic                         store_in_flight,
 
   // macro reads
   output logic                         read_enable_leader,
@@ -53,6 +60,7 @@ module lse_pick
   output logic                         issue_from_partner,
   output logic                         issue_partner,
   output logic                         store_valid,
+  output logic [BUFFER_INDEX_BITS-1:0] store_index,
   output logic                         log_valid,
   output logic [BUFFER_INDEX_BITS-1:0] log_index
 );
@@ -62,6 +70,7 @@ module lse_pick
 
   logic [INDEX_BITS-1:0] head_leader;
   logic [INDEX_BITS-1:0] head_partner;
+  logic [INDEX_BITS-1:0] head_after_leader;
   logic                  chain_upper;
   logic                  head_ready_leader;
   logic                  head_ready_partner;
@@ -74,44 +83,67 @@ module lse_pick
   logic                  pick_leader;
   logic                  pick_partner;
   logic                  pick_indirect;
-  logic                  store_release;
+
+  localparam int GROUP_BITS = 3;
+  localparam int GROUP = 1 << GROUP_BITS;
+  localparam int GROUPS = DEPTH / GROUP;
 
   logic [INDEX_BITS:0]   pointer_distance;
   logic [INDEX_BITS-1:0] search_start;
-  logic [DEPTH-1:0]      at_or_above_start;
+  logic [DEPTH-1:0]      upper;
   logic [DEPTH-1:0]      candidate;
-  logic [DEPTH-1:0]      upper_candidate;
-  logic [DEPTH-1:0]      first_upper;
-  logic [DEPTH-1:0]      first_any;
-  logic                  any_upper;
-  logic                  any_candidate;
-  logic [INDEX_BITS-1:0] index_upper;
-  logic [INDEX_BITS-1:0] index_any;
-  logic [DEPTH-1:0]      search_select;
-  logic [INDEX_BITS-1:0] search_index;
+  logic                  pick_valid;
+  logic [INDEX_BITS-1:0] pick_index;
+  logic [DEPTH-1:0]      pick_select;
+  logic [DEPTH-1:0]      remaining;
+  logic                  remaining_any;
+  logic [INDEX_BITS-1:0] remaining_index;
+  logic                  fill_completes;
+  logic                  fill_upper;
+  logic                  pick_upper;
+  logic [DEPTH-1:0]      fill_select;
+  logic                  fill_before_pick;
+  logic                  next_valid;
+  logic [INDEX_BITS-1:0] next_index;
 
   logic [INDEX_BITS-1:0] table_address_leader;
   logic [INDEX_BITS-1:0] table_address_partner;
 
-  // lowest set bit, with a log-depth prefix OR instead of a carry chain
-  function automatic logic [DEPTH-1:0] lowest_set(input logic [DEPTH-1:0] bits);
-    logic [DEPTH-1:0] prefix;
-    prefix = bits;
-    for (int span = 1; span < DEPTH; span = span * 2) begin
-      prefix = prefix | (prefix << span);
-    end
-    return bits & ~(prefix << 1);
-  endfunction
-
-  function automatic logic [INDEX_BITS-1:0] encode(input logic [DEPTH-1:0] one_hot);
-    logic [INDEX_BITS-1:0] index;
-    index = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (one_hot[i]) begin
-        index = index | INDEX_BITS'(i);
+  // Oldest set entry in rotated order: entries in upper first, then all of
+  // them. The search runs over groups of eight so that the tree stays shallow.
+  function automatic logic [INDEX_BITS:0] oldest(input logic [DEPTH-1:0] entries,
+                                                 input logic [DEPTH-1:0] upper_entries);
+    logic [2*DEPTH-1:0]                     doubled;
+    logic [2*GROUPS-1:0]                    group_any;
+    logic [2*GROUPS-1:0][GROUP_BITS-1:0]    local_index;
+    logic [2*GROUPS-1:0]                    group_seen;
+    logic [2*GROUPS-1:0]                    group_below;
+    logic [INDEX_BITS-1:0]                  index;
+    logic                                   found;
+    doubled = {entries, entries & upper_entries};
+    for (int g = 0; g < 2 * GROUPS; g++) begin
+      group_any[g] = |doubled[g*GROUP +: GROUP];
+      local_index[g] = '0;
+      found = 1'b0;
+      for (int i = 0; i < GROUP; i++) begin
+        if (doubled[g*GROUP + i] && !found) begin
+          local_index[g] = GROUP_BITS'(i);
+          found = 1'b1;
+        end
       end
     end
-    return index;
+    group_seen = group_any;
+    for (int span = 1; span < 2 * GROUPS; span = span * 2) begin
+      group_seen = group_seen | (group_seen << span);
+    end
+    group_below = group_seen << 1;
+    index = '0;
+    for (int g = 0; g < 2 * GROUPS; g++) begin
+      if (group_any[g] && !group_below[g]) begin
+        index = index | {(INDEX_BITS-GROUP_BITS)'(g % GROUPS), local_index[g]};
+      end
+    end
+    return {|group_any, index};
   endfunction
 
   function automatic logic [DEPTH-1:0] decode(input logic [INDEX_BITS-1:0] index);
@@ -121,7 +153,7 @@ module lse_pick
     return one_hot;
   endfunction
 
-  // ready bits at the in-order heads
+  // look up the ready bits at the in-order heads
   assign head_leader = release_leader[INDEX_BITS-1:0];
   assign head_partner = release_partner;
   assign chain_upper = release_leader[INDEX_BITS];
@@ -129,11 +161,10 @@ module lse_pick
   assign head_ready_leader = ready_leader[head_leader];
   assign head_ready_partner = ready_partner[head_partner];
   assign chain_ready = chain_upper ? ready_partner[head_leader] : head_ready_leader;
-  assign store_ready = head_ready_leader && ready_partner[head_leader];
   assign replay_ready_leader = replay_valid_leader && ready_leader[replay_head_leader];
   assign replay_ready_partner = replay_valid_partner && ready_partner[replay_head_partner];
 
-  // in-order picks
+  // pick in order
   always_comb begin
     take_leader = 1'b0;
     if (fifo_leader) begin
@@ -158,9 +189,10 @@ module lse_pick
   assign pick_partner = take_partner && room_partner;
 
   // Start the indirect search at the allocation pointer of the element that is
-  // further ahead, which is the oldest entry that can still be in use. The start
-  // is registered and lags by a cycle, which is harmless because an entry
-  // allocated in the last cycle can't have both operands yet.
+  // further ahead, which is the oldest entry that can still be in use. The
+  // start and its mask lag the pointers by up to two cycles. That is harmless,
+  // because the pointer never passes an entry with both operands and an entry
+  // allocated in the last two cycles can't have its data yet.
   assign pointer_distance = allocate_leader - allocate_partner;
 
   always_ff @(posedge clk) begin
@@ -173,37 +205,78 @@ module lse_pick
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      at_or_above_start[i] = (INDEX_BITS'(i) >= search_start);
+      upper[i] <= (INDEX_BITS'(i) >= search_start);
     end
   end
 
-  // oldest entry with both operands
+  // The indirect pick is found a cycle ahead, from the tables, the fill of this
+  // cycle and whether the current pick is taken, so the read address comes
+  // straight from a register. The latency is the same as a search in the cycle
+  // of the read.
   assign candidate = ready_leader & ready_partner;
-  assign upper_candidate = candidate & at_or_above_start;
-  assign first_upper = lowest_set(upper_candidate);
-  assign first_any = lowest_set(candidate);
-  assign any_upper = |upper_candidate;
-  assign any_candidate = |candidate;
-  assign index_upper = encode(first_upper);
-  assign index_any = encode(first_any);
-  assign search_select = any_upper ? first_upper : first_any;
-  assign search_index = any_upper ? index_upper : index_any;
+  assign pick_select = decode(pick_index);
+  assign fill_select = fill_decoded & (({DEPTH{fill_leader}} & ready_partner) | ({DEPTH{fill_partner}} & ready_leader));
+  assign remaining = (candidate | fill_select) & ~pick_select;
+  assign {remaining_any, remaining_index} = oldest(remaining, upper);
 
-  assign pick_indirect = indirect && any_candidate && room_leader && room_partner
-                         && !(log_enable && log_stop);
-
-  // store release waits for the arbiter
-  assign store_valid = store && store_ready;
-  assign store_release = store_valid && store_grant;
-
-  // Macro read addresses. The indirect search result comes last in the mux
-  // because it is the late input.
-  assign table_address_leader = follower_leader ? replay_head_leader : head_leader;
+  // without a release, the fill only has to be compared with the current pick
+  assign fill_completes = |fill_select;
+  assign fill_upper = |(fill_decoded & upper);
+  assign pick_upper = |(pick_select & upper);
+  assign fill_before_pick = fill_completes
+                            && (!pick_valid || (fill_upper && !pick_upper)
+                                || ((fill_upper == pick_upper) && (fill_index < pick_index)));
 
   always_comb begin
-    if (chain || store) begin
+    if (pick_indirect) begin
+      next_valid = remaining_any;
+      next_index = remaining_index;
+    end else begin
+      next_valid = pick_valid || fill_completes;
+      next_index = fill_before_pick ? fill_index : pick_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_index <= next_index;
+  end
+
+  assign pick_indirect = indirect && pick_valid && room_leader && room_partner
+                         && !(log_enable && log_stop);
+
+  // A granted store leaves the table on the next edge, from the registered
+  // store stage, so that the late grant drives no table flop. Meanwhile the
+  // entry behind it is offered.
+  assign head_after_leader = head_leader + 1'b1;
+  assign store_index = store_in_flight ? head_after_leader : head_leader;
+  assign store_ready = store_in_flight ? candidate[head_after_leader] : candidate[head_leader];
+  assign store_valid = store && store_ready;
+
+  // select the macro read addresses
+  always_comb begin
+    if (store) begin
+      table_address_leader = store_index;
+    end else if (follower_leader) begin
+      table_address_leader = replay_head_leader;
+    end else begin
+      table_address_leader = head_leader;
+    end
+  end
+
+  always_comb begin
+    if (store) begin
+      table_address_partner = store_index;
+    end else if (chain) begin
       table_address_partner = head_leader;
     end else if (follower_partner) begin
       table_address_partner = replay_head_partner;
@@ -212,8 +285,8 @@ module lse_pick
     end
   end
 
-  assign read_address_leader = indirect ? search_index : table_address_leader;
-  assign read_address_partner = indirect ? search_index : table_address_partner;
+  assign read_address_leader = indirect ? pick_index : table_address_leader;
+  assign read_address_partner = indirect ? pick_index : table_address_partner;
 
   // Store reads run ahead of the grant: the macros read the head every cycle
   // while it is complete, so the read does not wait for the credit input.
@@ -221,26 +294,26 @@ module lse_pick
   assign read_enable_partner = pick_partner || (pick_leader && chain && chain_upper) || pick_indirect
                                || store_valid;
 
-  // table releases
-  assign release_table_leader = (pick_leader && !(chain && chain_upper)) || pick_indirect || store_release;
+  // release table entries
+  assign release_table_leader = (pick_leader && !(chain && chain_upper)) || pick_indirect || store_in_flight;
   assign release_table_partner = pick_partner || (pick_leader && chain && chain_upper) || pick_indirect
-                                 || store_release;
-  assign release_select_leader = indirect ? search_select : decode(table_address_leader);
-  assign release_select_partner = indirect ? search_select : decode(table_address_partner);
+                                 || store_in_flight;
+  assign release_select_leader = decode(store ? head_leader : read_address_leader);
+  assign release_select_partner = decode(store ? head_leader : read_address_partner);
 
-  // pointers and replay queues
-  assign advance_leader = (pick_leader && !follower_leader) || store_release;
+  // advance pointers and replay queues
+  assign advance_leader = (pick_leader && !follower_leader) || store_in_flight;
   assign advance_partner = pick_partner && !follower_partner;
   assign replay_pop_leader = pick_leader && follower_leader;
   assign replay_pop_partner = pick_partner && follower_partner;
 
-  // words on their way to the output registers
+  // issue words to the output registers
   assign issue_leader = pick_leader || pick_indirect;
   assign issue_from_partner = chain && chain_upper;
   assign issue_partner = pick_partner || pick_indirect;
 
-  // release order of an indirect pair
+  // log the release order of an indirect pair
   assign log_valid = pick_indirect && log_enable;
-  assign log_index = search_index;
+  assign log_index = pick_index;
 
 endmodule

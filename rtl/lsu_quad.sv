@@ -63,6 +63,9 @@ module lsu_quad
   logic [5:0]                   register_address;
   logic [31:0]                  register_write_data;
   logic [31:0]                  register_read_data;
+  logic [1:0]                   register_group;
+  logic [1:0]                   register_element;
+  logic [1:0]                   register_field;
   logic                         bist_enable;
   logic                         bist_command_valid;
   logic [2:0]                   bist_op;
@@ -83,7 +86,6 @@ module lsu_quad
   logic [1:0]                   store_valid;
   logic [3:0]                   store_bank;
   logic [2*ENTRY_BITS-1:0]      store_entry;
-  logic [1:0]                   store_grant;
   logic [2*ADDRESS_BITS-1:0]    store_address;
   logic [2*MASK_BITS-1:0]       store_mask;
   logic [2*DATA_BITS-1:0]       store_data;
@@ -105,7 +107,7 @@ module lsu_quad
   logic                         idle_now;
   logic [1:0]                   sleep_count;
 
-  // local reset copy
+  // register the local reset copy
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -150,20 +152,24 @@ module lsu_quad
     .busy                (ring_busy)
   );
 
-  // MODE writes
+  // decode MODE writes
   for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_mode_write
-    assign mode_write[e] = register_write && (register_address[5:4] == 2'd0)
-                           && (register_address[3:2] == 2'(e)) && (register_address[1:0] == ELEMENT_MODE);
+    assign mode_write[e] = register_write && (register_group == 2'd0) && (register_element == 2'(e))
+                           && (register_field == ELEMENT_MODE);
   end
 
-  // register reads
+  // select register reads
+  assign register_group = register_address[5:4];
+  assign register_element = register_address[3:2];
+  assign register_field = register_address[1:0];
+
   always_comb begin
     register_read_data = '0;
-    if (register_address[5:4] == 2'd0) begin
-      if (register_address[1:0] == ELEMENT_MODE) begin
-        register_read_data = 32'(mode_register[4*register_address[3:2] +: 4]);
-      end else if (register_address[1:0] == ELEMENT_STATUS) begin
-        register_read_data = status[32*register_address[3:2] +: 32];
+    if (register_group == 2'd0) begin
+      if (register_field == ELEMENT_MODE) begin
+        register_read_data = 32'(mode_register[4*register_element +: 4]);
+      end else if (register_field == ELEMENT_STATUS) begin
+        register_read_data = status[32*register_element +: 32];
       end
     end else if (register_address == QUAD_STATUS) begin
       register_read_data = {26'd0, credits, bist_enable, idle};
@@ -172,7 +178,7 @@ module lsu_quad
     end
   end
 
-  // tag FIFO stop, one register from the top
+  // register the tag FIFO stop
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       log_stop <= 1'b1;
@@ -204,7 +210,6 @@ module lsu_quad
       .store_valid        (store_valid[p]),
       .store_bank         (store_bank[2*p +: 2]),
       .store_entry        (store_entry[ENTRY_BITS*p +: ENTRY_BITS]),
-      .store_grant        (store_grant[p]),
       .store_address      (store_address[ADDRESS_BITS*p +: ADDRESS_BITS]),
       .store_mask         (store_mask[MASK_BITS*p +: MASK_BITS]),
       .store_data         (store_data[DATA_BITS*p +: DATA_BITS]),
@@ -242,7 +247,6 @@ module lsu_quad
     .store_valid     (store_valid),
     .store_bank      (store_bank),
     .store_entry     (store_entry),
-    .store_grant     (store_grant),
     .store_address   (store_address),
     .store_mask      (store_mask),
     .store_data      (store_data),
@@ -264,13 +268,15 @@ module lsu_quad
   assign tag_log_valid = |log_valid;
   assign tag_log_data = log_valid[1] ? log_data[ENTRY_BITS +: ENTRY_BITS] : log_data[0 +: ENTRY_BITS];
 
-  // idle and sleep handshake
+  // report idle
+  // The quad stays awake through the hold after reset, because its counter
+  // would stop with the clock.
   assign idle_now = &pair_idle && !(|pair_changing) && !arbiter_busy && !ring_busy && !bist_enable
-                    && !(|tag_replay_credit);
+                    && !(|tag_replay_credit) && !hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      idle <= 1'b1;
+      idle <= 1'b0;
     end else begin
       idle <= idle_now;
     end
@@ -293,11 +299,11 @@ module lsu_quad
     end
   end
 
-  // test mode holds the transfers
+  // hold transfers in test mode
   assign pe_out_valid = pe_out_valid_register & {QUAD_ELEMENTS{!test_mode}};
   assign mem_req_valid = mem_req_valid_register && !test_mode;
 
-  // chains are stitched in the netlist
+  // tie the scan chains through, they are stitched in the netlist
   assign scan_out = scan_in;
 
 endmodule

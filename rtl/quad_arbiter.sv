@@ -17,7 +17,6 @@ module quad_arbiter
   input  logic [1:0]                        store_valid,
   input  logic [3:0]                        store_bank,
   input  logic [2*ENTRY_BITS-1:0]           store_entry,
-  output logic [1:0]                        store_grant,
   input  logic [2*ADDRESS_BITS-1:0]         store_address,
   input  logic [2*MASK_BITS-1:0]            store_mask,
   input  logic [2*DATA_BITS-1:0]            store_data,
@@ -48,12 +47,16 @@ module quad_arbiter
   logic [CANDIDATES-1:0]        bank_winner [BANKS];
   logic [CANDIDATES-1:0]        bank_last [BANKS];
   logic [BANKS-1:0]             bank_active;
+  logic [QUAD_ELEMENTS-1:0]     load_request [BANKS];
+  logic [CANDIDATES-1:0]        first_load [BANKS];
   logic [BANKS-1:0]             credit_available;
   logic [BANKS-1:0]             bank_ready;
   logic [BANKS-1:0]             bank_grant;
   logic [BANKS-1:0]             last_bank;
   logic [CANDIDATES-1:0]        grant;
   logic                         any_grant;
+  logic [1:0]                   store_grant;
+  logic [BANKS-1:0]             bank_earlier [BANKS];
 
   logic [ADDRESS_BITS-1:0]      winner_address [BANKS];
   logic [ENTRY_BITS-1:0]        winner_entry [BANKS];
@@ -68,65 +71,40 @@ module quad_arbiter
   logic [REQUEST_BITS-1:0]      request_next;
 
   logic                         return_register_valid;
-  logic [RESPONSE_BITS-1:0]     return_register;
+  logic [1:0]                   return_element;
 
-  // Round robin among the set bits of request, starting after the one-hot last.
+  // Round robin among the set bits of request, starting after the one-hot
+  // last. The order masks depend on last alone, so request passes two gates.
   function automatic logic [CANDIDATES-1:0] round_robin(input logic [CANDIDATES-1:0] request,
                                                         input logic [CANDIDATES-1:0] last);
-    logic [2*CANDIDATES-1:0] doubled;
-    logic [2*CANDIDATES-1:0] after_last;
-    logic                    found;
-    logic [CANDIDATES-1:0]   pick;
-    doubled = {request, request};
-    after_last = '0;
-    for (int i = 1; i < 2 * CANDIDATES; i++) begin
-      after_last[i] = after_last[i-1] || ((i <= CANDIDATES) && last[i-1]);
-    end
-    found = 1'b0;
-    pick = '0;
-    for (int i = 0; i < 2 * CANDIDATES; i++) begin
-      if (doubled[i] && after_last[i] && !found) begin
-        pick[i % CANDIDATES] = 1'b1;
-        found = 1'b1;
+    logic [CANDIDATES-1:0] earlier;
+    logic [CANDIDATES-1:0] pick;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      earlier = '0;
+      for (int k = 1; k <= CANDIDATES; k++) begin
+        for (int j = 0; j < CANDIDATES; j++) begin
+          if (last[(c - k + CANDIDATES) % CANDIDATES] && ((j - c + CANDIDATES) % CANDIDATES > CANDIDATES - k)) begin
+            earlier[j] = 1'b1;
+          end
+        end
       end
+      pick[c] = request[c] && !(|(request & earlier));
     end
     return pick;
   endfunction
 
-  function automatic logic [BANKS-1:0] round_robin_bank(input logic [BANKS-1:0] request,
-                                                        input logic [BANKS-1:0] last);
-    logic [2*BANKS-1:0] doubled;
-    logic [2*BANKS-1:0] after_last;
-    logic               found;
-    logic [BANKS-1:0]   pick;
-    doubled = {request, request};
-    after_last = '0;
-    for (int i = 1; i < 2 * BANKS; i++) begin
-      after_last[i] = after_last[i-1] || ((i <= BANKS) && last[i-1]);
-    end
-    found = 1'b0;
-    pick = '0;
-    for (int i = 0; i < 2 * BANKS; i++) begin
-      if (doubled[i] && after_last[i] && !found) begin
-        pick[i % BANKS] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    return pick;
-  endfunction
-
-  // candidates: four load heads, then the two store releases
+  // list the candidates, four load heads and then the two store releases
   for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_load_bank
     assign candidate_bank[e] = load_address[ADDRESS_BITS*e + BANK_LSB +: 2];
   end
   assign candidate_bank[QUAD_ELEMENTS] = store_bank[1:0];
   assign candidate_bank[QUAD_ELEMENTS+1] = store_bank[3:2];
 
-  // A store granted last cycle takes the request register on this edge's
-  // successor, so no load may be granted now.
+  // A store granted in the last cycle takes the request register on the next
+  // edge, so no load may be granted now.
   assign want = {store_valid, load_valid & {QUAD_ELEMENTS{!store_stage_valid}}};
 
-  // round robin per bank over the candidates that want it
+  // pick round robin per bank among the candidates that want it
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     always_comb begin
       for (int c = 0; c < CANDIDATES; c++) begin
@@ -137,6 +115,17 @@ module quad_arbiter
     assign bank_winner[b] = round_robin(bank_request[b], bank_last[b]);
     assign bank_active[b] = |bank_request[b];
 
+    // The load fields follow the first load in this bank's order, which comes
+    // from registers alone. When a store or the store stage wins the bank
+    // instead, no load is granted and the fields are not used.
+    always_comb begin
+      for (int e = 0; e < QUAD_ELEMENTS; e++) begin
+        load_request[b][e] = load_valid[e] && (candidate_bank[e] == 2'(b));
+      end
+    end
+
+    assign first_load[b] = round_robin({2'b00, load_request[b]}, bank_last[b]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_last[b] <= CANDIDATES'(1) << (CANDIDATES - 1);
@@ -145,13 +134,13 @@ module quad_arbiter
       end
     end
 
-    // load fields of this bank's winner, ahead of the late bank choice
+    // select this bank's load fields ahead of the late bank choice
     always_comb begin
       winner_address[b] = '0;
       winner_entry[b] = '0;
       winner_element[b] = '0;
       for (int e = 0; e < QUAD_ELEMENTS; e++) begin
-        if (bank_winner[b][e]) begin
+        if (first_load[b][e]) begin
           winner_address[b] = winner_address[b] | load_address[ADDRESS_BITS*e +: ADDRESS_BITS];
           winner_entry[b] = winner_entry[b] | load_entry[ENTRY_BITS*e +: ENTRY_BITS];
           winner_element[b] = winner_element[b] | 2'(e);
@@ -161,11 +150,29 @@ module quad_arbiter
   end
 
   // Round robin over the banks that have a request and a credit. A credit that
-  // returns in this cycle can be used at once, which keeps the loop at three cycles.
+  // returns in this cycle is used at once to keep the loop at three cycles, so
+  // the bank order is decoded from registers and the credit input passes only
+  // a few gates to the grant.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        bank_earlier[b][j] = 1'b0;
+        for (int k = 1; k <= BANKS; k++) begin
+          if (last_bank[(b - k + BANKS) % BANKS] && ((j - b + BANKS) % BANKS > BANKS - k)) begin
+            bank_earlier[b][j] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   assign credit_available = credits | mem_req_credit;
   assign bank_ready = bank_active & credit_available;
-  assign bank_grant = round_robin_bank(bank_ready, last_bank);
   assign any_grant = |bank_ready;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_grant
+    assign bank_grant[b] = bank_ready[b] && !(|(bank_ready & bank_earlier[b]));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +198,7 @@ module quad_arbiter
   assign load_grant = grant[QUAD_ELEMENTS-1:0];
   assign store_grant = grant[QUAD_ELEMENTS +: 2];
 
-  // load fields of the granted bank
+  // select the load fields of the granted bank
   always_comb begin
     load_request_address = '0;
     load_request_entry = '0;
@@ -205,7 +212,7 @@ module quad_arbiter
     end
   end
 
-  // store stage: the pair reads both macros on the grant edge
+  // track the store stage, the pair reads both macros on the grant edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_stage_valid <= 1'b0;
@@ -224,7 +231,7 @@ module quad_arbiter
   assign store_in_flight[0] = store_stage_valid && !store_stage_pair;
   assign store_in_flight[1] = store_stage_valid && store_stage_pair;
 
-  // quad request register
+  // load the quad request register
   always_comb begin
     request_next = '0;
     if (store_stage_valid) begin
@@ -251,12 +258,12 @@ module quad_arbiter
     mem_req_data <= request_next;
   end
 
-  // requests on their way to the L1, for the outstanding counters
+  // count requests on their way to the L1
   for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_issued
     assign issued[e] = mem_req_valid && (mem_req_data[REQUEST_TAG_LSB + TAG_ELEMENT_LSB +: 2] == 2'(e));
   end
 
-  // quad return register
+  // capture the quad return register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_register_valid <= 1'b0;
@@ -265,17 +272,17 @@ module quad_arbiter
     end
   end
 
+  // The quad field is not kept, because the port partition returns only this
+  // quad's responses here.
   always_ff @(posedge clk) begin
-    return_register <= mem_rsp_data;
+    return_element <= mem_rsp_data[RESPONSE_TAG_LSB + TAG_ELEMENT_LSB +: 2];
+    return_entry <= mem_rsp_data[RESPONSE_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS];
+    return_data <= mem_rsp_data[RESPONSE_DATA_LSB +: DATA_BITS];
   end
 
   for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_return
-    assign return_valid[e] = return_register_valid
-                             && (return_register[RESPONSE_TAG_LSB + TAG_ELEMENT_LSB +: 2] == 2'(e));
+    assign return_valid[e] = return_register_valid && (return_element == 2'(e));
   end
-
-  assign return_entry = return_register[RESPONSE_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS];
-  assign return_data = return_register[RESPONSE_DATA_LSB +: DATA_BITS];
 
   assign busy = mem_req_valid || store_stage_valid || return_register_valid || (credits != '1);
 

@@ -43,7 +43,7 @@ module ring_stop
   logic [1:0]           pass_kind;
   logic [RING_BITS-1:0] pass_data;
 
-  // input register
+  // register the incoming flit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -65,7 +65,7 @@ module ring_stop
   assign register_address = in_data[RING_ADDRESS_LSB +: 6];
   assign register_write_data = in_data[RING_DATA_LSB +: 32];
 
-  // BIST commands go to every collar of the partition
+  // send BIST commands to every collar of the partition
   assign bist_command_valid = in_valid && (in_kind == RING_BIST);
   assign bist_op = in_data[RING_DATA_LSB +: 3];
   assign bist_value = in_data[RING_DATA_LSB + 3];
@@ -103,7 +103,7 @@ module ring_stop
   assign pass_kind = read_hit ? RING_REPLY : in_kind;
   assign pass_data = {pass_kind, in_data[RING_ADDRESS_LSB +: REGISTER_ADDRESS_BITS], pass_payload};
 
-  // output register
+  // register the outgoing flit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;

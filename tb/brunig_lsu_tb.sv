@@ -1,0 +1,1739 @@
+// Brunig-LSU testbench
+`timescale 1ns/1ps
+
+module brunig_lsu_tb;
+  import lsu_pkg::*;
+
+  localparam int MAX_ITERATIONS = 2048;
+  localparam int MAX_RECORDS = 8192;
+  localparam int ERROR_LIMIT = 20;
+  localparam int RESET_EDGES = 4;
+  localparam int RESET_TAIL = 2;
+  localparam int LATE_DROP_WINDOW = 128;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int LATENCY_WARMUP = 8;
+  localparam int STATUS_MARGIN = 8;
+  localparam int SKID_WORDS = 2;
+  localparam int WAKE_LIMIT = 32;
+  localparam int WATCHDOG_CYCLES = 30000;
+
+  // vector record kinds
+  localparam logic [7:0] KIND_WRITE = 8'h01;
+  localparam logic [7:0] KIND_ITERATION = 8'h02;
+  localparam logic [7:0] KIND_ALTERNATE = 8'h03;
+  localparam logic [7:0] KIND_READ = 8'h04;
+  localparam logic [7:0] KIND_START = 8'h05;
+  localparam logic [7:0] KIND_BIST = 8'h06;
+  localparam logic [7:0] KIND_END = 8'hFF;
+
+  // what an element does with its words
+  localparam int ROLE_OFF = 0;
+  localparam int ROLE_FIFO = 1;
+  localparam int ROLE_CHAIN = 2;
+  localparam int ROLE_CHAIN_PARTNER = 3;
+  localparam int ROLE_STORE_ADDRESS = 4;
+  localparam int ROLE_STORE_DATA = 5;
+  localparam int ROLE_INDIRECT = 6;
+  localparam int ROLE_FOLLOW_LOAD = 7;
+  localparam int ROLE_FOLLOW_VALUE = 8;
+
+  // ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_SINGLE_DROPS = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_HELD_LOW = 3;
+
+  // clock
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // design ports
+  logic                           rst_n = 1'b0;
+  logic [ELEMENTS-1:0]            pe_in_valid = '0;
+  logic [ELEMENTS-1:0]            pe_in_ready;
+  logic [ELEMENTS*DATA_BITS-1:0]  pe_in_data = '0;
+  logic [ELEMENTS-1:0]            pe_out_valid;
+  logic [ELEMENTS-1:0]            pe_out_ready = '1;
+  logic [ELEMENTS*DATA_BITS-1:0]  pe_out_data;
+  logic [BANKS-1:0]               l1_req_valid;
+  logic [BANKS-1:0]               l1_req_ready;
+  logic [BANKS*REQUEST_BITS-1:0]  l1_req_data;
+  logic [BANKS-1:0]               l1_rsp_valid;
+  logic [BANKS*RESPONSE_BITS-1:0] l1_rsp_data;
+  logic                           cfg_in_valid = 1'b0;
+  logic                           cfg_in_ready;
+  logic [31:0]                    cfg_in_data = '0;
+  logic                           cfg_out_valid;
+  logic                           cfg_out_ready = 1'b1;
+  logic [31:0]                    cfg_out_data;
+  logic                           test_mode = 1'b0;
+  logic                           scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]         scan_in = '0;
+  logic [SCAN_CHAINS-1:0]         scan_out;
+
+  brunig_lsu dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pe_in_valid   (pe_in_valid),
+    .pe_in_ready   (pe_in_ready),
+    .pe_in_data    (pe_in_data),
+    .pe_out_valid  (pe_out_valid),
+    .pe_out_ready  (pe_out_ready),
+    .pe_out_data   (pe_out_data),
+    .l1_req_valid  (l1_req_valid),
+    .l1_req_ready  (l1_req_ready),
+    .l1_req_data   (l1_req_data),
+    .l1_rsp_valid  (l1_rsp_valid),
+    .l1_rsp_data   (l1_rsp_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .cfg_out_data  (cfg_out_data),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  int    cycle = 0;
+  int    errors = 0;
+  string test_name = "";
+  logic  checks_on = 1'b0;
+
+  // L1 banks
+  int l1_latency_min = 20;
+  int l1_latency_max = 20;
+  int l1_ready_mode = READY_ALWAYS;
+  int l1_drop_percent = 0;
+  int l1_due_align = 0;
+  int l1_errors [BANKS];
+  int l1_outstanding [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : l1
+    l1_bank_model #(.BANK(b)) u_bank (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .enable       (checks_on),
+      .cycle        (cycle),
+      .latency_min  (l1_latency_min),
+      .latency_max  (l1_latency_max),
+      .ready_mode   (l1_ready_mode),
+      .drop_percent (l1_drop_percent),
+      .due_align    (l1_due_align),
+      .req_valid    (l1_req_valid[b]),
+      .req_ready    (l1_req_ready[b]),
+      .req_data     (l1_req_data[REQUEST_BITS*b +: REQUEST_BITS]),
+      .rsp_valid    (l1_rsp_valid[b]),
+      .rsp_data     (l1_rsp_data[RESPONSE_BITS*b +: RESPONSE_BITS]),
+      .errors       (l1_errors[b]),
+      .outstanding  (l1_outstanding[b])
+    );
+  end
+
+  // vectors
+  logic [175:0] records [MAX_RECORDS];
+  int           record_count = 0;
+
+  // configuration seen by the bench
+  logic [3:0]  mode_register [ELEMENTS];
+  logic [3:0]  mode_applied [ELEMENTS];
+  int          role [ELEMENTS];
+  logic        closing [ELEMENTS];
+  int          closing_since [ELEMENTS];
+  int          off_since [ELEMENTS];
+  logic [3:0]  tag_control = '0;
+  logic [15:0] followers = '0;
+
+  // iterations of each element since its mode took effect
+  logic [63:0] in_word [ELEMENTS][MAX_ITERATIONS];
+  int          in_cycle [ELEMENTS][MAX_ITERATIONS];
+  logic [63:0] rsp_data [ELEMENTS][MAX_ITERATIONS];
+  int          rsp_cycle [ELEMENTS][MAX_ITERATIONS];
+  logic        requested [ELEMENTS][MAX_ITERATIONS];
+  logic        released [ELEMENTS][MAX_ITERATIONS];
+  int          in_count [ELEMENTS];
+  int          released_count [ELEMENTS];
+  int          transfer_count [ELEMENTS];
+  int          request_floor [ELEMENTS];
+  int          release_floor [ELEMENTS];
+  int          answered_stores [ELEMENTS];
+  int          outstanding [ELEMENTS];
+  int          follower_position [ELEMENTS];
+  logic        overfilled [ELEMENTS];
+  int          last_bank_iteration [ELEMENTS][BANKS];
+  int          log_order [$];
+  int          overtakes = 0;
+
+  // what the model expects, by iteration
+  logic [63:0] expect_word [ELEMENTS][MAX_ITERATIONS];
+  logic [63:0] expect_alternate [ELEMENTS][MAX_ITERATIONS];
+  logic        alternate_valid [ELEMENTS][MAX_ITERATIONS];
+  logic [15:0] expect_tag [ELEMENTS][MAX_ITERATIONS];
+  int          expect_count [ELEMENTS];
+  logic [63:0] stock [ELEMENTS][$];
+  int          pushed_count [ELEMENTS];
+  logic        preoffered [ELEMENTS];
+  int          start_delay [ELEMENTS];
+
+  // requests at the L1 by tag
+  int          pending_element [int];
+  int          pending_iteration [int];
+  logic        pending_store [int];
+  logic        pending_stale [int];
+
+  // PE ports
+  logic [63:0] pe_queue [ELEMENTS][$];
+  int          pe_start [ELEMENTS];
+  int          pe_gap_percent [ELEMENTS];
+  int          out_ready_mode [ELEMENTS];
+  int          out_drop_percent [ELEMENTS];
+  logic        pe_flush = 1'b0;
+
+  // configuration port
+  logic [31:0] cfg_words [$];
+  int          cfg_gap_percent = 0;
+  logic [9:0]  write_address = '0;
+  int          cfg_out_ready_mode = READY_ALWAYS;
+  int          cfg_out_drop_percent = 0;
+  logic [31:0] reply_queue [$];
+  int          replies_pending = 0;
+  int          reply_header_cycle = 0;
+  logic        write_data_next = 1'b0;
+  logic        bist_pending = 1'b0;
+  int          bist_header_cycle = 0;
+  int          bist_reply_cycle = 0;
+
+  // test mode
+  logic        test_mode_request = 1'b0;
+  int          test_mode_edges = 0;
+
+  // reset tracking
+  int          reset_countdown = 10;
+  int          reset_edges = 0;
+  int          rise_cycle = -1000;
+  int          fall_cycle = -1000;
+  int          stale_answers_all = 0;
+  int          stale_answers_inside = 0;
+
+  // measurement
+  logic        window_on = 1'b0;
+  int          window_requests = 0;
+  int          window_returns = 0;
+  int          window_element_requests [ELEMENTS];
+  int          window_element_returns [ELEMENTS];
+  int          window_element_releases [ELEMENTS];
+  int          latency_element = -1;
+  logic [ELEMENTS-1:0] return_latency_elements = '0;
+  int          forward_latency_max = 0;
+  int          return_latency_max = 0;
+  int          request_first_seen [BANKS];
+
+  // STATUS read window
+  int          probe_element = -1;
+  int          requests_total [ELEMENTS];
+  int          answers_total [ELEMENTS];
+  logic [1:0]  probe_closed = '0;
+  logic [1:0]  probe_stores_done = '0;
+  logic [7:0]  probe_modes = '0;
+
+  // previous edge
+  logic [ELEMENTS-1:0]           last_out_valid = '0;
+  logic [ELEMENTS-1:0]           last_out_transfer = '0;
+  logic [ELEMENTS*DATA_BITS-1:0] last_out_data = '0;
+  logic [BANKS-1:0]              last_req_waiting = '0;
+
+  initial begin
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      pe_start[e] = 0;
+      pe_gap_percent[e] = 0;
+      out_ready_mode[e] = READY_ALWAYS;
+      out_drop_percent[e] = 0;
+      window_element_requests[e] = 0;
+      window_element_returns[e] = 0;
+      window_element_releases[e] = 0;
+      preoffered[e] = 1'b0;
+      overfilled[e] = 1'b0;
+    end
+    for (int b = 0; b < BANKS; b++) request_first_seen[b] = 0;
+    clear_configuration();
+  end
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  // Loops over the elements carry unroll_disable, because the simulator
+  // compiler would otherwise copy their long bodies sixteen times and the
+  // build would take minutes.
+
+  task automatic finish_run();
+    int total;
+    total = errors;
+    for (int b = 0; b < BANKS; b++) total += l1_errors[b];
+    $display("[%0d] %s: %0d errors", cycle, test_name, total);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic progress(input string message);
+    $display("[%0d] %s", cycle, message);
+  endtask
+
+  function automatic string role_name(input int value);
+    case (value)
+      ROLE_FIFO: return "FIFO load";
+      ROLE_CHAIN: return "chain";
+      ROLE_CHAIN_PARTNER: return "chain partner";
+      ROLE_STORE_ADDRESS: return "store address";
+      ROLE_STORE_DATA: return "store data";
+      ROLE_INDIRECT: return "indirect align";
+      ROLE_FOLLOW_LOAD: return "follower load";
+      ROLE_FOLLOW_VALUE: return "follower value";
+      default: return "off";
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // element roles
+
+  function automatic int role_of(input int e);
+    int leader;
+    logic [2:0] leader_mode;
+    logic [2:0] own_mode;
+    leader = e & ~1;
+    leader_mode = mode_applied[leader][2:0];
+    own_mode = mode_applied[e][2:0];
+    if (leader_mode == MODE_CHAIN) return e == leader ? ROLE_CHAIN : ROLE_CHAIN_PARTNER;
+    if (leader_mode == MODE_STORE) return e == leader ? ROLE_STORE_ADDRESS : ROLE_STORE_DATA;
+    if (leader_mode == MODE_INDIRECT) return ROLE_INDIRECT;
+    case (own_mode)
+      MODE_FIFO: return ROLE_FIFO;
+      MODE_FOLLOW_LOAD: return ROLE_FOLLOW_LOAD;
+      MODE_FOLLOW_VALUE: return ROLE_FOLLOW_VALUE;
+      default: return ROLE_OFF;
+    endcase
+  endfunction
+
+  function automatic int depth_of(input int e);
+    return role[e] == ROLE_CHAIN ? 2 * BUFFER_DEPTH : BUFFER_DEPTH;
+  endfunction
+
+  function automatic logic releases_to_pe(input int e);
+    return role[e] inside {ROLE_FIFO, ROLE_CHAIN, ROLE_INDIRECT, ROLE_FOLLOW_LOAD, ROLE_FOLLOW_VALUE};
+  endfunction
+
+  function automatic logic issues_requests(input int e);
+    return role[e] inside {ROLE_FIFO, ROLE_CHAIN, ROLE_STORE_ADDRESS, ROLE_INDIRECT, ROLE_FOLLOW_LOAD};
+  endfunction
+
+  function automatic int log_leader();
+    return 4 * int'(tag_control[2:1]) + 2 * int'(tag_control[3]);
+  endfunction
+
+  function automatic logic logging(input int leader);
+    return tag_control[0] && leader == log_leader() && role[leader] == ROLE_INDIRECT && mode_applied[leader][3];
+  endfunction
+
+  function automatic int pending_stores(input int leader);
+    int taken;
+    taken = in_count[leader] > in_count[leader + 1] ? in_count[leader] : in_count[leader + 1];
+    return taken - answered_stores[leader];
+  endfunction
+
+  function automatic logic stores_done(input int e);
+    if (role[e] == ROLE_STORE_ADDRESS) return pending_stores(e) == 0;
+    return 1'b1;
+  endfunction
+
+  task automatic clear_iterations(input int e);
+    in_count[e] = 0;
+    released_count[e] = 0;
+    transfer_count[e] = 0;
+    request_floor[e] = 0;
+    release_floor[e] = 0;
+    answered_stores[e] = 0;
+    follower_position[e] = 0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < BANKS; b++) last_bank_iteration[e][b] = -1;
+  endtask
+
+  task automatic clear_expectations(input int e);
+    expect_count[e] = 0;
+    pushed_count[e] = 0;
+    stock[e].delete();
+  endtask
+
+  task automatic apply_mode(input int e);
+    for (int i = e & ~1; i <= (e | 1); i++) begin
+      mode_applied[i] = mode_register[i];
+      closing[i] = 1'b0;
+      clear_iterations(i);
+    end
+    for (int i = e & ~1; i <= (e | 1); i++) begin
+      role[i] = role_of(i);
+      if (role[i] == ROLE_OFF) off_since[i] = cycle;
+    end
+  endtask
+
+  task automatic clear_configuration();
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      mode_register[e] = '0;
+      mode_applied[e] = '0;
+      role[e] = ROLE_OFF;
+      closing[e] = 1'b0;
+      closing_since[e] = 0;
+      off_since[e] = cycle;
+      outstanding[e] = 0;
+      requests_total[e] = 0;
+      answers_total[e] = 0;
+      start_delay[e] = 0;
+      clear_iterations(e);
+      clear_expectations(e);
+    end
+    tag_control = '0;
+    followers = '0;
+    log_order.delete();
+  endtask
+
+  // bench state follows every register write at its data transfer
+  task automatic register_written(input logic [9:0] address, input logic [31:0] data);
+    int stop;
+    int offset;
+    int e;
+    stop = int'(address[9:6]);
+    offset = int'(address[5:0]);
+    if (stop < QUADS && offset < 16 && offset % 4 == 0) begin
+      e = 4 * stop + offset / 4;
+      mode_register[e] = data[3:0];
+      clear_expectations(e);
+      clear_expectations(e ^ 1);
+      preoffered[e ^ 1] = 1'b0;
+      if (outstanding[e & ~1] + outstanding[e | 1] == 0) begin
+        apply_mode(e);
+      end else begin
+        closing[e & ~1] = 1'b1;
+        closing[e | 1] = 1'b1;
+        closing_since[e & ~1] = cycle;
+        closing_since[e | 1] = cycle;
+        progress($sformatf("MODE of element %0d waits for %0d L1 requests", e, outstanding[e & ~1] + outstanding[e | 1]));
+      end
+      if (logging(e & ~1) || (e & ~1) == log_leader()) log_order.delete();
+    end else if (stop == int'(STOP_TOP) && offset == int'(TOP_TAG_CONTROL)) begin
+      tag_control = data[3:0];
+      log_order.delete();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < ELEMENTS; i++) follower_position[i] = 0;
+    end else if (stop == int'(STOP_TOP) && offset == int'(TOP_FOLLOWERS)) begin
+      followers = data[15:0];
+      log_order.delete();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < ELEMENTS; i++) follower_position[i] = 0;
+    end
+  endtask
+
+  // everything the design forgets in a reset
+  task automatic wipe_state();
+    foreach (pending_stale[tag]) pending_stale[tag] = 1'b1;
+    clear_configuration();
+    replies_pending = 0;
+    reply_queue.delete();
+    write_data_next = 1'b0;
+    bist_pending = 1'b0;
+    probe_element = -1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // PE input drivers
+
+  always @(posedge clk) begin
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      logic holding;
+      holding = pe_in_valid[e];
+      if (pe_flush) begin
+        pe_queue[e].delete();
+        pe_in_valid[e] <= 1'b0;
+        holding = 1'b0;
+      end else if (pe_in_valid[e] && pe_in_ready[e]) begin
+        void'(pe_queue[e].pop_front());
+        holding = 1'b0;
+        pe_in_valid[e] <= 1'b0;
+      end
+      if (!pe_flush && !holding && pe_queue[e].size() > 0 && cycle >= pe_start[e]
+          && $urandom_range(99) >= pe_gap_percent[e]) begin
+        pe_in_valid[e] <= 1'b1;
+        pe_in_data[DATA_BITS*e +: DATA_BITS] <= pe_queue[e][0];
+      end
+    end
+  end
+
+  // PE output ready
+  always @(posedge clk) begin
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      case (out_ready_mode[e])
+        READY_SINGLE_DROPS: pe_out_ready[e] <= !pe_out_ready[e] || $urandom_range(99) >= out_drop_percent[e];
+        READY_RANDOM: pe_out_ready[e] <= $urandom_range(99) >= out_drop_percent[e];
+        READY_HELD_LOW: pe_out_ready[e] <= 1'b0;
+        default: pe_out_ready[e] <= 1'b1;
+      endcase
+    end
+    case (cfg_out_ready_mode)
+      READY_SINGLE_DROPS: cfg_out_ready <= !cfg_out_ready || $urandom_range(99) >= cfg_out_drop_percent;
+      READY_RANDOM: cfg_out_ready <= $urandom_range(99) >= cfg_out_drop_percent;
+      default: cfg_out_ready <= 1'b1;
+    endcase
+  end
+
+  // configuration words
+  always @(posedge clk) begin
+    logic holding;
+    holding = cfg_in_valid;
+    if (cfg_in_valid && cfg_in_ready) begin
+      void'(cfg_words.pop_front());
+      holding = 1'b0;
+      cfg_in_valid <= 1'b0;
+    end
+    if (!holding && rst_n && cfg_words.size() > 0 && $urandom_range(99) >= cfg_gap_percent) begin
+      cfg_in_valid <= 1'b1;
+      cfg_in_data <= cfg_words[0];
+    end
+  end
+
+  // test mode
+  always @(posedge clk) test_mode <= test_mode_request;
+
+  // reset
+  always @(posedge clk) begin
+    if (reset_countdown > 0) begin
+      rst_n <= 1'b0;
+      reset_countdown <= reset_countdown - 1;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // monitor and scoreboard
+
+  task automatic check_word(input int e, input int k, input logic [63:0] data, input logic [63:0] returned);
+    if (data != returned)
+      fail($sformatf("element %0d iteration %0d handed %h, the L1 returned %h", e, k, data, returned));
+    if (k < expect_count[e] && data != expect_word[e][k] && !(alternate_valid[e][k] && data == expect_alternate[e][k]))
+      fail($sformatf("element %0d iteration %0d handed %h, the model expects %h", e, k, data, expect_word[e][k]));
+  endtask
+
+  task automatic release_iteration(input int e, input int k);
+    released[e][k] = 1'b1;
+    released_count[e]++;
+    while (release_floor[e] < in_count[e] && released[e][release_floor[e]]) release_floor[e]++;
+    if (window_on) window_element_releases[e]++;
+  endtask
+
+  // FIFO, chain and follower release one word at a time
+  task automatic single_release(input int e, input logic [63:0] data);
+    int k;
+    if (role[e] inside {ROLE_FOLLOW_LOAD, ROLE_FOLLOW_VALUE}) begin
+      if (!followers[e]) begin
+        fail($sformatf("follower %0d released a word but is not in TOP_FOLLOWERS", e));
+        return;
+      end
+      if (follower_position[e] >= log_order.size()) begin
+        fail($sformatf("follower %0d released a word before the leader pair logged its iteration", e));
+        return;
+      end
+      k = log_order[follower_position[e]];
+      follower_position[e]++;
+    end else begin
+      k = released_count[e];
+    end
+    if (k >= in_count[e]) begin
+      fail($sformatf("element %0d (%s) presents a word with none owed (iteration %0d, %0d taken)", e, role_name(role[e]), k, in_count[e]));
+      return;
+    end
+    if (released[e][k]) begin
+      fail($sformatf("element %0d released iteration %0d twice", e, k));
+      return;
+    end
+    if (role[e] == ROLE_FOLLOW_VALUE) begin
+      check_word(e, k, data, in_word[e][k]);
+    end else if (rsp_cycle[e][k] < 0) begin
+      fail($sformatf("element %0d released iteration %0d before its L1 response", e, k));
+    end else begin
+      check_word(e, k, data, rsp_data[e][k]);
+      if ((e == latency_element && k >= LATENCY_WARMUP || return_latency_elements[e]) && cycle - rsp_cycle[e][k] > return_latency_max)
+        return_latency_max = cycle - rsp_cycle[e][k];
+    end
+    release_iteration(e, k);
+  endtask
+
+  // an indirect pair releases one iteration on both elements at once
+  task automatic pair_release(input int a, input logic [63:0] data_a, input logic [63:0] data_b);
+    int found;
+    int last;
+    int b;
+    b = a + 1;
+    found = -1;
+    last = in_count[a] < in_count[b] ? in_count[a] : in_count[b];
+    /*verilator unroll_disable*/
+    for (int k = release_floor[a]; k < last && found < 0; k++) begin
+      if (!released[a][k] && rsp_cycle[a][k] >= 0 && rsp_cycle[b][k] >= 0
+          && rsp_data[a][k] == data_a && rsp_data[b][k] == data_b)
+        found = k;
+    end
+    if (found < 0) begin
+      fail($sformatf("indirect pair %0d/%0d presents %h/%h, which matches no iteration with both operands", a, b, data_a, data_b));
+      return;
+    end
+    if (found != release_floor[a]) overtakes++;
+    check_word(a, found, data_a, rsp_data[a][found]);
+    check_word(b, found, data_b, rsp_data[b][found]);
+    release_iteration(a, found);
+    release_iteration(b, found);
+    if (logging(a)) log_order.push_back(found);
+  endtask
+
+  task automatic observe_outputs();
+    logic [ELEMENTS-1:0] fresh;
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      fresh[e] = pe_out_valid[e] && (!last_out_valid[e] || last_out_transfer[e]);
+      if (last_out_valid[e] && !last_out_transfer[e]) begin
+        if (!pe_out_valid[e]) fail($sformatf("pe_out_valid[%0d] fell before the PE took the word", e));
+        else if (pe_out_data[DATA_BITS*e +: DATA_BITS] != last_out_data[DATA_BITS*e +: DATA_BITS])
+          fail($sformatf("pe_out_data[%0d] changed while pe_out_ready was low", e));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (role[e] == ROLE_INDIRECT) begin
+        if (e % 2 == 0) begin
+          if (fresh[e] != fresh[e + 1])
+            fail($sformatf("indirect pair %0d/%0d loaded its output registers on different edges", e, e + 1));
+          else if (fresh[e])
+            pair_release(e, pe_out_data[DATA_BITS*e +: DATA_BITS], pe_out_data[DATA_BITS*(e+1) +: DATA_BITS]);
+        end
+      end else if (fresh[e]) begin
+        if (releases_to_pe(e)) single_release(e, pe_out_data[DATA_BITS*e +: DATA_BITS]);
+        else fail($sformatf("element %0d (%s) presents a word with none owed", e, role_name(role[e])));
+      end
+      if (pe_out_valid[e] && pe_out_ready[e]) begin
+        transfer_count[e]++;
+        if (window_on) begin
+          window_returns++;
+          window_element_returns[e]++;
+        end
+      end
+    end
+  endtask
+
+  task automatic observe_requests();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < BANKS; b++) begin
+      logic [127:0] request;
+      logic [43:0]  address;
+      logic [63:0]  data;
+      logic [7:0]   mask;
+      logic [11:0]  tag;
+      int           e;
+      int           k;
+      int           depth;
+      int           taken;
+      if (l1_req_valid[b] && !last_req_waiting[b]) request_first_seen[b] = cycle;
+      last_req_waiting[b] = l1_req_valid[b] && !l1_req_ready[b];
+      if (!(l1_req_valid[b] && l1_req_ready[b])) continue;
+      request = l1_req_data[REQUEST_BITS*b +: REQUEST_BITS];
+      address = request[REQUEST_ADDRESS_LSB +: ADDRESS_BITS];
+      data = request[REQUEST_DATA_LSB +: DATA_BITS];
+      mask = request[REQUEST_MASK_LSB +: MASK_BITS];
+      tag = request[REQUEST_TAG_LSB +: TAG_BITS];
+      e = 4 * int'(tag[TAG_QUAD_LSB +: 2]) + int'(tag[TAG_ELEMENT_LSB +: 2]);
+      if (window_on) begin
+        window_requests++;
+        window_element_requests[e]++;
+      end
+      if (pending_element.exists(int'(tag))) begin
+        fail($sformatf("bank %0d: tag %h is already outstanding", b, tag));
+        continue;
+      end
+      if (!issues_requests(e)) begin
+        fail($sformatf("bank %0d: request tag %h names element %0d, which issues no requests (%s)", b, tag, e, role_name(role[e])));
+        continue;
+      end
+      depth = depth_of(e);
+      if (int'(tag[7:0]) >= depth) begin
+        fail($sformatf("bank %0d: tag %h has entry %0d beyond the depth %0d", b, tag, tag[7:0], depth));
+        continue;
+      end
+      k = request_floor[e] + (int'(tag[7:0]) - request_floor[e] % depth + depth) % depth;
+      taken = role[e] == ROLE_STORE_ADDRESS && in_count[e + 1] < in_count[e] ? in_count[e + 1] : in_count[e];
+      if (k >= taken) begin
+        fail($sformatf("bank %0d: request tag %h from element %0d has no PE input behind it (%0d taken)", b, tag, e, taken));
+        continue;
+      end
+      if (requested[e][k]) begin
+        fail($sformatf("bank %0d: iteration %0d of element %0d requested twice", b, k, e));
+        continue;
+      end
+      if (k <= last_bank_iteration[e][b])
+        fail($sformatf("bank %0d: element %0d iteration %0d left after iteration %0d", b, e, k, last_bank_iteration[e][b]));
+      last_bank_iteration[e][b] = k;
+      if (k < expect_count[e] && expect_tag[e][k][15] && expect_tag[e][k][11:0] != tag)
+        fail($sformatf("bank %0d: element %0d iteration %0d carries tag %h, the model gives %h", b, e, k, tag, expect_tag[e][k][11:0]));
+      if (role[e] == ROLE_STORE_ADDRESS) begin
+        logic [7:0] mask_expected;
+        mask_expected = in_word[e][k][STORE_MASK_LSB +: MASK_BITS] == '0 ? 8'hFF : in_word[e][k][STORE_MASK_LSB +: MASK_BITS];
+        if (address != in_word[e][k][ADDRESS_BITS-1:0] || mask != mask_expected || data != in_word[e + 1][k])
+          fail($sformatf("bank %0d: store %0d of pair %0d is %h/%h/%h, expected %h/%h/%h", b, k, e,
+                         address, mask, data, in_word[e][k][ADDRESS_BITS-1:0], mask_expected, in_word[e + 1][k]));
+        if (k < expect_count[e] && ({mask, 4'd0, address} != expect_word[e][k][55:0] || data != expect_word[e + 1][k]))
+          fail($sformatf("bank %0d: store %0d of pair %0d differs from the model", b, k, e));
+        taken = in_cycle[e][k] > in_cycle[e + 1][k] ? in_cycle[e][k] : in_cycle[e + 1][k];
+      end else begin
+        if (mask != '0)
+          fail($sformatf("bank %0d: load of element %0d iteration %0d has byte mask %h", b, e, k, mask));
+        if (address != in_word[e][k][ADDRESS_BITS-1:0])
+          fail($sformatf("bank %0d: element %0d iteration %0d reads %h, the PE gave %h", b, e, k, address, in_word[e][k][ADDRESS_BITS-1:0]));
+        taken = in_cycle[e][k];
+      end
+      if (e == latency_element && k >= LATENCY_WARMUP && request_first_seen[b] - taken > forward_latency_max)
+        forward_latency_max = request_first_seen[b] - taken;
+      requested[e][k] = 1'b1;
+      while (request_floor[e] < in_count[e] && requested[e][request_floor[e]]) request_floor[e]++;
+      outstanding[e]++;
+      requests_total[e]++;
+      pending_element[int'(tag)] = e;
+      pending_iteration[int'(tag)] = k;
+      pending_store[int'(tag)] = role[e] == ROLE_STORE_ADDRESS;
+      pending_stale[int'(tag)] = 1'b0;
+    end
+  endtask
+
+  task automatic observe_responses();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < BANKS; b++) begin
+      logic [75:0] response;
+      int tag;
+      int e;
+      int k;
+      if (!l1_rsp_valid[b]) continue;
+      response = l1_rsp_data[RESPONSE_BITS*b +: RESPONSE_BITS];
+      tag = int'(response[RESPONSE_TAG_LSB +: TAG_BITS]);
+      if (!pending_element.exists(tag)) continue;
+      e = pending_element[tag];
+      k = pending_iteration[tag];
+      if (!pending_stale[tag]) begin
+        outstanding[e]--;
+        answers_total[e]++;
+        if (pending_store[tag]) begin
+          answered_stores[e]++;
+        end else begin
+          rsp_data[e][k] = response[RESPONSE_DATA_LSB +: DATA_BITS];
+          rsp_cycle[e][k] = cycle;
+        end
+        if (closing[e] && outstanding[e & ~1] + outstanding[e | 1] == 0) begin
+          progress($sformatf("last L1 response of pair %0d/%0d, MODE takes effect", e & ~1, e | 1));
+          apply_mode(e);
+        end
+      end
+      pending_element.delete(tag);
+      pending_iteration.delete(tag);
+      pending_store.delete(tag);
+      pending_stale.delete(tag);
+    end
+  endtask
+
+  task automatic observe_inputs();
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      int k;
+      if (!(pe_in_valid[e] && pe_in_ready[e])) continue;
+      if (closing[e]) fail($sformatf("element %0d took an input while closed for a MODE change", e));
+      if (bist_pending) fail($sformatf("element %0d took an input during BIST", e));
+      if (role[e] inside {ROLE_OFF, ROLE_CHAIN_PARTNER}) begin
+        fail($sformatf("element %0d took an input in mode %s", e, role_name(role[e])));
+        continue;
+      end
+      k = in_count[e];
+      if (k >= MAX_ITERATIONS) begin
+        fail($sformatf("element %0d ran past the bench's %0d iterations", e, MAX_ITERATIONS));
+        continue;
+      end
+      in_word[e][k] = pe_in_data[DATA_BITS*e +: DATA_BITS];
+      in_cycle[e][k] = cycle;
+      rsp_cycle[e][k] = -1;
+      requested[e][k] = 1'b0;
+      released[e][k] = 1'b0;
+      in_count[e]++;
+      // the two-entry input skid holds words that have no tag yet
+      if (releases_to_pe(e) && in_count[e] - released_count[e] > depth_of(e) + SKID_WORDS && !overfilled[e]) begin
+        overfilled[e] = 1'b1;
+        fail($sformatf("element %0d took iteration %0d while %0d iterations were in it (depth %0d and a %0d-word skid)", e, k, in_count[e] - 1 - released_count[e], depth_of(e), SKID_WORDS));
+      end
+    end
+  endtask
+
+  task automatic observe_configuration();
+    if (replies_pending > 0 && cycle > reply_header_cycle && cfg_in_ready)
+      fail("cfg_in_ready high while a reply is pending");
+    if (bist_pending && cycle > bist_header_cycle && pe_in_ready != '0)
+      fail($sformatf("pe_in_ready %h during BIST", pe_in_ready));
+    if (cfg_out_valid && cfg_out_ready) begin
+      if (replies_pending == 0) begin
+        fail($sformatf("reply %h with no read or BIST packet pending", cfg_out_data));
+      end else begin
+        replies_pending--;
+        reply_queue.push_back(cfg_out_data);
+        if (bist_pending) begin
+          bist_pending = 1'b0;
+          bist_reply_cycle = cycle;
+        end
+      end
+    end
+    if (cfg_in_valid && cfg_in_ready) begin
+      if (write_data_next) begin
+        write_data_next = 1'b0;
+        register_written(write_address, cfg_in_data);
+      end else begin
+        case (cfg_in_data[31:30])
+          PACKET_WRITE: begin
+            write_data_next = 1'b1;
+            write_address = cfg_in_data[9:0];
+          end
+          PACKET_READ: begin
+            replies_pending++;
+            reply_header_cycle = cycle;
+          end
+          PACKET_BIST: begin
+            replies_pending++;
+            reply_header_cycle = cycle;
+            bist_pending = 1'b1;
+            bist_header_cycle = cycle;
+          end
+          default: ;
+        endcase
+      end
+    end
+  endtask
+
+  task automatic observe_readies();
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (!pe_in_ready[e]) continue;
+      if (role[e] == ROLE_OFF && cycle - off_since[e] >= SETTLE_CYCLES)
+        fail($sformatf("pe_in_ready[%0d] high while the element is off", e));
+      if (closing[e] && cycle - closing_since[e] >= SETTLE_CYCLES)
+        fail($sformatf("pe_in_ready[%0d] high while closed for a MODE change", e));
+    end
+  endtask
+
+  task automatic observe_status_probe();
+    if (probe_element < 0) return;
+    probe_closed[closing[probe_element]] = 1'b1;
+    probe_stores_done[stores_done(probe_element)] = 1'b1;
+    probe_modes[mode_applied[probe_element][2:0]] = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (errors >= ERROR_LIMIT) begin
+      $display("[%0d] stopping after %0d errors", cycle, errors);
+      finish_run();
+    end
+    if (cycle >= WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+      finish_run();
+    end
+
+    // reset sequencing
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 1) fall_cycle = cycle;
+      if (reset_edges == RESET_EDGES) begin
+        checks_on = 1'b1;
+        wipe_state();
+      end
+    end else if (reset_edges > 0) begin
+      rise_cycle = cycle;
+      reset_edges = 0;
+    end
+
+    // responses that the design must drop
+    if (checks_on) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < BANKS; b++) begin
+        if (!l1_rsp_valid[b]) continue;
+        if (!rst_n || rise_cycle < fall_cycle) continue;
+        if (cycle - rise_cycle <= LATE_DROP_WINDOW + 2) stale_answers_all++;
+        if (cycle - rise_cycle >= 3 && cycle - rise_cycle <= LATE_DROP_WINDOW - 4) stale_answers_inside++;
+      end
+    end
+
+    if (checks_on) begin
+      if (!rst_n && reset_edges >= RESET_EDGES) begin
+        if (cfg_in_ready) fail("cfg_in_ready high in reset");
+        if (l1_req_valid != '0) fail($sformatf("l1_req_valid %h in reset", l1_req_valid));
+        if (pe_out_valid != '0) fail($sformatf("pe_out_valid %h in reset", pe_out_valid));
+        if (pe_in_ready != '0) fail($sformatf("pe_in_ready %h in reset", pe_in_ready));
+        observe_responses();
+        last_out_valid = '0;
+        last_out_transfer = '0;
+        last_req_waiting = '0;
+      end else begin
+        if (rst_n && cycle - rise_cycle < LATE_DROP_WINDOW && pe_in_ready != '0)
+          fail($sformatf("pe_in_ready %h %0d cycles after reset", pe_in_ready, cycle - rise_cycle));
+        // The top registers rst_n once, so its configuration port leaves reset an edge before the partitions.
+        if (rst_n && cycle - rise_cycle < RESET_TAIL && cfg_in_ready) fail("cfg_in_ready high before reset ends");
+        if (rst_n && cycle - rise_cycle <= RESET_TAIL) begin
+          if (l1_req_valid != '0) fail($sformatf("l1_req_valid %h before reset ends", l1_req_valid));
+          if (pe_out_valid != '0) fail($sformatf("pe_out_valid %h before reset ends", pe_out_valid));
+        end
+        test_mode_edges = test_mode ? test_mode_edges + 1 : 0;
+        if (test_mode_edges > RESET_TAIL && (l1_req_valid != '0 || pe_out_valid != '0))
+          fail($sformatf("l1_req_valid %h, pe_out_valid %h with test_mode high", l1_req_valid, pe_out_valid));
+        observe_configuration();
+        observe_outputs();
+        observe_requests();
+        observe_responses();
+        observe_inputs();
+        observe_readies();
+        observe_status_probe();
+        if (!rst_n) begin
+          last_out_valid = '0;
+          last_out_transfer = '0;
+        end else begin
+          last_out_valid = pe_out_valid;
+          last_out_transfer = pe_out_valid & pe_out_ready;
+          last_out_data = pe_out_data;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // configuration port
+
+  task automatic cfg_send(input logic [31:0] word);
+    cfg_words.push_back(word);
+    while (cfg_words.size() > 0) @(posedge clk);
+  endtask
+
+  task automatic cfg_write(input logic [9:0] address, input logic [31:0] data);
+    cfg_words.push_back({PACKET_WRITE, 20'd0, address});
+    cfg_send(data);
+  endtask
+
+  task automatic wait_reply(input int limit, output logic [31:0] data);
+    int deadline;
+    deadline = cycle + limit;
+    while (reply_queue.size() == 0 && cycle < deadline) @(posedge clk);
+    if (reply_queue.size() == 0) begin
+      fail($sformatf("no reply within %0d cycles", limit));
+      data = '0;
+    end else begin
+      data = reply_queue.pop_front();
+    end
+  endtask
+
+  task automatic serve_read(input logic [9:0] address, output logic [31:0] data);
+    cfg_send({PACKET_READ, 20'd0, address});
+    wait_reply(2000, data);
+  endtask
+
+  task automatic compare_register(input logic [9:0] address, input logic [31:0] value, input logic [31:0] expected, input logic [31:0] fields);
+    if ((value & fields) != (expected & fields))
+      fail($sformatf("register %03h reads %h, expected %h in fields %h", address, value, expected, fields));
+  endtask
+
+  task automatic bist(input logic [31:0] expected);
+    logic [31:0] reply;
+    logic [31:0] result;
+    progress("BIST start");
+    cfg_send({PACKET_BIST, 20'd0, 10'd0});
+    wait_reply(6000, reply);
+    progress($sformatf("BIST reply %h", reply));
+    $display("FIGURE bist_cycles %0d", bist_reply_cycle - bist_header_cycle);
+    if (reply != expected) fail($sformatf("BIST reply %h, the model expects %h", reply, expected));
+    serve_read({STOP_TOP, TOP_BIST_RESULT}, result);
+    if (result != reply) fail($sformatf("TOP_BIST_RESULT %h differs from the BIST reply %h", result, reply));
+  endtask
+
+  function automatic logic [9:0] mode_address(input int e);
+    return {4'(e / 4), 6'(4 * (e % 4))};
+  endfunction
+
+  function automatic logic [9:0] status_address(input int e);
+    return {4'(e / 4), 6'(4 * (e % 4) + 1)};
+  endfunction
+
+  // STATUS must match what the bench saw while the read was under way
+  // The design counts a request from its issue to the return of its
+  // answer to the element, so the count may lead or lag the bench's view
+  // by a few cycles on either path.
+  task automatic serve_probe(input int e);
+    logic [31:0] value;
+    int requests_before;
+    int answers_before;
+    int lowest;
+    int highest;
+    probe_closed = '0;
+    probe_stores_done = '0;
+    probe_modes = '0;
+    probe_element = e;
+    requests_before = requests_total[e];
+    answers_before = answers_total[e];
+    repeat (STATUS_MARGIN) @(posedge clk);
+    serve_read(status_address(e), value);
+    repeat (STATUS_MARGIN) @(posedge clk);
+    probe_element = -1;
+    lowest = requests_before - answers_total[e];
+    if (lowest < 0) lowest = 0;
+    highest = requests_total[e] - answers_before;
+    if (highest > 255) highest = 255;
+    progress($sformatf("STATUS of element %0d: outstanding %0d, closed %0d, stores_done %0d, mode %0d",
+                       e, value[7:0], value[8], value[9], value[18:16]));
+    if (int'(value[7:0]) < lowest || int'(value[7:0]) > highest)
+      fail($sformatf("STATUS of element %0d gives %0d requests outstanding, the bench allows %0d to %0d", e, value[7:0], lowest, highest));
+    if (!probe_closed[value[8]]) fail($sformatf("STATUS of element %0d gives inputs closed %0d", e, value[8]));
+    if (!probe_stores_done[value[9]]) fail($sformatf("STATUS of element %0d gives stores_done %0d", e, value[9]));
+    if (!probe_modes[value[18:16]]) fail($sformatf("STATUS of element %0d gives mode %0d in effect", e, value[18:16]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // vectors
+
+  task automatic load_vectors();
+    string path;
+    path = {"tb/vectors/", test_name, ".hex"};
+    for (int i = 0; i < MAX_RECORDS; i++) records[i] = {8'd0, KIND_END, 160'd0};
+    $readmemh(path, records);
+    record_count = 0;
+    while (record_count < MAX_RECORDS && records[record_count][167:160] != KIND_END) record_count++;
+    if (record_count == 0) fail($sformatf("no vectors in %s", path));
+    progress($sformatf("%0d records from %s", record_count, path));
+  endtask
+
+  function automatic int record_phase(input int i);
+    return int'(records[i][175:168]);
+  endfunction
+
+  function automatic logic [7:0] record_kind(input int i);
+    return records[i][167:160];
+  endfunction
+
+  function automatic int record_index(input int i);
+    return int'(records[i][159:144]);
+  endfunction
+
+  task automatic serve_apply(input int phase);
+    logic wrote;
+    logic [31:0] value;
+    wrote = 1'b0;
+    for (int i = 0; i < record_count; i++) begin
+      if (record_phase(i) != phase) continue;
+      case (record_kind(i))
+        KIND_WRITE: begin
+          cfg_write(10'(record_index(i)), records[i][95:64]);
+          wrote = 1'b1;
+        end
+        KIND_READ: begin
+          serve_read(10'(record_index(i)), value);
+          compare_register(10'(record_index(i)), value, records[i][31:0], records[i][95:64]);
+        end
+        KIND_BIST: bist(records[i][31:0]);
+        default: ;
+      endcase
+    end
+    // a later read returns only after every earlier write has reached its register
+    if (wrote) begin
+      serve_read({STOP_TOP, TOP_ID}, value);
+      compare_register({STOP_TOP, TOP_ID}, value, TOP_ID_VALUE, '1);
+    end
+  endtask
+
+  task automatic load_streams(input int phase);
+    int e;
+    int k;
+    for (int i = 0; i < record_count; i++) begin
+      if (record_phase(i) != phase) continue;
+      e = record_index(i) % ELEMENTS;
+      case (record_kind(i))
+        KIND_ITERATION: begin
+          k = expect_count[e];
+          expect_word[e][k] = records[i][63:0];
+          expect_tag[e][k] = records[i][143:128];
+          alternate_valid[e][k] = 1'b0;
+          expect_count[e]++;
+          if (preoffered[e]) begin
+            preoffered[e] = 1'b0;
+            pushed_count[e]++;
+          end else begin
+            stock[e].push_back(records[i][127:64]);
+          end
+        end
+        KIND_ALTERNATE: begin
+          expect_alternate[e][expect_count[e] - 1] = records[i][63:0];
+          alternate_valid[e][expect_count[e] - 1] = 1'b1;
+        end
+        KIND_START: start_delay[e] = int'(records[i][127:64]);
+        default: ;
+      endcase
+    end
+  endtask
+
+  // hand words from the stock to the PE driver
+  task automatic give(input int e, input int count);
+    pe_start[e] = cycle + start_delay[e];
+    start_delay[e] = 0;
+    for (int n = 0; (count < 0 || n < count) && stock[e].size() > 0; n++) begin
+      pe_queue[e].push_back(stock[e].pop_front());
+      pushed_count[e]++;
+    end
+  endtask
+
+  task automatic give_all();
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) give(e, -1);
+  endtask
+
+  // offer an element's first word of a later phase before its MODE is written
+  task automatic preoffer(input int phase, input int e);
+    for (int i = 0; i < record_count; i++) begin
+      if (record_phase(i) == phase && record_kind(i) == KIND_ITERATION && record_index(i) == e) begin
+        pe_queue[e].push_back(records[i][127:64]);
+        pe_start[e] = 0;
+        preoffered[e] = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("phase %0d has no word for element %0d", phase, e));
+  endtask
+
+  function automatic logic element_done(input int e);
+    if (pe_queue[e].size() > 0) return 1'b0;
+    if (in_count[e] < pushed_count[e]) return 1'b0;
+    if (releases_to_pe(e)) return transfer_count[e] >= pushed_count[e];
+    if (role[e] == ROLE_STORE_ADDRESS) return answered_stores[e] >= pushed_count[e] && in_count[e + 1] >= in_count[e];
+    return 1'b1;
+  endfunction
+
+  task automatic serve_wait(input int limit, input string what);
+    int deadline;
+    logic done;
+    deadline = cycle + limit;
+    do begin
+      @(posedge clk);
+      done = 1'b1;
+      /*verilator unroll_disable*/
+      for (int e = 0; e < ELEMENTS; e++) done &= element_done(e);
+    end while (!done && cycle < deadline);
+    if (!done) begin
+      /*verilator unroll_disable*/
+      for (int e = 0; e < ELEMENTS; e++)
+        if (!element_done(e))
+          fail($sformatf("%s: element %0d (%s) stuck with %0d words given, %0d taken, %0d released, %0d handed over, %0d outstanding",
+                         what, e, role_name(role[e]), pushed_count[e], in_count[e], released_count[e], transfer_count[e], outstanding[e]));
+    end else begin
+      progress($sformatf("%s done", what));
+    end
+  endtask
+
+  task automatic run_phase(input int phase, input int limit);
+    progress($sformatf("phase %0d", phase));
+    apply_records(phase);
+    load_streams(phase);
+    give_all();
+    wait_streams(limit, $sformatf("phase %0d", phase));
+  endtask
+
+  task automatic settle(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic set_l1(input int latency_min, input int latency_max, input int ready_mode, input int drop_percent);
+    l1_latency_min = latency_min;
+    l1_latency_max = latency_max;
+    l1_ready_mode = ready_mode;
+    l1_drop_percent = drop_percent;
+  endtask
+
+  task automatic set_pe(input int out_mode, input int drop_percent, input int gap_percent);
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      out_ready_mode[e] = out_mode;
+      out_drop_percent[e] = drop_percent;
+      pe_gap_percent[e] = gap_percent;
+    end
+  endtask
+
+  // the first word of a stream waits only for the wake of its partition
+  task automatic wait_started(input logic [ELEMENTS-1:0] elements);
+    logic started;
+    int offered;
+    offered = cycle;
+    do begin
+      @(posedge clk);
+      started = 1'b1;
+      /*verilator unroll_disable*/
+      for (int e = 0; e < ELEMENTS; e++) if (elements[e] && in_count[e] == 0) started = 1'b0;
+      if (cycle == offered + WAKE_LIMIT && !started)
+        fail($sformatf("elements %h took no word within %0d cycles of the offer", elements & ~taken_mask(), WAKE_LIMIT));
+    end while (!started);
+  endtask
+
+  function automatic logic [ELEMENTS-1:0] taken_mask();
+    logic [ELEMENTS-1:0] mask;
+    for (int e = 0; e < ELEMENTS; e++) mask[e] = in_count[e] > 0;
+    return mask;
+  endfunction
+
+  task automatic open_window();
+    window_requests = 0;
+    window_returns = 0;
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      window_element_requests[e] = 0;
+      window_element_returns[e] = 0;
+      window_element_releases[e] = 0;
+    end
+    window_on = 1'b1;
+  endtask
+
+  function automatic string rate(input int count, input int cycles);
+    return $sformatf("%0.3f", real'(count) / real'(cycles));
+  endfunction
+
+  // a count of zero waits for a reset that is already under way
+  task automatic reset_pulse(input int edges);
+    if (edges > 0) begin
+      progress($sformatf("reset for %0d cycles", edges));
+      reset_countdown = edges;
+    end
+    @(posedge clk);
+    while (!(rst_n && reset_countdown == 0)) @(posedge clk);
+    @(posedge clk);
+    progress("reset released");
+  endtask
+
+  task automatic flush_pe();
+    pe_flush = 1'b1;
+    repeat (2) @(posedge clk);
+    pe_flush = 1'b0;
+  endtask
+
+  task automatic read_awake(input logic [4:0] expected, input string when);
+    logic [31:0] value;
+    cfg_read({STOP_TOP, TOP_AWAKE}, value);
+    progress($sformatf("TOP_AWAKE %02h %s", value[4:0], when));
+    if (value[4:0] != expected) fail($sformatf("TOP_AWAKE %02h %s, expected %02h", value[4:0], when, expected));
+  endtask
+
+  // ------------------------------------------------------------------
+  // command process
+
+  // Long timing tasks run in this one process and the runs call thin
+  // wrappers, because the simulator compiler expands a task at every call.
+  localparam int COMMAND_NONE = 0;
+  localparam int COMMAND_APPLY = 1;
+  localparam int COMMAND_READ = 2;
+  localparam int COMMAND_WAIT = 3;
+  localparam int COMMAND_PROBE = 4;
+
+  int          command = COMMAND_NONE;
+  int          command_argument = 0;
+  string       command_text = "";
+  logic [31:0] command_result = '0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      case (command)
+        COMMAND_APPLY: serve_apply(command_argument);
+        COMMAND_READ: serve_read(10'(command_argument), command_result);
+        COMMAND_WAIT: serve_wait(command_argument, command_text);
+        COMMAND_PROBE: serve_probe(command_argument);
+        default: ;
+      endcase
+      command = COMMAND_NONE;
+    end
+  end
+
+  task automatic issue(input int kind, input int argument);
+    command_argument = argument;
+    command = kind;
+    while (command != COMMAND_NONE) @(posedge clk);
+  endtask
+
+  task automatic apply_records(input int phase);
+    issue(COMMAND_APPLY, phase);
+  endtask
+
+  task automatic cfg_read(input logic [9:0] address, output logic [31:0] data);
+    issue(COMMAND_READ, int'(address));
+    data = command_result;
+  endtask
+
+  task automatic cfg_check(input logic [9:0] address, input logic [31:0] expected, input logic [31:0] fields);
+    logic [31:0] value;
+    cfg_read(address, value);
+    compare_register(address, value, expected, fields);
+  endtask
+
+  task automatic wait_streams(input int limit, input string what);
+    command_text = what;
+    issue(COMMAND_WAIT, limit);
+  endtask
+
+  task automatic status_probe(input int e);
+    issue(COMMAND_PROBE, e);
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  // four quads, sixteen unit-stride streams from one aligned start
+  task automatic test_workload();
+    int window_start;
+    set_l1(16, 16, READY_ALWAYS, 0);
+    progress("phase 1");
+    apply_records(1);
+    load_streams(1);
+    give_all();
+    wait_started('1);
+    settle(150);
+    window_start = cycle;
+    $display("FIGURE window_start_ns %0d", int'($realtime));
+    open_window();
+    settle(1000);
+    window_on = 1'b0;
+    $display("FIGURE window_end_ns %0d", int'($realtime));
+    $display("FIGURE requests_per_cycle %s", rate(window_requests, cycle - window_start));
+    $display("FIGURE returns_per_cycle %s", rate(window_returns, cycle - window_start));
+    wait_streams(3000, "workload");
+  endtask
+
+  // one element alone: rate, latency, one-bank rate, stores
+  task automatic test_single();
+    int window_start;
+    int accesses;
+    set_l1(20, 20, READY_ALWAYS, 0);
+    latency_element = 5;
+    progress("phase 1: element 5 unit stride");
+    apply_records(1);
+    load_streams(1);
+    give_all();
+    wait_started(16'h0020);
+    settle(100);
+    window_start = cycle;
+    open_window();
+    settle(500);
+    window_on = 1'b0;
+    accesses = window_element_requests[5] < window_element_returns[5] ? window_element_requests[5] : window_element_returns[5];
+    progress($sformatf("element 5 made %0d requests and handed over %0d words in %0d cycles",
+                       window_element_requests[5], window_element_returns[5], cycle - window_start));
+    $display("FIGURE element_accesses_per_cycle %s", rate(accesses, cycle - window_start));
+    wait_streams(2000, "unit stride");
+    latency_element = -1;
+
+    progress("phase 2: element 5 on one bank");
+    load_streams(2);
+    give_all();
+    while (in_count[5] <= 700) @(posedge clk);
+    settle(60);
+    window_start = cycle;
+    open_window();
+    settle(450);
+    window_on = 1'b0;
+    $display("FIGURE one_bank_accesses_per_cycle %s", rate(window_element_requests[5], cycle - window_start));
+    if (3 * window_element_requests[5] < 0.96 * (cycle - window_start))
+      fail($sformatf("one-bank stream made %0d requests in %0d cycles, below one in three", window_element_requests[5], cycle - window_start));
+    wait_streams(2000, "one bank");
+
+    progress($sformatf("load latency: %0d forward, %0d back", forward_latency_max, return_latency_max));
+    progress("phase 3: store pair 6/7");
+    latency_element = 6;
+    run_phase(3, 2000);
+    latency_element = -1;
+    progress($sformatf("forward latency with stores: %0d", forward_latency_max));
+    run_phase(4, 2000);
+
+    // two banks answer quad 1 on one edge, so one of the two answers is staged
+    progress("phase 5: elements 4 and 5 answered on the same edge");
+    l1_due_align = 16;
+    return_latency_elements = 16'h0030;
+    apply_records(5);
+    load_streams(5);
+    for (int round = 0; round < 20; round++) begin
+      give(4, 1);
+      give(5, 1);
+      settle(16);
+    end
+    wait_streams(500, "phase 5");
+    return_latency_elements = '0;
+    l1_due_align = 0;
+    progress($sformatf("return latency with staging: %0d", return_latency_max));
+    $display("FIGURE forward_latency_cycles %0d", forward_latency_max);
+    $display("FIGURE return_latency_cycles %0d", return_latency_max);
+  endtask
+
+  // random latency, out-of-order answers, gathers and back-pressure
+  task automatic test_random();
+    set_l1(1, 80, READY_RANDOM, 10);
+    set_pe(READY_RANDOM, 20, 10);
+    run_phase(1, 4000);
+    set_pe(READY_RANDOM, 30, 20);
+    set_l1(1, 80, READY_SINGLE_DROPS, 20);
+    run_phase(2, 6000);
+  endtask
+
+  // chain pairs over 128 tags
+  task automatic test_chain();
+    int window_start;
+    set_l1(90, 90, READY_ALWAYS, 0);
+    progress("phase 1: chain 0/1 with L1 latency 90");
+    apply_records(1);
+    load_streams(1);
+    give_all();
+    wait_started(16'h0001);
+    settle(120);
+    window_start = cycle;
+    open_window();
+    settle(150);
+    window_on = 1'b0;
+    $display("FIGURE chain_accesses_per_cycle %s", rate(window_element_returns[0], cycle - window_start));
+    if (window_element_returns[0] < 0.95 * (cycle - window_start))
+      fail($sformatf("chain 0/1 handed over %0d words in %0d cycles with a round trip under 128", window_element_returns[0], cycle - window_start));
+    wait_streams(3000, "phase 1");
+    set_l1(1, 80, READY_RANDOM, 15);
+    set_pe(READY_RANDOM, 25, 10);
+    run_phase(2, 4000);
+  endtask
+
+  // store align, stores_done, loads after and racing stores
+  task automatic test_store();
+    set_l1(10, 60, READY_ALWAYS, 0);
+    progress("phase 1: store pair 4/5");
+    apply_records(1);
+    load_streams(1);
+    give_all();
+    while (in_count[5] < 30) @(posedge clk);
+    status_probe(4);
+    wait_streams(3000, "phase 1");
+    status_probe(4);
+    run_phase(2, 2000);
+
+    progress("phase 3: loads of element 12 race stores of pair 4/5");
+    set_pe(READY_RANDOM, 20, 0);
+    run_phase(3, 3000);
+    set_pe(READY_ALWAYS, 0, 0);
+
+    progress("phase 4: an address without its data");
+    apply_records(4);
+    load_streams(4);
+    give_all();
+    while (in_count[4] == in_count[5]) @(posedge clk);
+    settle(20);
+    status_probe(4);
+    wait_streams(1000, "phase 4");
+    status_probe(4);
+    run_phase(5, 1000);
+  endtask
+
+  // indirect align pair in quad 3 with followers in other quads
+  task automatic test_indirect();
+    int window_start;
+    int alone;
+    int with_followers;
+    set_l1(30, 30, READY_ALWAYS, 0);
+    for (int phase = 1; phase <= 2; phase++) begin
+      progress($sformatf("phase %0d: indirect pair 12/13%s", phase, phase == 2 ? " with followers 0 and 6" : ""));
+      apply_records(phase);
+      load_streams(phase);
+      give_all();
+      settle(60);
+      window_start = cycle;
+      open_window();
+      settle(200);
+      window_on = 1'b0;
+      if (phase == 1) alone = window_element_releases[12];
+      else with_followers = window_element_releases[12];
+      wait_streams(2000, $sformatf("phase %0d", phase));
+    end
+    $display("FIGURE indirect_iterations_per_cycle %s", rate(with_followers, 200));
+    if (with_followers < 0.9 * alone)
+      fail($sformatf("followers slow the leader pair from %0d to %0d iterations in 200 cycles", alone, with_followers));
+
+    progress("phase 3: random latency, follower 9 starts 100 cycles late");
+    set_l1(5, 60, READY_ALWAYS, 0);
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++) begin
+      out_ready_mode[e] = READY_RANDOM;
+      out_drop_percent[e] = 20;
+    end
+    overtakes = 0;
+    run_phase(3, 4000);
+    progress($sformatf("%0d iterations left the pair ahead of an older one", overtakes));
+  endtask
+
+  // single-cycle ready drops on every port
+  task automatic test_backpressure();
+    logic [31:0] value;
+    set_l1(20, 20, READY_SINGLE_DROPS, 25);
+    set_pe(READY_SINGLE_DROPS, 25, 0);
+    cfg_out_ready_mode = READY_SINGLE_DROPS;
+    cfg_out_drop_percent = 50;
+    progress("phase 1");
+    apply_records(1);
+    load_streams(1);
+    give_all();
+    for (int n = 0; n < 20; n++) begin
+      cfg_check({STOP_TOP, TOP_ID}, TOP_ID_VALUE, '1);
+      cfg_check({STOP_TOP, TOP_FOLLOWERS}, '0, '1);
+    end
+    wait_streams(3000, "phase 1");
+    run_phase(2, 2000);
+  endtask
+
+  // one access at a time, each a cycle later after the last answer than the one before
+  task automatic sleep_trials(input int e, input int offset);
+    for (int trial = 0; trial < 40; trial++) begin
+      int handed;
+      int deadline;
+      repeat ((trial + offset) % 40) @(posedge clk);
+      handed = transfer_count[e];
+      give(e, 1);
+      deadline = cycle + 400;
+      while (transfer_count[e] == handed && cycle < deadline) @(posedge clk);
+      if (transfer_count[e] == handed)
+        fail($sformatf("element %0d: access offered %0d cycles after the last was not answered", e, (trial + offset) % 40));
+    end
+  endtask
+
+  // sleep and wake
+  task automatic test_sleep();
+    set_l1(10, 10, READY_ALWAYS, 0);
+    run_phase(1, 1000);
+    settle(60);
+    read_awake(5'h00, "with the ring idle");
+
+    progress("phase 2: one access at every distance from the last");
+    load_streams(2);
+    fork
+      sleep_trials(1, 0);
+      sleep_trials(6, 10);
+      sleep_trials(11, 20);
+      sleep_trials(12, 30);
+    join
+    wait_streams(400, "phase 2");
+    settle(60);
+
+    progress("phase 3: a response owed while the ring is idle");
+    set_l1(120, 120, READY_ALWAYS, 0);
+    load_streams(3);
+    give_all();
+    settle(70);
+    read_awake(5'h11, "with a load of element 1 at the L1");
+    wait_streams(400, "phase 3");
+    set_l1(10, 10, READY_ALWAYS, 0);
+    settle(60);
+
+    progress("phase 4: a word held on pe_out for 80 cycles");
+    out_ready_mode[6] = READY_HELD_LOW;
+    load_streams(4);
+    give_all();
+    while (!pe_out_valid[6]) @(posedge clk);
+    settle(80);
+    read_awake(5'h12, "with a word waiting on element 6");
+    out_ready_mode[6] = READY_ALWAYS;
+    wait_streams(400, "phase 4");
+    settle(60);
+    read_awake(5'h00, "after the held word");
+  endtask
+
+  // reset in mid-traffic and with the quads asleep
+  task automatic test_reset();
+    logic [31:0] dropped;
+    int deadline;
+    set_l1(100, 100, READY_ALWAYS, 0);
+    progress("phase 1: all elements with L1 latency 100");
+    apply_records(1);
+    load_streams(1);
+    give_all();
+    while (in_count[15] == 0) @(posedge clk);
+    settle(40);
+    progress($sformatf("%0d L1 requests outstanding", l1_outstanding[0] + l1_outstanding[1] + l1_outstanding[2] + l1_outstanding[3]));
+    flush_pe();
+
+    // test_mode holds the requests and outputs back until the reset, as in a scan test
+    progress("test_mode for 20 cycles, then reset");
+    test_mode_request = 1'b1;
+    settle(20);
+    stale_answers_all = 0;
+    stale_answers_inside = 0;
+    reset_countdown = 8;
+    while (reset_edges < RESET_EDGES) @(posedge clk);
+    test_mode_request = 1'b0;
+    preoffer(2, 2);
+    reset_pulse(0);
+    cfg_check({STOP_PORT, PORT_STATUS}, 32'h0, 32'h3);
+    apply_records(2);
+    load_streams(2);
+    deadline = rise_cycle + LATE_DROP_WINDOW + 72;
+    while (in_count[2] == 0 && cycle < deadline) @(posedge clk);
+    if (in_count[2] == 0) fail("element 2 did not take its word within 200 cycles of reset");
+    else progress($sformatf("element 2 took its word %0d cycles after reset", in_cycle[2][0] - rise_cycle));
+    give_all();
+    wait_streams(1000, "phase 2");
+    while (cycle < rise_cycle + LATE_DROP_WINDOW + 12) @(posedge clk);
+    cfg_read({STOP_PORT, PORT_DROPPED}, dropped);
+    progress($sformatf("PORT_DROPPED %0d, the bench delivered %0d to %0d stale responses", dropped[15:0], stale_answers_inside, stale_answers_all));
+    if (stale_answers_inside == 0) fail("no stale response arrived inside the drop window");
+    if (int'(dropped[15:0]) < stale_answers_inside || int'(dropped[15:0]) > stale_answers_all)
+      fail($sformatf("PORT_DROPPED %0d outside %0d to %0d", dropped[15:0], stale_answers_inside, stale_answers_all));
+    settle(30);
+    cfg_check({STOP_PORT, PORT_STATUS}, 32'h1, 32'h3);
+
+    progress("phase 3: reset with the quads asleep");
+    set_l1(10, 10, READY_ALWAYS, 0);
+    run_phase(3, 1000);
+    settle(80);
+    read_awake(5'h00, "before the reset");
+    reset_countdown = RESET_EDGES;
+    while (reset_edges < RESET_EDGES) @(posedge clk);
+    preoffer(4, 5);
+    reset_pulse(0);
+    settle(150);
+    progress("phase 4: element 5 offered its word through the reset, element 13 none");
+    apply_records(4);
+    load_streams(4);
+    give_all();
+    deadline = cycle + WAKE_LIMIT;
+    while (in_count[13] == 0 && cycle < deadline) @(posedge clk);
+    if (in_count[13] == 0) fail($sformatf("element 13 took no word within %0d cycles of its offer", WAKE_LIMIT));
+    wait_streams(1000, "phase 4");
+  endtask
+
+  // register read-back, MODE change with stores in flight, arbiter fairness
+  task automatic test_config();
+    int window_start;
+    int deadline;
+    progress("phase 1: reset values");
+    apply_records(1);
+    progress("phase 2: writes and read-back");
+    apply_records(2);
+    progress("ignored packet");
+    cfg_send({2'd3, 20'd0, 10'd0});
+    cfg_check({STOP_TOP, TOP_ID}, TOP_ID_VALUE, '1);
+
+    progress("phase 3: stores of pair 8/9 with L1 latency 100");
+    set_l1(100, 100, READY_ALWAYS, 0);
+    apply_records(3);
+    load_streams(3);
+    give_all();
+    deadline = cycle + 1000;
+    while (request_floor[8] < 40 && cycle < deadline) @(posedge clk);
+    if (request_floor[8] < 40) fail("store pair 8/9 did not issue its 40 stores");
+    progress("phase 4: element 8 becomes FIFO load with stores in flight");
+    apply_records(4);
+    status_probe(8);
+    load_streams(4);
+    give_all();
+    wait_streams(1000, "phase 4");
+    status_probe(8);
+
+    progress("phase 5: elements 4 and 5 share bank 0");
+    set_l1(20, 20, READY_ALWAYS, 0);
+    apply_records(5);
+    load_streams(5);
+    give_all();
+    settle(60);
+    window_start = cycle;
+    open_window();
+    settle(600);
+    window_on = 1'b0;
+    progress($sformatf("requests in 600 cycles: %0d %0d %0d %0d", window_element_requests[4], window_element_requests[5],
+                       window_element_requests[6], window_element_requests[7]));
+    if (3 * (window_element_requests[4] + window_element_requests[5]) < 0.96 * 600)
+      fail("bank 0 served elements 4 and 5 below one request in three cycles");
+    for (int e = 4; e <= 5; e++)
+      if (window_element_requests[e] < 0.4 * (window_element_requests[4] + window_element_requests[5]))
+        fail($sformatf("element %0d got %0d of %0d bank-0 requests", e, window_element_requests[e], window_element_requests[4] + window_element_requests[5]));
+    for (int e = 6; e <= 7; e++)
+      if (3 * window_element_requests[e] < 0.96 * 600)
+        fail($sformatf("element %0d made %0d requests on its own bank in 600 cycles", e, window_element_requests[e]));
+    wait_streams(3000, "phase 5");
+  endtask
+
+  // BIST, then ordinary traffic
+  task automatic test_bist();
+    pe_queue[3].push_back(64'h0);
+    apply_records(1);
+    flush_pe();
+    run_phase(2, 1000);
+  endtask
+
+  // every mode at once with random timing
+  task automatic test_mixed();
+    set_l1(1, 80, READY_RANDOM, 10);
+    set_pe(READY_RANDOM, 20, 10);
+    cfg_out_ready_mode = READY_RANDOM;
+    cfg_out_drop_percent = 30;
+    run_phase(1, 8000);
+    run_phase(2, 2000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("[0] test %s, clock period %0.3f ns", test_name, period_ns);
+    load_vectors();
+
+    // reset, then let the inputs open
+    while (!(rst_n && reset_countdown == 0)) @(posedge clk);
+    @(posedge clk);
+    while (cycle < rise_cycle + LATE_DROP_WINDOW) @(posedge clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "single": test_single();
+      "random": test_random();
+      "chain": test_chain();
+      "store": test_store();
+      "indirect": test_indirect();
+      "backpressure": test_backpressure();
+      "sleep": test_sleep();
+      "reset": test_reset();
+      "config": test_config();
+      "bist": test_bist();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // drain
+    settle(150);
+    foreach (pending_stale[tag])
+      if (!pending_stale[tag]) fail($sformatf("tag %h still outstanding at the end", tag));
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e++)
+      if (pe_out_valid[e]) fail($sformatf("element %0d still presents a word at the end", e));
+    finish_run();
+  end
+
+endmodule
