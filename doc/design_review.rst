@@ -145,9 +145,63 @@ exist yet or has not passed yet.
        the whole period and leave nothing for 30 ps of uncertainty, skew
        between partitions and OCV.
      - medium
-     - 250 ps on each side and 350 ps of top wire, leaving 150 ps.
+     - 250 ps on each side and 350 ps of top wire, leaving 150 ps. Row B1
+       moves the split towards the receiver.
      - Flat timing with extracted parasitics
      - planned, not yet run
+   * - B1
+     - With 250 ps on each side of a path between partitions, the quad has
+       220 ps after uncertainty to use a returning bank credit, arbitrate and
+       load its 128-bit request register, and the port partition has the same
+       to fan a request's valid bit out to queue entries across its width.
+       The first placement missed by 237 ps and 225 ps (run r01), while the
+       launching side, a flip-flop and an output buffer, used about 80 ps.
+     - medium
+     - The split is 150 ps to launch, 250 ps of top wire and 420 ps to
+       receive, with 180 ps left for uncertainty, skew, OCV and margin. Bank queue entries load their data
+       from registered state, and the quad uses the credit late in its grant.
+     - Placement of every level (run r02), flat timing with extracted
+       parasitics
+     - placement passed (r02), flat timing not yet run
+   * - M1
+     - A store pair that is already idle gets a ``MODE`` write. Its inputs
+       close, both quads raise ``idle`` and go to sleep before the write has
+       taken effect, and nothing wakes them again (deadlock found by the
+       message model).
+     - high
+     - A pending ``MODE`` write keeps its quad from being idle.
+     - ``make model`` (``lsu_messages.m``), ``+test=config``
+     - passed (model)
+   * - M2
+     - The leader pair keeps releasing while the followers read nothing. The
+       stop signal reaches the pick only after the log and stop registers,
+       so with a stop level of "the log path's depth" the tag FIFO overflows
+       (cycle model counterexample).
+     - high
+     - The stop level is at least the number of log-path registers plus the
+       stop-path registers plus one. At 8 free entries the design allows at
+       most five registers on the log path, and it has three.
+     - ``make model`` (``lsu_pick.m``), ``+test=indirect`` (followers
+       holding their credits)
+     - passed (model)
+   * - T1
+     - The two-entry input skid lets an element accept two words beyond the
+       64 that hold a tag, so a PE that counts on 64 sees 66 (found by the
+       testbench).
+     - low
+     - The interface states that a word takes its tag when it leaves the
+       skid and that an element accepts at most 66 words it has not released.
+     - ``+test=store``, ``+test=indirect``, ``+test=mixed``
+     - passed
+   * - T2
+     - After reset every quad is idle, sleeps after 16 cycles and stops its
+       clock, so the 128-cycle input hold stops counting and ``pe_in_ready``
+       rises about 100 cycles late (found by the testbench).
+     - medium
+     - A quad is not idle while its reset hold counts, in the same way as
+       the port partition during its drain window.
+     - ``+test=single``, ``+test=chain``, ``+test=reset``
+     - passed
    * - S1
      - A PE holds ``pe_out_ready`` low while a word waits in an element's
        output register, and the quad goes to sleep. With its clock stopped

@@ -186,14 +186,16 @@ These rules apply wherever two requests can meet on one address or resource.
   are delivered, and their order is free.
 * A ``MODE`` write to an element closes the inputs of the element and its
   partner (``pe_in_ready`` low) as soon as it reaches the quad, and ``STATUS``
-  shows the inputs closed. Words already in a skid still take tags, and every
-  request that holds a tag still issues, complete stores included. When
-  neither element has a word waiting or an L1 request outstanding, stores
-  included, the write takes effect and clears the tag counters, ready tables
-  and replay queues of both elements. A store half without its partner and
-  data that was returned but not yet released are discarded. A word already in
-  an output register is still handed over. A late store response can therefore
-  never be taken as load data.
+  shows the inputs closed. Words still in a skid, which hold no tag, are
+  discarded. Every request that holds a tag still issues, complete stores
+  included, and the elements keep releasing in the order of their old mode.
+  When neither element has an L1 request outstanding, stores included, the
+  write takes effect and clears the tag counters, ready tables and replay
+  queues of both elements. A store half without its partner and data that
+  was returned but not yet released at that moment are discarded. A word
+  already in an output register is still handed over. A late store response
+  can therefore never be taken as load data. Stop the PE streams of a pair
+  before you change its mode if no accepted word may be lost.
 * A follower that lags by the full depth stalls the leader, as above. A full tag
   FIFO stalls the leader's releases and never drops a tag.
 * Replay tags for a follower in a sleeping quad are held in the tag FIFO until
@@ -241,7 +243,8 @@ Offset Name       Type Reset     Fields
                                  [9] stores_done, [10] idle, [18:16] mode in effect
 ====== ========== ==== ========= ==================================================================
 
-``stores_done`` is 1 when no store that the pair accepted (address or data) is
+The outstanding count covers requests that have left the quad and whose
+response has not yet come back to it. ``stores_done`` is 1 when no store that the pair accepted (address or data) is
 still waiting in the element, in its buffer or for its L1 response. It is read
 on the leader of a store pair. ``idle`` is 1 when the element holds no tag, no
 word in its skid and no word in its output register. The quad's ``idle`` bit

@@ -311,39 +311,53 @@ Timing budgets
 --------------
 
 The external port delays count from the mean clock arrival. A path between
-two partitions has one cycle from register to register, shared as below.
+two partitions has one cycle from register to register. Every partition port
+is driven straight from a register, so the launching side needs little of the
+cycle, and most of it goes to the receiver, which has to use a returning credit
+or a valid bit in the cycle it arrives.
 
 =========================================== ========
 Share of a path between partitions          Budget
 =========================================== ========
-launching partition, clock to pin           250 ps
-top wire and repeaters                      350 ps
-receiving partition, pin to register        250 ps
+launching partition, clock to pin           150 ps
+top wire and repeaters                      250 ps
+receiving partition, pin to register        420 ps
 setup uncertainty                           30 ps
 skew between partitions                     30 ps
 OCV, 5% of one cycle                        50 ps
-remaining margin                            40 ps
+remaining margin                            70 ps
 total                                       1000 ps
 =========================================== ========
 
-Each partition is constrained as if the other side took the rest of the
-cycle, which gives these port delays, input and output alike.
+The first placement used an even split of 250 ps on each side and 350 ps of
+wire. The quad then had 220 ps, after uncertainty, to use a returning bank
+credit and load its 128-bit request register, and missed by 237 ps. The port
+partition missed by 225 ps on the bank queue enables. The launching side of
+every such path is a flip-flop and an output buffer, about 80 ps at SS, so the
+split was moved to the receiver. Each partition's own timing applies the
+30 ps uncertainty again, so its port delays leave 450 ps to the receiver and
+180 ps to the launching side, uncertainty included. The longest top route, from quad 0 to the
+port partition, is about 200 um, which the 250 ps of wire covers with
+repeaters. Flat timing with extracted parasitics confirms the split.
 
-==================== ============== ============ =================
-Boundary             Level          Port delay   Left for the level
-==================== ============== ============ =================
-PE array             top            400 ps       600 ps
-L1 banks             top            450 ps       550 ps
-configuration        top            550 ps       450 ps
-between partitions   each partition 750 ps       250 ps
-PE array             ``lsu_quad``   450 ps       550 ps
-L1 banks             ``lsu_port``   500 ps       500 ps
-==================== ============== ============ =================
+Each partition is constrained as if the other side took the rest of the
+cycle, which gives these port delays.
+
+==================== ============== ============= ============== =================
+Boundary             Level          Input delay   Output delay   Left for the level
+==================== ============== ============= ============== =================
+PE array             top            400 ps        400 ps         600 ps
+L1 banks             top            450 ps        450 ps         550 ps
+configuration        top            550 ps        550 ps         450 ps
+between partitions   each partition 550 ps        820 ps         450 ps in, 180 ps out
+PE array             ``lsu_quad``   450 ps        450 ps         550 ps
+L1 banks             ``lsu_port``   500 ps        500 ps         500 ps
+==================== ============== ============= ============== =================
 
 The quads and the port partition sit against the die edge, and the 50 ps
 between the top's and the partition's port delay covers the port buffers in
-the 3 um edge strip. The same 250 ps rule applies to the top's own logic on
-the tag FIFO, ring and sleep signals. Every
+the 3 um edge strip. The same split applies to the top's own logic on the
+tag FIFO, ring and sleep signals. Every
 path into or out of a macro keeps 50 ps of setup slack in ``func`` with the
 collars in place, and the macro inputs need 50 ps of hold, met with hold
 buffers next to the macro pins.
@@ -458,10 +472,22 @@ Cell counts
 ================ ========================= ================================== ================
 Level            Estimate                  First synthesis                    BUFFER_DEPTH
 ================ ========================= ================================== ================
-``lsu_quad``     21,000                    from first synthesis, in runs/     64 planned
-``lsu_port``     20,000                    from first synthesis, in runs/     64 planned
-``brunig_lsu``   10,000 of its own         from first synthesis, in runs/     64 planned
+``lsu_quad``     21,000                    23,210 (2,751 flops)               64
+``lsu_port``     20,000                    18,584 (3,466 flops)               64
+``brunig_lsu``   10,000 of its own         10,092 (1,079 flops)               64
 ================ ========================= ================================== ================
+
+The counts are ASAP7 cells after the first synthesis with LVT and RVT, buffers
+and ties included, from the flow's ``synth`` stage (run r01 in ``runs/``).
+``BUFFER_DEPTH`` stays at 64. A generic synthesis of the quad at depth 32 gave
+13,419 cells against 18,874 at depth 64, which maps to about 16,500 ASAP7
+cells, 4,500 below the estimate, while depth 64 lies 2,210 above it. Depth 128
+would be larger still. The quad estimate is therefore corrected to about
+23,000 cells, and the ring to about 121,000 cells in all. Note that the
+locked limits give ``cells`` as 42,000 for the quad, 40,000 for the port
+partition and 20,000 for the top, twice the estimates above. The
+size check allows 1.5 times that figure, so it does not hold the design to
+the estimates, and the difference is listed as a pending item.
 
 Pins and tracks
 ~~~~~~~~~~~~~~~

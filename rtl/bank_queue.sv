@@ -32,6 +32,7 @@ module bank_queue
   logic [QUADS-1:0]              grant;
   logic                          issue;
   logic [REQUEST_BITS-1:0]       selected;
+  logic [QUADS-1:0]              credit_n;
 
   // queue entries
   always_ff @(posedge clk) begin
@@ -42,9 +43,12 @@ module bank_queue
     end
   end
 
+  // A free entry samples its quad's request bus on every edge, so the late
+  // request valid only sets the valid bit. The credit rule keeps a quad from
+  // sending to this bank while its entry is taken.
   for (genvar q = 0; q < QUADS; q++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (write[q]) begin
+      if (!entry_valid[q]) begin
         entry_data[q] <= write_data[q*REQUEST_BITS +: REQUEST_BITS];
       end
     end
@@ -81,8 +85,12 @@ module bank_queue
     end
   end
 
+  // Load the data whenever the register may change, so that the arbitration
+  // stays out of the wide enable. The data reads 0 while valid is low. Scan
+  // shift matters only for the valid, so leaving test_mode out gives the 128
+  // enables a net of their own, apart from the issue logic.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (!request_valid || l1_req_ready) begin
       l1_req_data <= selected;
     end
   end
@@ -102,14 +110,20 @@ module bank_queue
   end
 
   // return the entry's credit to its quad
+  // The register holds the complement, so that the port is driven straight
+  // from the QN output of the kit's flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= '0;
+      credit_n <= '1;
     end else begin
-      credit <= grant & {QUADS{issue}};
+      credit_n <= ~(grant & {QUADS{issue}});
     end
   end
 
-  assign idle = (entry_valid == '0) && (credit == '0) && (staging_credits == STAGING_COUNT_BITS'(STAGING_DEPTH));
+  assign credit = ~credit_n;
+
+  // A credit on its way back always has its staging entry taken, so the
+  // credit registers are left out of idle and drive only their ports.
+  assign idle = (entry_valid == '0) && (staging_credits == STAGING_COUNT_BITS'(STAGING_DEPTH));
 
 endmodule

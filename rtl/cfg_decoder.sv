@@ -172,7 +172,24 @@ module cfg_decoder
 
   // start BIST once the ring is open
   assign bist_start = state == STATE_RING && ring_open && op == PACKET_BIST;
-  assign ring_busy = state == STATE_RING || state == STATE_FLIGHT || state == STATE_BIST;
+
+  // Register the ring states one cycle ahead, so that the flag follows the
+  // state exactly but leaves from a flop towards every idle counter. Only
+  // DISPATCH, RING, FLIGHT and BIST lead into a ring state, which keeps the
+  // packet input out of the decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_busy <= 1'b0;
+    end else begin
+      unique case (state)
+        STATE_DISPATCH: ring_busy <= !top_access;
+        STATE_RING: ring_busy <= 1'b1;
+        STATE_FLIGHT: ring_busy <= !ring_return_valid;
+        STATE_BIST: ring_busy <= !bist_result[0];
+        default: ring_busy <= 1'b0;
+      endcase
+    end
+  end
 
   // load the ring output register
   always_ff @(posedge clk) begin

@@ -36,12 +36,16 @@ module clock_root
   end
 
   // collect wake causes
+  // The port partition follows the quads' own wake registers rather than
+  // their causes. The PE valids come from the whole north edge, too far for
+  // one counter in a cycle, and a waking quad needs several cycles before
+  // its first request.
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
       cause[q] = |pe_in_valid[q*QUAD_ELEMENTS +: QUAD_ELEMENTS] | replay_pending[q] | ring_busy;
       quad_running[q] = wake[q] | ~asleep[q];
     end
-    cause[QUADS] = |cause[QUADS-1:0] | |quad_running | ring_busy;
+    cause[QUADS] = |quad_running | ring_busy;
   end
 
   // count idle cycles and drop wake

@@ -65,6 +65,7 @@ module lse_element
   // output stage
   input  logic                         read_issue,
   input  logic                         read_from_partner,
+  input  logic [BUFFER_INDEX_BITS-1:0] read_index,
   input  logic [DATA_BITS-1:0]         own_read_data,
   input  logic [DATA_BITS-1:0]         partner_read_data,
   input  logic                         output_enable,
@@ -101,6 +102,8 @@ module lse_element
   logic                         request_write_slot;
   logic                         request_read_slot;
   logic [1:0]                   request_count;
+  logic [1:0]                   request_count_kept;
+  logic [1:0]                   request_count_taken;
   logic                         request_push;
   logic [ENTRY_BITS-1:0]        allocate_entry;
 
@@ -110,9 +113,19 @@ module lse_element
   logic [REPLAY_INDEX_BITS:0]   replay_count;
   logic                         replay_push;
 
+  logic                         handover;
+  logic                         allocate_held;
+  logic                         allocate_upper;
+
   logic                         pending;
   logic                         pending_from_partner;
-  logic                         output_move;
+  logic [BUFFER_INDEX_BITS-1:0] pending_index;
+  logic [DATA_BITS-1:0]         macro_word;
+  logic                         catch_valid;
+  logic                         catch_load;
+  logic                         catch_from_partner;
+  logic [BUFFER_INDEX_BITS-1:0] catch_index;
+  logic [DATA_BITS-1:0]         catch_data;
 
   // hold the written and the applied mode
   always_ff @(posedge clk) begin
@@ -181,8 +194,18 @@ module lse_element
 
   // Take the next tag only while its entry is free. Loads also need a free
   // request buffer slot, counted from the register so that no grant reaches here.
-  assign allocate = !skid_empty && !input_freeze && entry_free
+  assign allocate = !skid_empty && !input_freeze && entry_free && !allocate_held
                     && ((role_load && (request_count != 2'd2)) || role_write);
+
+  // The table frees an entry when it is picked, but the entry is taken again
+  // only once its word has reached the output register. An element then holds
+  // no more words than its depth and its skid. Chain entries from depth upward
+  // lie in the partner's buffer.
+  assign allocate_upper = role_chain && allocate_pointer[BUFFER_INDEX_BITS];
+  assign allocate_held = (pending && (pending_index == allocate_pointer[BUFFER_INDEX_BITS-1:0])
+                          && (pending_from_partner == allocate_upper))
+                         || (catch_valid && (catch_index == allocate_pointer[BUFFER_INDEX_BITS-1:0])
+                             && (catch_from_partner == allocate_upper));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,23 +228,21 @@ module lse_element
   assign request_address = request_address_slot[request_read_slot];
   assign request_entry = request_entry_slot[request_read_slot];
 
+  // The grant comes late from the credit input, so it selects last.
+  assign request_count_kept = request_push ? request_count + 2'd1 : request_count;
+  assign request_count_taken = request_push ? request_count : request_count - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_count <= 2'd0;
       request_write_slot <= 1'b0;
       request_read_slot <= 1'b0;
     end else begin
-      if (request_push && !request_grant) begin
-        request_count <= request_count + 2'd1;
-      end else if (!request_push && request_grant) begin
-        request_count <= request_count - 2'd1;
-      end
+      request_count <= request_grant ? request_count_taken : request_count_kept;
       if (request_push) begin
         request_write_slot <= !request_write_slot;
       end
-      if (request_grant) begin
-        request_read_slot <= !request_read_slot;
-      end
+      request_read_slot <= request_read_slot ^ request_grant;
     end
   end
 
@@ -318,24 +339,29 @@ module lse_element
     end
   end
 
-  // A word read from the macro waits at the macro output until the output
-  // register can take it, so a new read is issued only when that slot will be free.
+  // Pick only while the macro output or the catch register is free, so that
+  // pe_out_ready reaches no pick. It only loads the output and catch registers.
   assign output_free = !pe_out_valid || pe_out_ready;
-  assign output_move = pending && output_enable;
-  assign output_room = !pending || output_enable;
-  assign read_pending = pending;
+  assign output_room = !(pending && catch_valid);
+  assign read_pending = pending || catch_valid;
+  assign handover = read_pending && output_enable;
+  assign macro_word = pending_from_partner ? partner_read_data : own_read_data;
 
+  // A word waits at the macro output, which holds while the macro is not read,
+  // and then in the catch register until the output register takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_from_partner <= 1'b0;
+      catch_valid <= 1'b0;
       pe_out_valid <= 1'b0;
     end else begin
-      pending <= read_issue || (pending && !output_enable);
-      if (read_issue) begin
-        pending_from_partner <= read_from_partner;
+      pending <= read_issue || (pending && catch_valid && !output_enable);
+      if (catch_valid) begin
+        catch_valid <= pending || !output_enable;
+      end else begin
+        catch_valid <= pending && !output_enable;
       end
-      if (output_move) begin
+      if (handover) begin
         pe_out_valid <= 1'b1;
       end else if (pe_out_ready) begin
         pe_out_valid <= 1'b0;
@@ -344,8 +370,27 @@ module lse_element
   end
 
   always_ff @(posedge clk) begin
-    if (output_move) begin
-      pe_out_data <= pending_from_partner ? partner_read_data : own_read_data;
+    if (read_issue) begin
+      pending_from_partner <= read_from_partner;
+      pending_index <= read_index;
+    end
+  end
+
+  // load the catch register
+  assign catch_load = pending && (!catch_valid || output_enable);
+
+  always_ff @(posedge clk) begin
+    if (catch_load) begin
+      catch_data <= macro_word;
+      catch_index <= pending_index;
+      catch_from_partner <= pending_from_partner;
+    end
+  end
+
+  // load the output register, oldest word first
+  always_ff @(posedge clk) begin
+    if (handover) begin
+      pe_out_data <= catch_valid ? catch_data : macro_word;
     end
   end
 
@@ -361,6 +406,6 @@ module lse_element
   end
 
   assign idle = skid_empty && request_empty && table_empty && (outstanding == 8'd0)
-                && !pe_out_valid && !pending && !replay_head_valid;
+                && !pe_out_valid && !read_pending && !replay_head_valid;
 
 endmodule

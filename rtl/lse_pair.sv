@@ -75,6 +75,9 @@ module lse_pair
   logic                  entry_free [2];
   logic                  allocate [2];
   logic [INDEX_BITS:0]   allocate_pointer [2];
+  logic [INDEX_BITS:0]   allocate_next [2];
+  logic                  chain_upper_next;
+  logic                  partner_taken;
   logic [DATA_BITS-1:0]  allocate_word [2];
   logic                  table_allocate [2];
   logic                  table_allocate_ready [2];
@@ -84,6 +87,7 @@ module lse_pair
   logic [DEPTH-1:0]      fill_decoded;
   logic                  table_release [2];
   logic [DEPTH-1:0]      table_release_select [2];
+  logic [INDEX_BITS-1:0] release_index [2];
   logic [DEPTH-1:0]      table_valid [2];
   logic [DEPTH-1:0]      table_ready [2];
   logic                  release_advance [2];
@@ -123,6 +127,12 @@ module lse_pair
   logic                  chain_upper_allocate;
   logic                  chain_upper_return;
   logic [1:0]            bank [DEPTH];
+  logic                  bank_write;
+  logic [1:0]            bank_word;
+  logic [INDEX_BITS-1:0] store_head_next;
+  logic [INDEX_BITS-1:0] store_after_next;
+  logic [1:0]            store_bank_head;
+  logic [1:0]            store_bank_after;
 
   logic                  mode_apply;
   logic                  drained;
@@ -132,6 +142,14 @@ module lse_pair
   logic [MASK_BITS-1:0]  stored_mask;
   logic                  pick_log_valid;
   logic [INDEX_BITS-1:0] pick_log_index;
+
+  // Entry free after this cycle's release
+  function automatic logic free_after(input logic [DEPTH-1:0] valid,
+                                      input logic release_table,
+                                      input logic [INDEX_BITS-1:0] release_at,
+                                      input logic [INDEX_BITS-1:0] index);
+    return !valid[index] || (release_table && (release_at == index));
+  endfunction
 
   // Roles are decoded from both MODE registers when a change takes effect, so
   // the pick and the buffer muxes start from flops. The leader's mode decides
@@ -197,11 +215,33 @@ module lse_pair
   assign input_open[0] = role_load[0] || role_write[0];
   assign input_open[1] = role_load[1] || role_write[1];
 
-  // check the next entry, chain entries from depth upward lie in the partner
+  // Keep whether the entry at each allocation pointer is free in a register,
+  // taken from the entry that the pointer moves to after this cycle's updates,
+  // so that allocation and the buffer write start from flops. Chain entries
+  // from depth upward lie in the partner, where the leader also allocates.
   assign chain_upper_allocate = chain && allocate_pointer[0][INDEX_BITS];
-  assign entry_free[0] = chain_upper_allocate ? !table_valid[1][allocate_pointer[0][INDEX_BITS-1:0]]
-                                              : !table_valid[0][allocate_pointer[0][INDEX_BITS-1:0]];
-  assign entry_free[1] = !table_valid[1][allocate_pointer[1][INDEX_BITS-1:0]];
+  assign allocate_next[0] = allocate_pointer[0] + (INDEX_BITS+1)'(allocate[0]);
+  assign allocate_next[1] = allocate_pointer[1] + (INDEX_BITS+1)'(allocate[1]);
+  assign chain_upper_next = chain && allocate_next[0][INDEX_BITS];
+  assign partner_taken = allocate[0] && chain_upper_allocate
+                         && (allocate_pointer[0][INDEX_BITS-1:0] == allocate_next[1][INDEX_BITS-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || mode_apply) begin
+      entry_free[0] <= 1'b1;
+      entry_free[1] <= 1'b1;
+    end else begin
+      if (chain_upper_next) begin
+        entry_free[0] <= free_after(table_valid[1], table_release[1], release_index[1],
+                                    allocate_next[0][INDEX_BITS-1:0]);
+      end else begin
+        entry_free[0] <= free_after(table_valid[0], table_release[0], release_index[0],
+                                    allocate_next[0][INDEX_BITS-1:0]);
+      end
+      entry_free[1] <= free_after(table_valid[1], table_release[1], release_index[1],
+                                  allocate_next[1][INDEX_BITS-1:0]) && !partner_taken;
+    end
+  end
 
   assign table_allocate[0] = allocate[0] && !chain_upper_allocate;
   assign table_allocate[1] = allocate[1] || (allocate[0] && chain_upper_allocate);
@@ -222,12 +262,34 @@ module lse_pair
 
   // Bank of each store address, beside the ready table. A free entry at the
   // allocation pointer follows the skid head until it is taken, so the write
-  // does not wait for the allocation decision.
+  // does not wait for the allocation decision. Only store align reads it.
+  assign bank_write = entry_free[0] && !chain_upper_allocate;
+  assign bank_word = allocate_word[0][BANK_LSB +: 2];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (allocate_decoded[0][i] && !table_valid[0][i]) begin
-        bank[i] <= allocate_word[0][BANK_LSB +: 2];
+      if (allocate_decoded[0][i] && bank_write) begin
+        bank[i] <= bank_word;
       end
+    end
+  end
+
+  // Keep the banks of the store head and of the entry behind it in registers,
+  // taken after this cycle's release and write, so that the arbiter starts
+  // from flops.
+  assign store_head_next = release_pointer[0][INDEX_BITS-1:0] + INDEX_BITS'(store_in_flight);
+  assign store_after_next = store_head_next + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (bank_write && (allocate_pointer[0][INDEX_BITS-1:0] == store_head_next)) begin
+      store_bank_head <= bank_word;
+    end else begin
+      store_bank_head <= bank[store_head_next];
+    end
+    if (bank_write && (allocate_pointer[0][INDEX_BITS-1:0] == store_after_next)) begin
+      store_bank_after <= bank_word;
+    end else begin
+      store_bank_after <= bank[store_after_next];
     end
   end
 
@@ -286,6 +348,7 @@ module lse_pair
       .replay_credit        (replay_credit[e]),
       .read_issue           (read_issue[e]),
       .read_from_partner    (read_from_partner[e]),
+      .read_index           (read_address[e]),
       .own_read_data        (read_data[e]),
       .partner_read_data    (read_data[1-e]),
       .output_enable        (output_enable[e]),
@@ -363,6 +426,10 @@ module lse_pair
 
   assign read_from_partner[1] = 1'b0;
 
+  // entries that the pick releases from each table
+  assign release_index[0] = store ? release_pointer[0][INDEX_BITS-1:0] : read_address[0];
+  assign release_index[1] = store ? release_pointer[0][INDEX_BITS-1:0] : read_address[1];
+
   // place the buffers behind their BIST collars
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     logic                  macro_read_enable;
@@ -414,8 +481,7 @@ module lse_pair
 
   // send the store from the two macros
   assign store_valid = pick_store_valid;
-  assign store_bank = store_in_flight ? bank[release_pointer[0][INDEX_BITS-1:0] + 1'b1]
-                                      : bank[release_pointer[0][INDEX_BITS-1:0]];
+  assign store_bank = store_in_flight ? store_bank_after : store_bank_head;
   assign store_entry = ENTRY_BITS'(store_index);
   assign store_address = read_data[0][ADDRESS_BITS-1:0];
 
@@ -425,20 +491,9 @@ module lse_pair
   assign store_mask = (stored_mask == '0) ? '1 : stored_mask;
   assign store_data = read_data[1];
 
-  // log the release order to the tag FIFO
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      log_valid <= 1'b0;
-    end else begin
-      log_valid <= pick_log_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_log_valid) begin
-      log_data <= ENTRY_BITS'(pick_log_index);
-    end
-  end
+  // log the release order to the tag FIFO, registered in the quad
+  assign log_valid = pick_log_valid;
+  assign log_data = ENTRY_BITS'(pick_log_index);
 
   // assemble the status words
   assign stores_done = !store || (skid_empty[0] && skid_empty[1] && table_empty[0] && table_empty[1]
@@ -449,6 +504,6 @@ module lse_pair
                                  changing, outstanding[e]};
   end
 
-  assign idle = element_idle[0] && element_idle[1] && !changing && !log_valid;
+  assign idle = element_idle[0] && element_idle[1] && !changing;
 
 endmodule

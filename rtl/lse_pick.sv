@@ -35,7 +35,7 @@ module lse_pick
   input  logic [BUFFER_DEPTH-1:0]      fill_decoded,
   input  logic                         clear,
 
-  // space at the output registers, tag FIFO and L1
+  // space behind the macro outputs, tag FIFO and L1
   input  logic                         room_leader,
   input  logic                         room_partner,
   input  logic                         log_stop,
@@ -71,11 +71,14 @@ module lse_pick
   logic [INDEX_BITS-1:0] head_leader;
   logic [INDEX_BITS-1:0] head_partner;
   logic [INDEX_BITS-1:0] head_after_leader;
+  logic [INDEX_BITS:0]   release_next_leader;
+  logic [INDEX_BITS-1:0] release_next_partner;
   logic                  chain_upper;
   logic                  head_ready_leader;
   logic                  head_ready_partner;
-  logic                  chain_ready;
   logic                  store_ready;
+  logic [INDEX_BITS:0]   stored_leader;
+  logic [INDEX_BITS:0]   stored_partner;
   logic                  replay_ready_leader;
   logic                  replay_ready_partner;
   logic                  take_leader;
@@ -146,6 +149,14 @@ module lse_pick
     return {|group_any, index};
   endfunction
 
+  // Ready bit of one entry after this cycle's fill
+  function automatic logic ready_after_fill(input logic [DEPTH-1:0] ready,
+                                            input logic fill,
+                                            input logic [INDEX_BITS-1:0] fill_at,
+                                            input logic [INDEX_BITS-1:0] index);
+    return ready[index] || (fill && (fill_at == index));
+  endfunction
+
   function automatic logic [DEPTH-1:0] decode(input logic [INDEX_BITS-1:0] index);
     logic [DEPTH-1:0] one_hot;
     one_hot = '0;
@@ -153,14 +164,36 @@ module lse_pick
     return one_hot;
   endfunction
 
-  // look up the ready bits at the in-order heads
   assign head_leader = release_leader[INDEX_BITS-1:0];
   assign head_partner = release_partner;
   assign chain_upper = release_leader[INDEX_BITS];
 
-  assign head_ready_leader = ready_leader[head_leader];
-  assign head_ready_partner = ready_partner[head_partner];
-  assign chain_ready = chain_upper ? ready_partner[head_leader] : head_ready_leader;
+  // Keep the ready bit at each in-order head in a register, so that the pick
+  // does not wait for a 64-entry look-up. It is taken from the head that the
+  // pointer moves to, with this cycle's fill. The entries behind a head are the
+  // only ones that a pick or a hand-over clears, and load entries are never
+  // ready when they are allocated. A chain head from depth upward lies in the
+  // partner's table.
+  assign release_next_leader = release_leader + (INDEX_BITS+1)'(advance_leader);
+  assign release_next_partner = release_partner + INDEX_BITS'(advance_partner);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head_ready_leader <= 1'b0;
+      head_ready_partner <= 1'b0;
+    end else begin
+      if (chain && release_next_leader[INDEX_BITS]) begin
+        head_ready_leader <= ready_after_fill(ready_partner, fill_partner, fill_index,
+                                              release_next_leader[INDEX_BITS-1:0]);
+      end else begin
+        head_ready_leader <= ready_after_fill(ready_leader, fill_leader, fill_index,
+                                              release_next_leader[INDEX_BITS-1:0]);
+      end
+      head_ready_partner <= ready_after_fill(ready_partner, fill_partner, fill_index, release_next_partner);
+    end
+  end
+
+  // look up the replayed heads
   assign replay_ready_leader = replay_valid_leader && ready_leader[replay_head_leader];
   assign replay_ready_partner = replay_valid_partner && ready_partner[replay_head_partner];
 
@@ -172,7 +205,7 @@ module lse_pick
     end else if (follower_leader) begin
       take_leader = replay_ready_leader;
     end else if (chain) begin
-      take_leader = chain_ready;
+      take_leader = head_ready_leader;
     end
   end
 
@@ -256,10 +289,15 @@ module lse_pick
 
   // A granted store leaves the table on the next edge, from the registered
   // store stage, so that the late grant drives no table flop. Meanwhile the
-  // entry behind it is offered.
+  // entry behind it is offered. Store halves are allocated ready and released
+  // in order, so an entry is complete once both allocation pointers have
+  // passed it, which the pointer distances show without a table look-up.
   assign head_after_leader = head_leader + 1'b1;
   assign store_index = store_in_flight ? head_after_leader : head_leader;
-  assign store_ready = store_in_flight ? candidate[head_after_leader] : candidate[head_leader];
+  assign stored_leader = allocate_leader - release_leader;
+  assign stored_partner = allocate_partner - release_leader;
+  assign store_ready = store_in_flight ? ((stored_leader > 1) && (stored_partner > 1))
+                                       : ((stored_leader != 0) && (stored_partner != 0));
   assign store_valid = store && store_ready;
 
   // select the macro read addresses

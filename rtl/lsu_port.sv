@@ -64,11 +64,14 @@ module lsu_port
   logic [DROPPED_BITS:0]         dropped_sum;
   logic [DROPPED_BITS-1:0]       dropped_count;
   logic [BANKS-1:0]              candidate_valid;
+  logic [BANKS*2-1:0]            candidate_quad;
   logic [BANKS*RESPONSE_BITS-1:0] candidate_data;
 
   logic                          idle_now;
   logic                          quiet;
   logic [1:0]                    sleep_count;
+  logic                          idle_n;
+  logic                          asleep_n;
 
   // partition reset register
   always_ff @(posedge clk) begin
@@ -157,6 +160,7 @@ module lsu_port
       .l1_rsp_data        (l1_rsp_data[b*RESPONSE_BITS +: RESPONSE_BITS]),
       .dropped            (dropped[b]),
       .candidate_valid    (candidate_valid[b]),
+      .candidate_quad     (candidate_quad[b*2 +: 2]),
       .candidate_data     (candidate_data[b*RESPONSE_BITS +: RESPONSE_BITS]),
       .granted            (staging_release[b]),
       .bist_enable        (bist_enable),
@@ -172,6 +176,7 @@ module lsu_port
     .clk             (clk),
     .rst_n           (reset_n),
     .candidate_valid (candidate_valid),
+    .candidate_quad  (candidate_quad),
     .candidate_data  (candidate_data),
     .granted         (staging_release),
     .quad_rsp_valid  (quad_rsp_valid),
@@ -201,16 +206,20 @@ module lsu_port
   end
 
   // idle and sleep handshake
+  // Both outputs are held as complements, so that the ports are driven
+  // straight from the QN output of the kit's flops.
   assign idle_now = !draining && request_idle && (quad_rsp_valid == '0) && !ring_busy && !bist_enable;
   assign quiet = idle_now && (quad_req_valid == '0) && (l1_rsp_valid == '0) && !ring_in_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      idle <= 1'b0;
+      idle_n <= 1'b1;
     end else begin
-      idle <= idle_now;
+      idle_n <= !idle_now;
     end
   end
+
+  assign idle = !idle_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -224,11 +233,13 @@ module lsu_port
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      asleep <= 1'b0;
+      asleep_n <= 1'b1;
     end else begin
-      asleep <= !wake && quiet && (sleep_count == 2'd2);
+      asleep_n <= wake || !quiet || (sleep_count != 2'd2);
     end
   end
+
+  assign asleep = !asleep_n;
 
   // Scan chains are stitched in the netlist, so the RTL passes them through.
   assign scan_out = scan_in;

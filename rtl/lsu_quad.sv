@@ -55,6 +55,7 @@ module lsu_quad
   localparam int HOLD_BITS = $clog2(DRAIN_CYCLES);
 
   logic                         reset_n;
+  logic [1:0]                   quad_index;
   logic                         hold;
   logic [HOLD_BITS-1:0]         hold_count;
   logic                         input_enable;
@@ -112,6 +113,12 @@ module lsu_quad
     reset_n <= rst_n;
   end
 
+  // The top ties the index off. It is registered once, so that the pin has an
+  // ordinary input budget.
+  always_ff @(posedge clk) begin
+    quad_index <= quad_id;
+  end
+
   // Hold the PE inputs closed after reset, because the L1 may still answer
   // requests issued before it for up to DRAIN_CYCLES.
   always_ff @(posedge clk) begin
@@ -134,7 +141,7 @@ module lsu_quad
   ) u_ring_stop (
     .clk                 (clk),
     .rst_n               (reset_n),
-    .stop_id             ({2'b00, quad_id}),
+    .stop_id             ({2'b00, quad_index}),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
     .ring_out_valid      (ring_out_valid),
@@ -239,7 +246,7 @@ module lsu_quad
   quad_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (reset_n),
-    .quad_id         (quad_id),
+    .quad_id         (quad_index),
     .load_valid      (request_valid),
     .load_address    (request_address),
     .load_entry      (request_entry),
@@ -264,15 +271,27 @@ module lsu_quad
     .busy            (arbiter_busy)
   );
 
-  // Only one pair in the ring may log, so the two are merged without priority.
-  assign tag_log_valid = |log_valid;
-  assign tag_log_data = log_valid[1] ? log_data[ENTRY_BITS +: ENTRY_BITS] : log_data[0 +: ENTRY_BITS];
+  // Only one pair in the ring may log, so the two are merged without priority
+  // ahead of the log register.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_log_valid <= 1'b0;
+    end else begin
+      tag_log_valid <= |log_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|log_valid) begin
+      tag_log_data <= log_valid[1] ? log_data[ENTRY_BITS +: ENTRY_BITS] : log_data[0 +: ENTRY_BITS];
+    end
+  end
 
   // report idle
   // The quad stays awake through the hold after reset, because its counter
-  // would stop with the clock.
-  assign idle_now = &pair_idle && !(|pair_changing) && !arbiter_busy && !ring_busy && !bist_enable
-                    && !(|tag_replay_credit) && !hold;
+  // would stop with the clock. The log and replay credit registers need no
+  // check, because the word picked with them keeps its element busy.
+  assign idle_now = &pair_idle && !(|pair_changing) && !arbiter_busy && !ring_busy && !bist_enable && !hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -47,6 +47,9 @@ module quad_arbiter
   logic [CANDIDATES-1:0]        bank_winner [BANKS];
   logic [CANDIDATES-1:0]        bank_last [BANKS];
   logic [BANKS-1:0]             bank_active;
+  logic [BANKS-1:0]             bank_store;
+  logic [BANKS-1:0]             bank_held;
+  logic [BANKS-1:0]             bank_waiting;
   logic [QUAD_ELEMENTS-1:0]     load_request [BANKS];
   logic [CANDIDATES-1:0]        first_load [BANKS];
   logic [BANKS-1:0]             credit_available;
@@ -64,14 +67,14 @@ module quad_arbiter
   logic [ADDRESS_BITS-1:0]      load_request_address;
   logic [ENTRY_BITS-1:0]        load_request_entry;
   logic [1:0]                   load_request_element;
+  logic                         load_request_valid;
 
   logic                         store_stage_valid;
+  logic [ENTRY_BITS-1:0]        winner_store_entry [BANKS];
+  logic [ENTRY_BITS-1:0]        granted_store_entry;
   logic                         store_stage_pair;
   logic [ENTRY_BITS-1:0]        store_stage_entry;
   logic [REQUEST_BITS-1:0]      request_next;
-
-  logic                         return_register_valid;
-  logic [1:0]                   return_element;
 
   // Round robin among the set bits of request, starting after the one-hot
   // last. The order masks depend on last alone, so request passes two gates.
@@ -134,13 +137,25 @@ module quad_arbiter
       end
     end
 
-    // select this bank's load fields ahead of the late bank choice
+    assign bank_store[b] = |bank_winner[b][QUAD_ELEMENTS +: 2];
+
+    always_comb begin
+      winner_store_entry[b] = '0;
+      if (bank_winner[b][QUAD_ELEMENTS]) begin
+        winner_store_entry[b] = store_entry[0 +: ENTRY_BITS];
+      end else if (bank_winner[b][QUAD_ELEMENTS+1]) begin
+        winner_store_entry[b] = store_entry[ENTRY_BITS +: ENTRY_BITS];
+      end
+    end
+
+    // Select this bank's load fields ahead of the late bank choice. They stay
+    // zero while the store stage owns the request register.
     always_comb begin
       winner_address[b] = '0;
       winner_entry[b] = '0;
       winner_element[b] = '0;
       for (int e = 0; e < QUAD_ELEMENTS; e++) begin
-        if (first_load[b][e]) begin
+        if (first_load[b][e] && !store_stage_valid) begin
           winner_address[b] = winner_address[b] | load_address[ADDRESS_BITS*e +: ADDRESS_BITS];
           winner_entry[b] = winner_entry[b] | load_entry[ENTRY_BITS*e +: ENTRY_BITS];
           winner_element[b] = winner_element[b] | 2'(e);
@@ -150,9 +165,9 @@ module quad_arbiter
   end
 
   // Round robin over the banks that have a request and a credit. A credit that
-  // returns in this cycle is used at once to keep the loop at three cycles, so
-  // the bank order is decoded from registers and the credit input passes only
-  // a few gates to the grant.
+  // returns in this cycle is used at once to keep the loop at three cycles.
+  // Everything but the credit input is settled from registers first, so the
+  // credit passes only the bank grant and the last level of each mux.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int j = 0; j < BANKS; j++) begin
@@ -166,8 +181,10 @@ module quad_arbiter
     end
   end
 
+  assign bank_held = bank_active & credits;
+  assign bank_waiting = bank_active & ~credits;
   assign credit_available = credits | mem_req_credit;
-  assign bank_ready = bank_active & credit_available;
+  assign bank_ready = bank_held | (bank_waiting & mem_req_credit);
   assign any_grant = |bank_ready;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_grant
@@ -186,11 +203,14 @@ module quad_arbiter
     end
   end
 
+  // spread the bank grant to the candidates
   always_comb begin
     grant = '0;
+    load_request_valid = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_grant[b]) begin
         grant = grant | bank_winner[b];
+        load_request_valid = load_request_valid | !bank_store[b];
       end
     end
   end
@@ -212,45 +232,59 @@ module quad_arbiter
     end
   end
 
-  // track the store stage, the pair reads both macros on the grant edge
+  // Track the store stage, the pair reads both macros on the grant edge. Each
+  // pair gets its own flag, so that the request mux select stays local.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_stage_valid <= 1'b0;
+      store_in_flight <= '0;
     end else begin
       store_stage_valid <= |store_grant;
+      store_in_flight <= store_grant;
+    end
+  end
+
+  // The stage fields load every cycle and count only while the stage is valid.
+  always_comb begin
+    granted_store_entry = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_grant[b]) begin
+        granted_store_entry = granted_store_entry | winner_store_entry[b];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|store_grant) begin
-      store_stage_pair <= store_grant[1];
-      store_stage_entry <= store_grant[1] ? store_entry[ENTRY_BITS +: ENTRY_BITS] : store_entry[0 +: ENTRY_BITS];
-    end
+    store_stage_pair <= store_grant[1];
+    store_stage_entry <= granted_store_entry;
   end
 
-  assign store_in_flight[0] = store_stage_valid && !store_stage_pair;
-  assign store_in_flight[1] = store_stage_valid && store_stage_pair;
-
-  // load the quad request register
+  // Load the quad request register. The load fields are zero while the store
+  // stage is valid, so they are merged with an OR.
   always_comb begin
     request_next = '0;
+    request_next[REQUEST_TAG_LSB + TAG_QUAD_LSB +: 2] = quad_id;
     if (store_stage_valid) begin
       request_next[REQUEST_ADDRESS_LSB +: ADDRESS_BITS] =
         store_address[ADDRESS_BITS*store_stage_pair +: ADDRESS_BITS];
       request_next[REQUEST_DATA_LSB +: DATA_BITS] = store_data[DATA_BITS*store_stage_pair +: DATA_BITS];
       request_next[REQUEST_MASK_LSB +: MASK_BITS] = store_mask[MASK_BITS*store_stage_pair +: MASK_BITS];
-      request_next[REQUEST_TAG_LSB +: TAG_BITS] = {quad_id, store_stage_pair, 1'b0, store_stage_entry};
-    end else begin
-      request_next[REQUEST_ADDRESS_LSB +: ADDRESS_BITS] = load_request_address;
-      request_next[REQUEST_TAG_LSB +: TAG_BITS] = {quad_id, load_request_element, load_request_entry};
+      request_next[REQUEST_TAG_LSB + TAG_ELEMENT_LSB +: 2] = {store_stage_pair, 1'b0};
+      request_next[REQUEST_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS] = store_stage_entry;
     end
+    request_next[REQUEST_ADDRESS_LSB +: ADDRESS_BITS] =
+      request_next[REQUEST_ADDRESS_LSB +: ADDRESS_BITS] | load_request_address;
+    request_next[REQUEST_TAG_LSB + TAG_ELEMENT_LSB +: 2] =
+      request_next[REQUEST_TAG_LSB + TAG_ELEMENT_LSB +: 2] | load_request_element;
+    request_next[REQUEST_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS] =
+      request_next[REQUEST_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS] | load_request_entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_req_valid <= 1'b0;
     end else begin
-      mem_req_valid <= (any_grant && !(|store_grant)) || store_stage_valid;
+      mem_req_valid <= load_request_valid || store_stage_valid;
     end
   end
 
@@ -258,32 +292,36 @@ module quad_arbiter
     mem_req_data <= request_next;
   end
 
-  // count requests on their way to the L1
-  for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_issued
-    assign issued[e] = mem_req_valid && (mem_req_data[REQUEST_TAG_LSB + TAG_ELEMENT_LSB +: 2] == 2'(e));
-  end
-
-  // capture the quad return register
+  // Count requests on their way to the L1. The element is kept one-hot beside
+  // the request register, so that the port flops drive nothing else.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_register_valid <= 1'b0;
+      issued <= '0;
     end else begin
-      return_register_valid <= mem_rsp_valid;
+      for (int e = 0; e < QUAD_ELEMENTS; e++) begin
+        issued[e] <= load_grant[e] || ((e % 2 == 0) && store_in_flight[e / 2]);
+      end
     end
   end
 
-  // The quad field is not kept, because the port partition returns only this
-  // quad's responses here.
+  // Capture the quad return register with the element decoded, so that the
+  // table fills start from flops. The quad field is not kept, because the port
+  // partition returns only this quad's responses here.
   always_ff @(posedge clk) begin
-    return_element <= mem_rsp_data[RESPONSE_TAG_LSB + TAG_ELEMENT_LSB +: 2];
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      for (int e = 0; e < QUAD_ELEMENTS; e++) begin
+        return_valid[e] <= mem_rsp_valid && (mem_rsp_data[RESPONSE_TAG_LSB + TAG_ELEMENT_LSB +: 2] == 2'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     return_entry <= mem_rsp_data[RESPONSE_TAG_LSB + TAG_ENTRY_LSB +: ENTRY_BITS];
     return_data <= mem_rsp_data[RESPONSE_DATA_LSB +: DATA_BITS];
   end
 
-  for (genvar e = 0; e < QUAD_ELEMENTS; e++) begin : g_return
-    assign return_valid[e] = return_register_valid && (return_element == 2'(e));
-  end
-
-  assign busy = mem_req_valid || store_stage_valid || return_register_valid || (credits != '1);
+  assign busy = (|issued) || store_stage_valid || (|return_valid) || (credits != '1);
 
 endmodule

@@ -8,6 +8,7 @@ module return_crossbar
 
   // one candidate per bank
   input  logic [BANKS-1:0]               candidate_valid,
+  input  logic [BANKS*2-1:0]             candidate_quad,
   input  logic [BANKS*RESPONSE_BITS-1:0] candidate_data,
   output logic [BANKS-1:0]               granted,
 
@@ -16,13 +17,9 @@ module return_crossbar
   output logic [QUADS*RESPONSE_BITS-1:0] quad_rsp_data
 );
 
-  logic [1:0]       candidate_quad [BANKS];
-  logic [BANKS-1:0] quad_grant [QUADS];
-
-  // decode the destination quad from the tag
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign candidate_quad[b] = candidate_data[b*RESPONSE_BITS + RESPONSE_TAG_LSB + TAG_QUAD_LSB +: 2];
-  end
+  logic [BANKS-1:0]         quad_grant [QUADS];
+  logic [QUADS-1:0]         return_valid_n;
+  logic [RESPONSE_BITS-1:0] return_data_n [QUADS];
 
   for (genvar q = 0; q < QUADS; q++) begin : g_quad
     logic [BANKS-1:0]         request;
@@ -30,7 +27,7 @@ module return_crossbar
     logic [RESPONSE_BITS-1:0] selected;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_request
-      assign request[b] = candidate_valid[b] && (candidate_quad[b] == 2'(q));
+      assign request[b] = candidate_valid[b] && (candidate_quad[b*2 +: 2] == 2'(q));
     end
 
     assign any = request != '0;
@@ -54,19 +51,23 @@ module return_crossbar
     end
 
     // port return register
+    // The register holds the complement, because the kit's flops have only a
+    // QN output and the port must be driven straight from the flop. The data
+    // is loaded on every edge and reads 0 while valid is low.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        quad_rsp_valid[q] <= 1'b0;
+        return_valid_n[q] <= 1'b1;
       end else begin
-        quad_rsp_valid[q] <= any;
+        return_valid_n[q] <= !any;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (any) begin
-        quad_rsp_data[q*RESPONSE_BITS +: RESPONSE_BITS] <= selected;
-      end
+      return_data_n[q] <= ~selected;
     end
+
+    assign quad_rsp_valid[q] = !return_valid_n[q];
+    assign quad_rsp_data[q*RESPONSE_BITS +: RESPONSE_BITS] = ~return_data_n[q];
   end
 
   // a bank's candidate goes to exactly one quad

@@ -14,13 +14,20 @@ module round_robin
 );
 
   logic [WIDTH-1:0] priority_mask;
-  logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] candidates;
 
   // prefer requests above the last winner, then wrap
-  assign masked = request & priority_mask;
-  assign candidates = (masked != '0) ? masked : request;
-  assign grant = candidates & (~candidates + WIDTH'(1));
+  // A request wins when no request ahead of it is set. The order comes from
+  // the mask register alone, so a request passes two gates to the grant.
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      grant[i] = request[i];
+      for (int j = 0; j < WIDTH; j++) begin
+        if (j != i && request[j] && ((priority_mask[j] && !priority_mask[i]) || (priority_mask[j] == priority_mask[i] && j < i))) begin
+          grant[i] = 1'b0;
+        end
+      end
+    end
+  end
 
   // move the priority past the winner
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module staging_buffer
 
   // offer to the return crossbar
   output logic                         candidate_valid,
+  output logic [1:0]                   candidate_quad,
   output logic [RESPONSE_BITS-1:0]     candidate_data,
   input  logic                         granted,
 
@@ -35,6 +36,9 @@ module staging_buffer
   logic [STAGING_INDEX_BITS-1:0] read_pointer;
   logic [STAGING_COUNT_BITS-1:0] stored;
   logic                          head_valid;
+  logic [1:0]                    entry_quad [STAGING_DEPTH];
+  logic [1:0]                    head_quad;
+  logic [1:0]                    response_quad;
   logic                          empty;
   logic                          bypass;
   logic                          take;
@@ -61,10 +65,12 @@ module staging_buffer
 
   assign response_live = response_valid && !drop;
   assign dropped = response_valid && drop;
+  assign response_quad = response_data[RESPONSE_TAG_LSB + TAG_QUAD_LSB +: 2];
 
   // offer the staged head, or the new response when nothing is staged
   assign empty = (stored == '0) && !head_valid;
   assign candidate_valid = head_valid || (empty && response_live);
+  assign candidate_quad = head_valid ? head_quad : response_quad;
   assign candidate_data = head_valid ? head_word[RESPONSE_BITS-1:0] : response_data;
 
   assign bypass = granted && !head_valid;
@@ -111,6 +117,23 @@ module staging_buffer
     end
   end
 
+  // Every live response is written at the write pointer, which is always a
+  // free entry, so that the write enables do not wait for the return
+  // arbitration. Only a staged response moves the pointer on.
+  // Each entry's quad is kept in flops as well, because the return arbiters
+  // cannot wait for the macro read data within the cycle.
+  always_ff @(posedge clk) begin
+    if (response_live) begin
+      entry_quad[write_pointer] <= response_quad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      head_quad <= entry_quad[read_pointer];
+    end
+  end
+
   // two macros side by side, upper bits of the second unused
   assign write_word = WORD_BITS'(response_data);
 
@@ -137,7 +160,7 @@ module staging_buffer
       .bist_value          (bist_value),
       .read_enable         (read),
       .read_address        (read_pointer),
-      .write_enable        (write),
+      .write_enable        (response_live),
       .write_address       (write_pointer),
       .write_data          (write_word[k*STAGING_WORD_BITS +: STAGING_WORD_BITS]),
       .write_mask          ('1),

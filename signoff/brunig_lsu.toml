@@ -26,8 +26,53 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.sv"]
 
+# hardened partitions, timed by the views that the flow writes from their placed databases
+
+[[macro]]
+name = "lsu_quad"
+lef = "build/lsu_quad/abstract/lsu_quad.lef"
+gds = "build/lsu_quad/final.gds"
+lib = { slow = "build/lsu_quad/abstract/lsu_quad_ss.lib", typical = "build/lsu_quad/abstract/lsu_quad_tt.lib", fast = "build/lsu_quad/abstract/lsu_quad_ff.lib" }
+
+[[macro]]
+name = "lsu_port"
+lef = "build/lsu_port/abstract/lsu_port.lef"
+gds = "build/lsu_port/final.gds"
+lib = { slow = "build/lsu_port/abstract/lsu_port_ss.lib", typical = "build/lsu_port/abstract/lsu_port_tt.lib", fast = "build/lsu_port/abstract/lsu_port_ff.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# ports that the specification's limits leave open
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

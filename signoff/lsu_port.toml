@@ -32,7 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# port budgets: L1 ports carry the top's 450 ps plus about 50 ps of top wire, partition-to-partition ports leave 250 ps inside
+# port budgets
+# Partition ports are driven straight from registers, so a sender needs at most
+# 180 ps and the top wire 250 ps, which leaves the receiver 450 ps and 120 ps
+# of margin. PE and L1 ports carry the top's budget plus about 50 ps of wire.
+
 [[timing.port]]
 name = "l1_*"
 modes = ["func", "bist"]
@@ -44,15 +48,65 @@ load_ff = 5
 [[timing.port]]
 name = "quad_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.82]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "wake"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "idle"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "asleep"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -48,28 +48,30 @@ set_output_delay {*}$outside -max 450 $pe_outputs
 set_output_delay {*}$outside -min 0 $pe_outputs
 
 # Port partition and tag FIFO
-# A path between partitions leaves 250 ps inside each of them.
+# Partition ports are driven straight from registers, so a sender needs at
+# most 180 ps with its uncertainty and the top wire 250 ps. The receiver keeps
+# 450 ps with its uncertainty, and 120 ps remain for skew and OCV.
 set link_inputs [get_ports {mem_req_credit* mem_rsp_* tag_log_stop tag_replay_valid* tag_replay_data*}]
 set link_outputs [get_ports {mem_req_valid mem_req_data* tag_log_valid tag_log_data* tag_replay_credit*}]
-set_input_delay {*}$outside -max 750 $link_inputs
+set_input_delay {*}$outside -max 550 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 750 $link_outputs
+set_output_delay {*}$outside -max 820 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Configuration ring
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
-set_input_delay {*}$outside -max 750 $ring_inputs
+set_input_delay {*}$outside -max 550 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
-set_output_delay {*}$outside -max 750 $ring_outputs
+set_output_delay {*}$outside -max 820 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
-# Clock root, reset and sleep handshake
+# Clock root, reset, sleep handshake and quad index
 set control_inputs [get_ports {rst_n wake quad_id* test_mode scan_en}]
 set control_outputs [get_ports {idle asleep}]
-set_input_delay {*}$outside -max 750 $control_inputs
+set_input_delay {*}$outside -max 550 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 750 $control_outputs
+set_output_delay {*}$outside -max 820 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
 # Scan chains

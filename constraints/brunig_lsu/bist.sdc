@@ -1,0 +1,4 @@
+# Top level, bist mode
+
+set mode bist
+source constraints/brunig_lsu/brunig_lsu.sdc

@@ -1,0 +1,4 @@
+# Top level, shift mode
+
+set mode shift
+source constraints/brunig_lsu/brunig_lsu.sdc

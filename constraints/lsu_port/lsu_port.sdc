@@ -1,0 +1,82 @@
+# Port partition constraints
+
+# Clock
+set period [dict get {func 1000 bist 1000 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Test ports
+# Scan is off in the at-speed modes and on in shift.
+set scan_state [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $scan_state [get_ports {test_mode scan_en}]
+
+# BIST enable register of the ring stop
+# The register drives its QN pin, so QN high holds BIST off in func and low
+# holds it on in bist. Shift leaves it free, since it sits in a chain.
+if {$mode ne "shift"} {
+    set_case_analysis [expr {$mode eq "func" ? 1 : 0}] [get_pins {u_ring_stop.bist_enable_reg/QN}]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Register files
+# The macros have only a typical view, so they carry 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+# The driver is left out when the block's timing model is written, because
+# write_timing_model would count it into every arc.
+if {![info exists timing_model] || !$timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# L1 bank ports
+# The top's 450 ps budget plus about 50 ps of top wiring.
+set l1_inputs [get_ports {l1_req_ready* l1_rsp_*}]
+set l1_outputs [get_ports {l1_req_valid* l1_req_data*}]
+set_input_delay {*}$outside -max 500 $l1_inputs
+set_input_delay {*}$outside -min 0 $l1_inputs
+set_output_delay {*}$outside -max 500 $l1_outputs
+set_output_delay {*}$outside -min 0 $l1_outputs
+
+# Quads
+# Partition ports are driven straight from registers, so a sender needs at
+# most 180 ps with its uncertainty and the top wire 250 ps. The receiver keeps
+# 450 ps with its uncertainty, and 120 ps remain for skew and OCV.
+set quad_inputs [get_ports {quad_req_valid* quad_req_data*}]
+set quad_outputs [get_ports {quad_req_credit* quad_rsp_*}]
+set_input_delay {*}$outside -max 550 $quad_inputs
+set_input_delay {*}$outside -min 0 $quad_inputs
+set_output_delay {*}$outside -max 820 $quad_outputs
+set_output_delay {*}$outside -min 0 $quad_outputs
+
+# Configuration ring
+set ring_inputs [get_ports {ring_in_*}]
+set ring_outputs [get_ports {ring_out_*}]
+set_input_delay {*}$outside -max 550 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 820 $ring_outputs
+set_output_delay {*}$outside -min 0 $ring_outputs
+
+# Clock root, reset and sleep handshake
+set control_inputs [get_ports {rst_n wake test_mode scan_en}]
+set control_outputs [get_ports {idle asleep}]
+set_input_delay {*}$outside -max 550 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 820 $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+
+# Scan chains
+# The top's 300 ps budget plus about 50 ps of top wiring.
+set_input_delay {*}$outside -max 350 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 350 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
