@@ -14,6 +14,10 @@ include flow/flow.mk
 bench:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; done
 
+# constraints before routing, on each level's placed database
+early: ci-flow
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --early build/$$level/8_place.odb -j $(THREADS) --out build/signoff/$$level.early || exit 1; done
+
 mutants:
 	$(SIGNOFF) run signoff/brunig_lsu.toml --only mutants --out build/signoff/brunig_lsu.mutants
 

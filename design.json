@@ -78,7 +78,9 @@
   },
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "lsu_quad",
+    "lsu_port"
   ],
   "flow": {
     "config": "flow/flow.mk",

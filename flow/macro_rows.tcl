@@ -1,4 +1,4 @@
-# Macro placement helpers
+# Macro placement procedures
 
 # Instances of a master, in natural order of their names
 proc instances_of {master_name} {

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Names of the bits from..to of a port bus, in order; every bit must exist
 proc port_bits {bus {from ""} {to ""}} {

@@ -4,10 +4,24 @@
 Writes the SHA-256 of the named files (and of earlier stamps among them) to
 the stamp file, and leaves the stamp untouched when the digest is unchanged,
 so make rebuilds a stage only when the content of its inputs changes.
+An input written FILE#Section counts only the lines under the comment
+header "# Section" of that file, up to the next header.
 """
 import hashlib
 import pathlib
 import sys
+
+
+def section_text(text, section, file_name):
+    lines = text.splitlines()
+    header = f"# {section}"
+    if header not in lines:
+        sys.exit(f"stamp.py: no section {section} in {file_name}")
+    start = lines.index(header)
+    end = start + 1
+    while end < len(lines) and not (lines[end].startswith("# ") and end > 0 and lines[end - 1] == ""):
+        end += 1
+    return "\n".join(lines[start:end])
 
 
 def main():
@@ -16,11 +30,15 @@ def main():
     stamp = pathlib.Path(sys.argv[1])
     digest = hashlib.sha256()
     for name in sys.argv[2:]:
-        path = pathlib.Path(name)
+        file_name, _, section = name.partition("#")
+        path = pathlib.Path(file_name)
         if not path.is_file():
-            sys.exit(f"stamp.py: missing input {name}")
+            sys.exit(f"stamp.py: missing input {file_name}")
+        content = path.read_bytes()
+        if section:
+            content = section_text(content.decode(), section, file_name).encode()
         digest.update(name.encode() + b"\0")
-        digest.update(path.read_bytes())
+        digest.update(content)
     text = digest.hexdigest() + "\n"
     if stamp.is_file() and stamp.read_text() == text:
         return

@@ -3,3 +3,51 @@
 # Synthesis
 set synth_clock_period_ps 1000
 set synth_black_boxes {}
+set partition_masters {}
+
+# Floorplan
+# The core is sized for 54% utilisation once the block is routed. The
+# synthesised cells grow by 16% in repair (the middle of the 8 to 24% seen
+# on ASAP7 blocks of this size) and 3% for the clock tree, every flop grows
+# to its SDFH twin, and each macro input gets two hold buffers. Taps are
+# counted from their pitch. The partition lies under the row of quads
+# between the top's corner regions, which fixes the 41 to 170 shape.
+set target_utilisation 0.54
+set repair_growth 0.16
+set clock_tree_growth 0.03
+set hold_buffers_per_macro_input 2
+set hold_buffer BUFx2_ASAP7_75t_R
+set core_aspect [expr {41.0 / 170.0}]
+set core_margin 1.08
+set die_step_x 4.32
+set die_step_y 1.08
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_step_tracks 2
+
+# Macros
+# Facing macros of a bank leave room between their pin edges for the hold
+# buffers of both. The L1 response registers sit below them.
+set pair_gap 6.0
+set staging_clearance 3.24
+set macro_halo 1.08
+set pin_edge_keepout 2.16
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# The M6 straps are the block's power pins. Their 5.4 um pitch is the top's
+# M8 pitch, and every partition is placed on that grid.
+set strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_offset 1.35
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_macro_strap_pitch 2.16
+
+# Placement
+set place_density 0.60
+set routing_layers {M2 M6}

@@ -1,6 +1,7 @@
 # Power grid
 
 source flow/common.tcl
+source flow/macro_rows.tcl
 open_checkpoint $previous_stage
 
 # Connect supplies

@@ -23,6 +23,11 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Repair setup at SS
+# Only LVT and RVT are loaded here, so repair swaps towards LVT and sizes up.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 # Legalise
 detailed_placement
 optimize_mirroring

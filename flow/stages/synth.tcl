@@ -50,7 +50,22 @@ yosys rename -wire -suffix _reg t:*DFF*
 
 # Flatten all but the black boxes
 flatten
-opt -full -purge
+opt -purge
+techmap
+opt -fast -purge
+
+# Drop parameters from partition instances
+# The elaborator hands a black box its module's local parameters, which the
+# partitions' own netlists and abstracts do not have.
+foreach module $synth_black_boxes {
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [tee -q -s result.string dump t:$module]] {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+        setparam -unset $name t:$module
+    }
+}
 
 # Map flip-flops
 set dont_use_args {}

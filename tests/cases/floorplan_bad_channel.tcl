@@ -1,0 +1,45 @@
+# Top level settings with a 12 um channel between quads
+
+# Synthesis
+# The partitions are hardened blocks, read from their abstracts.
+set synth_clock_period_ps 1000
+set synth_black_boxes {lsu_quad lsu_port}
+set partition_masters {lsu_quad lsu_port}
+
+# Floorplan
+# The quads sit in a row along the north edge and the port partition is
+# centred under them. The strip inside each die edge holds the port buffers.
+# Partitions are placed on a 0.432 um step, where the sites (0.054 um) and
+# the M5 tracks (0.048 um) meet, so pins over a partition stay on track.
+# The core stops short of the die edge, so that the straps clear the pins.
+set edge_strip 3.0
+set quad_channel 12.0
+set port_channel 8.0
+set placement_step 0.432
+set row_height 0.27
+set core_margin 0.54
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_step_tracks 2
+
+# Macros
+set macro_halo 0.54
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# M8 straps run over the partitions' M6 straps at the partitions' own 5.4 um
+# pitch, M9 carries the feed points on the 40 um bump grid.
+set strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 5.4
+set m8_strap_width 1.6
+set m9_strap_width 1.6
+set bump_pitch 40.0
+
+# Placement
+set place_density 0.60
+set routing_layers {M2 M7}
