@@ -228,7 +228,8 @@ exist yet or has not passed yet.
        same tag, and the late store response is written as its load data.
      - high
      - A ``MODE`` write closes the inputs of the pair and takes effect only
-       when neither element has an L1 request outstanding, stores included.
+       when neither element has a skid word left to issue or an L1 request
+       outstanding, stores included.
      - ``+test=config`` (mode change with stores in flight),
        ``make model`` (``lsu_messages.m``)
      - not yet run

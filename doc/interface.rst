@@ -186,16 +186,16 @@ These rules apply wherever two requests can meet on one address or resource.
   are delivered, and their order is free.
 * A ``MODE`` write to an element closes the inputs of the element and its
   partner (``pe_in_ready`` low) as soon as it reaches the quad, and ``STATUS``
-  shows the inputs closed. Words still in a skid, which hold no tag, are
-  discarded. Every request that holds a tag still issues, complete stores
-  included, and the elements keep releasing in the order of their old mode.
-  When neither element has an L1 request outstanding, stores included, the
-  write takes effect and clears the tag counters, ready tables and replay
-  queues of both elements. A store half without its partner and data that
-  was returned but not yet released at that moment are discarded. A word
-  already in an output register is still handed over. A late store response
-  can therefore never be taken as load data. Stop the PE streams of a pair
-  before you change its mode if no accepted word may be lost.
+  shows the inputs closed. Words already in a skid still take tags and every
+  request that holds a tag still issues, complete stores included. The
+  elements keep releasing in the order of their old mode while requests are
+  outstanding. Once neither element has a word waiting to issue or an L1
+  request outstanding, stores included, the pair stops releasing and the
+  write takes effect within a few cycles, whatever the PE does. It clears
+  the tag counters, ready tables and replay queues of both elements. A store
+  half without its partner and data that was returned but not yet handed
+  over are discarded. A word already in an output register is still handed
+  over. A late store response can therefore never be taken as load data.
 * A follower that lags by the full depth stalls the leader, as above. A full tag
   FIFO stalls the leader's releases and never drops a tag.
 * Replay tags for a follower in a sleeping quad are held in the tag FIFO until
@@ -287,7 +287,10 @@ restarts every follower at its first entry. Configure the followers and the tag
 FIFO before the leader pair takes its first address. A ``MODE`` write to a follower
 clears its replay queue without returning the replay credits, so write
 ``TOP_TAG_CONTROL`` or ``TOP_FOLLOWERS`` again after changing a follower's
-mode.
+mode. Do the same after changing the mode of the
+leader pair, once its ``STATUS`` no longer shows the inputs closed, because an
+iteration that the leader logs while its write takes effect is discarded with
+the rest of its data.
 
 Macro numbering for BIST: macro ``4q + e`` is the buffer of element e in quad
 q, and macro ``16 + 2b + k`` is staging macro k of bank b.

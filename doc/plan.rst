@@ -592,7 +592,8 @@ These rules were settled after the second review, and each is also stated in
 * A pending replay tag wakes the follower's quad, and the tag FIFO sends to a
   follower only while its quad is awake.
 * A ``MODE`` write closes the inputs of the pair and takes effect only when
-  neither element has an L1 request outstanding, stores included.
+  neither element has a skid word left to issue or an L1 request
+  outstanding, stores included.
 * The quad arbiter keeps a round-robin pointer per bank and grants round robin
   between the banks.
 * The order of requests between different elements is free. A store pair

@@ -35,6 +35,11 @@ class Run:
     def next_phase(self):
         self.phase += 1
 
+    def reset(self):
+        """Every element is off again after a reset."""
+        self.modes = [m.OFF] * m.ELEMENTS
+        self.iterations = [0] * m.ELEMENTS
+
     def record(self, kind, index, value=0, expect=0, tag=0):
         self.records.append((self.phase, kind, index, tag, value & m.WORD_MASK, expect & m.WORD_MASK))
 
@@ -155,6 +160,17 @@ def run_single():
     run.set_mode(5, m.FIFO)
     run.loads(4, stride(0xA_0300_0000, 32, 20))
     run.loads(5, stride(0xA_0300_0008, 32, 20))
+    run.next_phase()
+    run.loads(5, stride(0xA_0400_0000, 8, 300))
+    run.next_phase()
+    region = stride(0xA_0500_0000, 8, 400)
+    run.stores(6, store_pairs(run.random, region))
+    run.next_phase()
+    run.loads(5, region[::7])
+    run.next_phase()
+    all_fifo(run, (12, 13))
+    run.loads(12, stride(0xA_0600_0000, 32, 20))
+    run.loads(13, stride(0xA_0600_0010, 32, 20))
     return run
 
 
@@ -181,6 +197,10 @@ def run_chain():
     run.set_mode(10, m.CHAIN)
     run.loads(0, gathers(run.random, 150))
     run.loads(10, stride(0x5_0100_0008, 8, 100) + gathers(run.random, 150))
+    run.next_phase()
+    run.set_mode(5, m.FIFO)
+    run.loads(0, stride(0x5_0200_0000, 8, 300))
+    run.loads(5, stride(0x5_0300_0000, 8, 200))
     return run
 
 
@@ -210,6 +230,44 @@ def run_store():
     run.store_delay(4, 200)
     run.next_phase()
     run.loads(8, [lone] + racing[:8])
+
+    # every pair position stores, some partners start late
+    run.next_phase()
+    leaders = range(0, 16, 2)
+    for leader in leaders:
+        run.set_mode(leader, m.STORE)
+    written = {}
+    for leader in leaders:
+        addresses = distinct(run.random, 0x6_1000_0000 + leader * 0x10_0000, 4096, 140)
+        run.stores(leader, store_pairs(run.random, addresses))
+        if leader % 4 == 0 or leader == 14:
+            run.store_delay(leader, 150)
+        written[leader] = addresses
+    run.next_phase()
+    all_fifo(run, range(16))
+    for element in range(16):
+        share = written[element & ~1][(element & 1)::2]
+        run.loads(element, share + gathers(run.random, 20))
+
+    # a MODE write to an idle store pair, then quiet
+    run.next_phase()
+    run.set_mode(2, m.STORE)
+    idle_region = stride(0x6_2000_0000, 8, 12)
+    run.stores(2, store_pairs(run.random, idle_region))
+    run.next_phase()
+    run.set_mode(2, m.FIFO)
+    run.next_phase()
+    run.loads(2, idle_region)
+
+    # a MODE write while the L1 holds a store's answer
+    run.next_phase()
+    run.set_mode(10, m.STORE)
+    held = 0x6_3000_0018
+    run.stores(10, [(m.store_address_word(held, 0), run.random.getrandbits(64))])
+    run.next_phase()
+    run.set_mode(10, m.FIFO)
+    run.next_phase()
+    run.loads(10, [held] + stride(0x6_3000_0020, 8, 7))
     return run
 
 
@@ -226,7 +284,7 @@ def run_indirect():
         if 9 in followers:
             run.set_mode(9, m.FOLLOW_LOAD)
             run.loads(9, stride(0x7_0300_0000, 8, count))
-            run.start(9, 100)
+            run.start(9, 500)
         run.write(m.register_address(m.STOP_TOP, 0x02), sum(1 << f for f in followers))
         run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(3, 0))
         run.set_mode(12, m.INDIRECT | m.LOG)
@@ -234,6 +292,44 @@ def run_indirect():
         run.loads(13, distinct(run.random, 0x7_0100_0000 + phase * 0x8_0000, 4096, count))
         run.loads(0, stride(0x7_0200_0000 + phase * 0x8_0000, 8, count))
         run.values(6, [run.random.getrandbits(64) for _ in range(count)])
+
+    # leader on pair 1 of quad 1, followers on both pair positions
+    run.next_phase()
+    run.set_mode(6, m.INDIRECT | m.LOG)
+    run.set_mode(2, m.FOLLOW_LOAD)
+    run.set_mode(11, m.FOLLOW_VALUE)
+    run.write(m.register_address(m.STOP_TOP, 0x02), (1 << 2) | (1 << 11))
+    run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(1, 1))
+    run.loads(6, distinct(run.random, 0x7_2000_0000, 4096, 220))
+    run.loads(7, distinct(run.random, 0x7_2100_0000, 4096, 220))
+    run.loads(2, stride(0x7_2200_0000, 8, 220))
+    run.values(11, [run.random.getrandbits(64) for _ in range(220)])
+
+    # leader on pair 1 of quad 3, followers in quad 0 start late
+    run.next_phase()
+    run.set_mode(14, m.INDIRECT | m.LOG)
+    run.set_mode(0, m.FOLLOW_LOAD)
+    run.set_mode(3, m.FOLLOW_VALUE)
+    run.write(m.register_address(m.STOP_TOP, 0x02), (1 << 0) | (1 << 3))
+    run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(3, 1))
+    run.loads(14, distinct(run.random, 0x7_3000_0000, 4096, 160))
+    run.loads(15, distinct(run.random, 0x7_3100_0000, 4096, 160))
+    run.loads(0, stride(0x7_3200_0000, 8, 160))
+    run.values(3, [run.random.getrandbits(64) for _ in range(160)])
+
+    # leader on pair 1 of quad 0 logs with no followers
+    run.next_phase()
+    run.set_mode(2, m.INDIRECT | m.LOG)
+    run.write(m.register_address(m.STOP_TOP, 0x02), 0)
+    run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(0, 1))
+    run.loads(2, distinct(run.random, 0x7_4000_0000, 4096, 300))
+    run.loads(3, distinct(run.random, 0x7_4100_0000, 4096, 300))
+
+    # pair 6/7 ends two laps and seven entries in, so its allocation pointers rest there
+    run.next_phase()
+    run.set_mode(6, m.INDIRECT)
+    run.loads(6, distinct(run.random, 0x7_5000_0000, 4096, 135))
+    run.loads(7, distinct(run.random, 0x7_5100_0000, 4096, 135))
     return run
 
 
@@ -271,15 +367,21 @@ def run_sleep():
 def run_reset():
     run = Run("reset", 9)
     run.next_phase()
-    all_fifo(run, range(16))
-    for element in range(16):
+    run.set_mode(0, m.CHAIN)
+    run.set_mode(2, m.STORE)
+    run.set_mode(4, m.INDIRECT)
+    all_fifo(run, range(6, 16))
+    for element in (0, 4, 5) + tuple(range(6, 16)):
         run.loads(element, stride(0xB_0000_0000 + element * 0x1_0000, 8, 60))
+    run.stores(2, store_pairs(run.random, stride(0xB_0020_0000, 8, 60)), apply=False)
+    run.reset()
     run.next_phase()
     run.set_mode(2, m.FIFO)
     run.loads(2, stride(0xB_0100_0000, 8, 20))
     run.next_phase()
     run.set_mode(5, m.FIFO)
     run.loads(5, stride(0xB_0200_0000, 8, 10))
+    run.reset()
     run.next_phase()
     run.read(m.mode_address(5), 0, 0xF)
     run.read(m.status_address(5), 0, 0x700FF)
@@ -288,6 +390,22 @@ def run_reset():
     run.set_mode(13, m.FIFO)
     run.loads(5, stride(0xB_0300_0000, 8, 5))
     run.loads(13, stride(0xB_0400_0000, 8, 5))
+    run.next_phase()
+    run.set_mode(8, m.CHAIN)
+    run.set_mode(10, m.STORE)
+    run.set_mode(1, m.FOLLOW_LOAD)
+    run.set_mode(6, m.FOLLOW_VALUE)
+    run.write(m.register_address(m.STOP_TOP, 0x02), (1 << 1) | (1 << 6))
+    run.write(m.register_address(m.STOP_TOP, 0x01), m.tag_control(3, 0))
+    run.set_mode(12, m.INDIRECT | m.LOG)
+    run.set_mode(15, m.FIFO)
+    run.loads(8, gathers(run.random, 40))
+    run.stores(10, store_pairs(run.random, stride(0xB_0500_0000, 8, 40)))
+    run.loads(12, distinct(run.random, 0xB_0600_0000, 4096, 40))
+    run.loads(13, distinct(run.random, 0xB_0700_0000, 4096, 40))
+    run.loads(1, gathers(run.random, 40))
+    run.values(6, [run.random.getrandbits(64) for _ in range(40)])
+    run.loads(15, gathers(run.random, 40))
     return run
 
 
@@ -328,11 +446,29 @@ def run_config():
     run.set_mode(8, m.FIFO)
     run.loads(8, region)
     run.next_phase()
-    all_fifo(run, (4, 5, 6, 7))
-    run.loads(4, stride(0xC_0100_0000, 32, 130))
-    run.loads(5, stride(0xC_0200_0000, 32, 130))
-    run.loads(6, stride(0xC_0300_0008, 32, 230))
-    run.loads(7, stride(0xC_0400_0010, 32, 230))
+    all_fifo(run, range(8))
+    for element in range(8):
+        run.read(m.mode_address(element), m.FIFO, 0xF)
+    run.read(m.register_address(m.STOP_PORT, 0x00), 0, 0x2)
+    for quad in (0, 1):
+        base = 0xC_0100_0000 + quad * 0x100_0000
+        run.loads(4 * quad, stride(base, 32, 130))
+        run.loads(4 * quad + 1, stride(base + 0x10_0000, 32, 130))
+        run.loads(4 * quad + 2, stride(base + 0x20_0008, 32, 230))
+        run.loads(4 * quad + 3, stride(base + 0x30_0010, 32, 230))
+    run.next_phase()
+    run.set_mode(12, m.FIFO)
+    run.loads(12, stride(0xC_0300_0000, 8, 16))
+    run.next_phase()
+    run.set_mode(12, m.OFF)
+    run.next_phase()
+    run.set_mode(12, m.FIFO)
+    run.loads(12, stride(0xC_0400_0000, 8, 40))
+    run.next_phase()
+    run.loads(12, stride(0xC_0500_0000, 8, 20))
+    run.next_phase()
+    run.set_mode(12, m.FIFO)
+    run.loads(12, stride(0xC_0600_0000, 8, 10))
     return run
 
 
@@ -348,8 +484,24 @@ def run_bist():
     run.read(m.register_address(m.STOP_PORT, 0x01), 0, 0xFF)
     run.read(m.register_address(m.STOP_PORT, 0x00), 1, 0x3)
     run.next_phase()
+    all_fifo(run, range(16))
+    for element in (0, 5, 10, 15):
+        run.read(m.mode_address(element), m.FIFO, 0xF)
+    run.read(m.register_address(m.STOP_PORT, 0x00), 0, 0x2)
+    for element in range(16):
+        run.loads(element, gathers(run.random, 60))
+    run.next_phase()
+    for element in range(16):
+        run.set_mode(element, m.OFF)
+    run.record(BIST, 0, 0, m.bist_result())
+    run.next_phase()
     run.set_mode(3, m.FIFO)
-    run.loads(3, stride(0xD_0000_0000, 8, 50))
+    run.set_mode(8, m.STORE)
+    region = stride(0xD_0000_0000, 8, 50)
+    run.stores(8, store_pairs(run.random, region))
+    run.loads(3, stride(0xD_0100_0000, 8, 50))
+    run.next_phase()
+    run.loads(3, region)
     return run
 
 

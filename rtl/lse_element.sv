@@ -22,7 +22,6 @@ module lse_element
   // PE input
   input  logic                         input_enable,
   input  logic                         input_open,
-  input  logic                         input_freeze,
   input  logic                         pe_in_valid,
   output logic                         pe_in_ready,
   input  logic [DATA_BITS-1:0]         pe_in_data,
@@ -71,7 +70,6 @@ module lse_element
   input  logic                         output_enable,
   output logic                         output_free,
   output logic                         output_room,
-  output logic                         read_pending,
   output logic                         pe_out_valid,
   input  logic                         pe_out_ready,
   output logic [DATA_BITS-1:0]         pe_out_data,
@@ -122,6 +120,7 @@ module lse_element
   logic [BUFFER_INDEX_BITS-1:0] pending_index;
   logic [DATA_BITS-1:0]         macro_word;
   logic                         catch_valid;
+  logic                         read_pending;
   logic                         catch_load;
   logic                         catch_from_partner;
   logic [BUFFER_INDEX_BITS-1:0] catch_index;
@@ -150,9 +149,7 @@ module lse_element
 
   always_comb begin
     skid_count_next = skid_count;
-    if (mode_apply) begin
-      skid_count_next = 2'd0;
-    end else if (skid_push && !allocate) begin
+    if (skid_push && !allocate) begin
       skid_count_next = skid_count + 2'd1;
     end else if (!skid_push && allocate) begin
       skid_count_next = skid_count - 2'd1;
@@ -167,16 +164,11 @@ module lse_element
       pe_in_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      if (mode_apply) begin
-        skid_write_slot <= 1'b0;
-        skid_read_slot <= 1'b0;
-      end else begin
-        if (skid_push) begin
-          skid_write_slot <= !skid_write_slot;
-        end
-        if (allocate) begin
-          skid_read_slot <= !skid_read_slot;
-        end
+      if (skid_push) begin
+        skid_write_slot <= !skid_write_slot;
+      end
+      if (allocate) begin
+        skid_read_slot <= !skid_read_slot;
       end
       pe_in_ready <= input_enable && input_open && (skid_count_next != 2'd2);
     end
@@ -194,7 +186,7 @@ module lse_element
 
   // Take the next tag only while its entry is free. Loads also need a free
   // request buffer slot, counted from the register so that no grant reaches here.
-  assign allocate = !skid_empty && !input_freeze && entry_free && !allocate_held
+  assign allocate = !skid_empty && entry_free && !allocate_held
                     && ((role_load && (request_count != 2'd2)) || role_write);
 
   // The table frees an entry when it is picked, but the entry is taken again
@@ -348,12 +340,12 @@ module lse_element
   assign macro_word = pending_from_partner ? partner_read_data : own_read_data;
 
   // A word waits at the macro output, which holds while the macro is not read,
-  // and then in the catch register until the output register takes it.
+  // and then in the catch register until the output register takes it. A mode
+  // change discards both, but keeps the word in the output register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || mode_apply) begin
       pending <= 1'b0;
       catch_valid <= 1'b0;
-      pe_out_valid <= 1'b0;
     end else begin
       pending <= read_issue || (pending && catch_valid && !output_enable);
       if (catch_valid) begin
@@ -361,6 +353,13 @@ module lse_element
       end else begin
         catch_valid <= pending && !output_enable;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pe_out_valid <= 1'b0;
+    end else begin
       if (handover) begin
         pe_out_valid <= 1'b1;
       end else if (pe_out_ready) begin

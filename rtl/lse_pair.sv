@@ -101,7 +101,6 @@ module lse_pair
   logic                  output_enable [2];
   logic                  output_free [2];
   logic                  output_room [2];
-  logic                  read_pending [2];
   logic [7:0]            outstanding [2];
   logic                  skid_empty [2];
   logic                  request_empty [2];
@@ -136,6 +135,7 @@ module lse_pair
 
   logic                  mode_apply;
   logic                  drained;
+  logic                  pick_stop;
   logic                  stores_done;
   logic                  pick_store_valid;
   logic [INDEX_BITS-1:0] store_index;
@@ -193,22 +193,27 @@ module lse_pair
   assign role_chain[0] = chain;
   assign role_chain[1] = 1'b0;
 
-  // Mode change: close both inputs and hold the skids, let every issued
-  // request come back, then apply both MODE registers together. A word read
-  // but still waiting at a macro output must reach its output register first,
-  // because the new mode may read that macro for another element.
-  assign drained = request_empty[0] && request_empty[1] && !read_pending[0] && !read_pending[1]
+  // Mode change: close both inputs, let the skid words take tags and every
+  // request come back, then stop the pick and apply both MODE registers
+  // together. The stop is registered to keep the drain test off the pick, so
+  // a word picked in the cycle before is still read and then discarded with
+  // the words at the macro outputs and in the catch registers.
+  assign drained = skid_empty[0] && skid_empty[1] && request_empty[0] && request_empty[1]
                    && (outstanding[0] == 8'd0) && (outstanding[1] == 8'd0)
                    && !(|issued) && !store_in_flight && !pick_store_valid;
-  assign mode_apply = changing && drained;
+  assign mode_apply = changing && pick_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       changing <= 1'b0;
-    end else if (|mode_write) begin
-      changing <= 1'b1;
-    end else if (mode_apply) begin
-      changing <= 1'b0;
+      pick_stop <= 1'b0;
+    end else begin
+      if (|mode_write) begin
+        changing <= 1'b1;
+      end else if (mode_apply) begin
+        changing <= 1'b0;
+      end
+      pick_stop <= changing && drained;
     end
   end
 
@@ -317,7 +322,6 @@ module lse_pair
       .role_chain           (role_chain[e]),
       .input_enable         (input_enable),
       .input_open           (input_open[e] && !changing && !(|mode_write)),
-      .input_freeze         (changing),
       .pe_in_valid          (pe_in_valid[e]),
       .pe_in_ready          (pe_in_ready[e]),
       .pe_in_data           (pe_in_data[DATA_BITS*e +: DATA_BITS]),
@@ -354,7 +358,6 @@ module lse_pair
       .output_enable        (output_enable[e]),
       .output_free          (output_free[e]),
       .output_room          (output_room[e]),
-      .read_pending         (read_pending[e]),
       .pe_out_valid         (pe_out_valid[e]),
       .pe_out_ready         (pe_out_ready[e]),
       .pe_out_data          (pe_out_data[DATA_BITS*e +: DATA_BITS]),
@@ -394,8 +397,8 @@ module lse_pair
     .replay_head_leader     (replay_head[0]),
     .replay_valid_partner   (replay_head_valid[1]),
     .replay_head_partner    (replay_head[1]),
-    .room_leader            (output_room[0]),
-    .room_partner           (output_room[1]),
+    .room_leader            (output_room[0] && !pick_stop),
+    .room_partner           (output_room[1] && !pick_stop),
     .fill_leader            (table_fill[0]),
     .fill_partner           (table_fill[1]),
     .fill_index             (return_entry[INDEX_BITS-1:0]),

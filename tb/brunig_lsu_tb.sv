@@ -15,7 +15,14 @@ module brunig_lsu_tb;
   localparam int STATUS_MARGIN = 8;
   localparam int SKID_WORDS = 2;
   localparam int WAKE_LIMIT = 32;
+  localparam int IDLE_LIMIT = 16;
   localparam int WATCHDOG_CYCLES = 30000;
+  localparam int CLOSING_LIMIT = 300;
+  localparam int AGE_MARGIN = 16;
+  localparam int PICK_AHEAD = 3;
+  localparam int GRACE_CYCLES = 16;
+  localparam int AHEAD_LIMIT = 2;
+  localparam int BURST_SLACK = 14;
 
   // vector record kinds
   localparam logic [7:0] KIND_WRITE = 8'h01;
@@ -42,6 +49,11 @@ module brunig_lsu_tb;
   localparam int READY_SINGLE_DROPS = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_HELD_LOW = 3;
+
+  // L1 answer order
+  localparam int ORDER_RANDOM = 0;
+  localparam int ORDER_OLDEST = 1;
+  localparam int ORDER_NEWEST = 2;
 
   // clock
   real period_ns = 1.0;
@@ -113,6 +125,8 @@ module brunig_lsu_tb;
   int l1_latency_max = 20;
   int l1_ready_mode = READY_ALWAYS;
   int l1_drop_percent = 0;
+  int l1_order = ORDER_RANDOM;
+  logic l1_hold = 1'b0;
   int l1_due_align = 0;
   int l1_errors [BANKS];
   int l1_outstanding [BANKS];
@@ -127,6 +141,8 @@ module brunig_lsu_tb;
       .latency_max  (l1_latency_max),
       .ready_mode   (l1_ready_mode),
       .drop_percent (l1_drop_percent),
+      .order_mode   (l1_order),
+      .hold         (l1_hold),
       .due_align    (l1_due_align),
       .req_valid    (l1_req_valid[b]),
       .req_ready    (l1_req_ready[b]),
@@ -148,6 +164,7 @@ module brunig_lsu_tb;
   int          role [ELEMENTS];
   logic        closing [ELEMENTS];
   int          closing_since [ELEMENTS];
+  int          pair_activity [ELEMENTS];
   int          off_since [ELEMENTS];
   logic [3:0]  tag_control = '0;
   logic [15:0] followers = '0;
@@ -157,20 +174,28 @@ module brunig_lsu_tb;
   int          in_cycle [ELEMENTS][MAX_ITERATIONS];
   logic [63:0] rsp_data [ELEMENTS][MAX_ITERATIONS];
   int          rsp_cycle [ELEMENTS][MAX_ITERATIONS];
+  int          rsp_settled [ELEMENTS][MAX_ITERATIONS];
   logic        requested [ELEMENTS][MAX_ITERATIONS];
   logic        released [ELEMENTS][MAX_ITERATIONS];
   int          in_count [ELEMENTS];
   int          released_count [ELEMENTS];
   int          transfer_count [ELEMENTS];
+  int          transfer_cycle [ELEMENTS];
   int          request_floor [ELEMENTS];
   int          release_floor [ELEMENTS];
   int          answered_stores [ELEMENTS];
+  int          store_answer_cycle [ELEMENTS];
   int          outstanding [ELEMENTS];
   int          follower_position [ELEMENTS];
+  logic [63:0] ahead [ELEMENTS][$];
+  logic [63:0] retired_words [ELEMENTS][$];
+  int          grace_until [ELEMENTS];
   logic        overfilled [ELEMENTS];
-  int          last_bank_iteration [ELEMENTS][BANKS];
   int          log_order [$];
   int          overtakes = 0;
+  int          age_margin = 0;
+  int          pair_releases [ELEMENTS][$];
+  int          return_backlog = 0;
 
   // what the model expects, by iteration
   logic [63:0] expect_word [ELEMENTS][MAX_ITERATIONS];
@@ -196,6 +221,9 @@ module brunig_lsu_tb;
   int          out_ready_mode [ELEMENTS];
   int          out_drop_percent [ELEMENTS];
   logic        pe_flush = 1'b0;
+  int          hold_element = -1;
+  int          hold_low = 0;
+  int          hold_high = 0;
 
   // configuration port
   logic [31:0] cfg_words [$];
@@ -354,6 +382,18 @@ module brunig_lsu_tb;
     return taken - answered_stores[leader];
   endfunction
 
+  // accepted iterations that have not reached the L1 yet
+  function automatic int requests_owed(input int e);
+    int taken;
+    if (!issues_requests(e)) return 0;
+    taken = role[e] == ROLE_STORE_ADDRESS && in_count[e + 1] < in_count[e] ? in_count[e + 1] : in_count[e];
+    return taken > request_floor[e] ? taken - request_floor[e] : 0;
+  endfunction
+
+  function automatic logic pair_drained(input int leader);
+    return outstanding[leader] + outstanding[leader + 1] == 0 && requests_owed(leader) + requests_owed(leader + 1) == 0;
+  endfunction
+
   function automatic logic stores_done(input int e);
     if (role[e] == ROLE_STORE_ADDRESS) return pending_stores(e) == 0;
     return 1'b1;
@@ -367,8 +407,8 @@ module brunig_lsu_tb;
     release_floor[e] = 0;
     answered_stores[e] = 0;
     follower_position[e] = 0;
-    /*verilator unroll_disable*/
-    for (int b = 0; b < BANKS; b++) last_bank_iteration[e][b] = -1;
+    ahead[e].delete();
+    pair_releases[e].delete();
   endtask
 
   task automatic clear_expectations(input int e);
@@ -377,7 +417,22 @@ module brunig_lsu_tb;
     stock[e].delete();
   endtask
 
+  // Returned words that the pair had not handed over are discarded when the
+  // write takes effect, which the design reaches a few cycles after the last
+  // L1 answer, so such words are still accepted for a short time.
+  task automatic retire_words(input int i);
+    retired_words[i].delete();
+    grace_until[i] = cycle + GRACE_CYCLES;
+    if (!releases_to_pe(i)) return;
+    for (int k = release_floor[i]; k < in_count[i]; k++) begin
+      if (released[i][k]) continue;
+      if (role[i] == ROLE_FOLLOW_VALUE) retired_words[i].push_back(in_word[i][k]);
+      else if (rsp_cycle[i][k] >= 0) retired_words[i].push_back(rsp_data[i][k]);
+    end
+  endtask
+
   task automatic apply_mode(input int e);
+    for (int i = e & ~1; i <= (e | 1); i++) retire_words(i);
     for (int i = e & ~1; i <= (e | 1); i++) begin
       mode_applied[i] = mode_register[i];
       closing[i] = 1'b0;
@@ -423,26 +478,34 @@ module brunig_lsu_tb;
       clear_expectations(e);
       clear_expectations(e ^ 1);
       preoffered[e ^ 1] = 1'b0;
-      if (outstanding[e & ~1] + outstanding[e | 1] == 0) begin
+      if (pair_drained(e & ~1)) begin
         apply_mode(e);
       end else begin
         closing[e & ~1] = 1'b1;
         closing[e | 1] = 1'b1;
         closing_since[e & ~1] = cycle;
         closing_since[e | 1] = cycle;
-        progress($sformatf("MODE of element %0d waits for %0d L1 requests", e, outstanding[e & ~1] + outstanding[e | 1]));
+        pair_activity[e & ~1] = cycle;
+        progress($sformatf("MODE of element %0d waits for %0d words to issue and %0d L1 answers", e,
+                           requests_owed(e & ~1) + requests_owed(e | 1), outstanding[e & ~1] + outstanding[e | 1]));
       end
       if (logging(e & ~1) || (e & ~1) == log_leader()) log_order.delete();
     end else if (stop == int'(STOP_TOP) && offset == int'(TOP_TAG_CONTROL)) begin
       tag_control = data[3:0];
       log_order.delete();
       /*verilator unroll_disable*/
-      for (int i = 0; i < ELEMENTS; i++) follower_position[i] = 0;
+      for (int i = 0; i < ELEMENTS; i++) begin
+        follower_position[i] = 0;
+        ahead[i].delete();
+      end
     end else if (stop == int'(STOP_TOP) && offset == int'(TOP_FOLLOWERS)) begin
       followers = data[15:0];
       log_order.delete();
       /*verilator unroll_disable*/
-      for (int i = 0; i < ELEMENTS; i++) follower_position[i] = 0;
+      for (int i = 0; i < ELEMENTS; i++) begin
+        follower_position[i] = 0;
+        ahead[i].delete();
+      end
     end
   endtask
 
@@ -486,6 +549,10 @@ module brunig_lsu_tb;
   always @(posedge clk) begin
     /*verilator unroll_disable*/
     for (int e = 0; e < ELEMENTS; e++) begin
+      if (e == hold_element) begin
+        pe_out_ready[e] <= cycle % (hold_low + hold_high) >= hold_low;
+        continue;
+      end
       case (out_ready_mode[e])
         READY_SINGLE_DROPS: pe_out_ready[e] <= !pe_out_ready[e] || $urandom_range(99) >= out_drop_percent[e];
         READY_RANDOM: pe_out_ready[e] <= $urandom_range(99) >= out_drop_percent[e];
@@ -553,8 +620,11 @@ module brunig_lsu_tb;
         fail($sformatf("follower %0d released a word but is not in TOP_FOLLOWERS", e));
         return;
       end
+      // The leader logs an iteration when it reads it, so a follower can hand
+      // it over while the pair still holds it behind a full output register.
       if (follower_position[e] >= log_order.size()) begin
-        fail($sformatf("follower %0d released a word before the leader pair logged its iteration", e));
+        if (ahead[e].size() >= AHEAD_LIMIT) fail($sformatf("follower %0d released a word before the leader pair logged its iteration", e));
+        else ahead[e].push_back(data);
         return;
       end
       k = log_order[follower_position[e]];
@@ -562,6 +632,10 @@ module brunig_lsu_tb;
     end else begin
       k = released_count[e];
     end
+    settle_release(e, k, data);
+  endtask
+
+  task automatic settle_release(input int e, input int k, input logic [63:0] data);
     if (k >= in_count[e]) begin
       fail($sformatf("element %0d (%s) presents a word with none owed (iteration %0d, %0d taken)", e, role_name(role[e]), k, in_count[e]));
       return;
@@ -601,11 +675,40 @@ module brunig_lsu_tb;
       return;
     end
     if (found != release_floor[a]) overtakes++;
+    // The pair may have picked this iteration while a few earlier ones still
+    // waited in its output path, so age is judged at the release that lies
+    // PICK_AHEAD releases back.
+    pair_releases[a].push_back(cycle);
+    if (pair_releases[a].size() > PICK_AHEAD + 1) void'(pair_releases[a].pop_front());
+    if (age_margin > 0 && pair_releases[a].size() > PICK_AHEAD) begin
+      /*verilator unroll_disable*/
+      for (int k = release_floor[a]; k < found; k++) begin
+        int complete;
+        if (released[a][k] || rsp_cycle[a][k] < 0 || rsp_cycle[b][k] < 0) continue;
+        complete = rsp_settled[a][k] > rsp_settled[b][k] ? rsp_settled[a][k] : rsp_settled[b][k];
+        if (pair_releases[a][0] - complete >= age_margin) begin
+          fail($sformatf("indirect pair %0d/%0d released iteration %0d while iteration %0d had both operands since about cycle %0d",
+                         a, b, found, k, complete));
+          break;
+        end
+      end
+    end
     check_word(a, found, data_a, rsp_data[a][found]);
     check_word(b, found, data_b, rsp_data[b][found]);
     release_iteration(a, found);
     release_iteration(b, found);
-    if (logging(a)) log_order.push_back(found);
+    if (logging(a)) begin
+      log_order.push_back(found);
+      /*verilator unroll_disable*/
+      for (int f = 0; f < ELEMENTS; f++) begin
+        while (ahead[f].size() > 0 && follower_position[f] < log_order.size()) begin
+          int k;
+          k = log_order[follower_position[f]];
+          follower_position[f]++;
+          settle_release(f, k, ahead[f].pop_front());
+        end
+      end
+    end
   endtask
 
   task automatic observe_outputs();
@@ -613,6 +716,15 @@ module brunig_lsu_tb;
     /*verilator unroll_disable*/
     for (int e = 0; e < ELEMENTS; e++) begin
       fresh[e] = pe_out_valid[e] && (!last_out_valid[e] || last_out_transfer[e]);
+      if (fresh[e] && cycle <= grace_until[e]) begin
+        foreach (retired_words[e][i]) begin
+          if (retired_words[e][i] == pe_out_data[DATA_BITS*e +: DATA_BITS]) begin
+            retired_words[e].delete(i);
+            fresh[e] = 1'b0;
+            break;
+          end
+        end
+      end
       if (last_out_valid[e] && !last_out_transfer[e]) begin
         if (!pe_out_valid[e]) fail($sformatf("pe_out_valid[%0d] fell before the PE took the word", e));
         else if (pe_out_data[DATA_BITS*e +: DATA_BITS] != last_out_data[DATA_BITS*e +: DATA_BITS])
@@ -634,6 +746,7 @@ module brunig_lsu_tb;
       end
       if (pe_out_valid[e] && pe_out_ready[e]) begin
         transfer_count[e]++;
+        transfer_cycle[e] = cycle;
         if (window_on) begin
           window_returns++;
           window_element_returns[e]++;
@@ -675,24 +788,20 @@ module brunig_lsu_tb;
         fail($sformatf("bank %0d: request tag %h names element %0d, which issues no requests (%s)", b, tag, e, role_name(role[e])));
         continue;
       end
+      // Requests of one element leave each bank in tag order, so the
+      // iteration is the oldest waiting one on this bank, found without the tag.
       depth = depth_of(e);
-      if (int'(tag[7:0]) >= depth) begin
-        fail($sformatf("bank %0d: tag %h has entry %0d beyond the depth %0d", b, tag, tag[7:0], depth));
-        continue;
-      end
-      k = request_floor[e] + (int'(tag[7:0]) - request_floor[e] % depth + depth) % depth;
       taken = role[e] == ROLE_STORE_ADDRESS && in_count[e + 1] < in_count[e] ? in_count[e + 1] : in_count[e];
-      if (k >= taken) begin
-        fail($sformatf("bank %0d: request tag %h from element %0d has no PE input behind it (%0d taken)", b, tag, e, taken));
+      k = -1;
+      /*verilator unroll_disable*/
+      for (int i = request_floor[e]; i < taken && k < 0; i++)
+        if (!requested[e][i] && int'(in_word[e][i][BANK_LSB +: 2]) == b) k = i;
+      if (k < 0) begin
+        fail($sformatf("bank %0d: request tag %h from element %0d matches no waiting iteration for this bank (%0d taken)", b, tag, e, taken));
         continue;
       end
-      if (requested[e][k]) begin
-        fail($sformatf("bank %0d: iteration %0d of element %0d requested twice", b, k, e));
-        continue;
-      end
-      if (k <= last_bank_iteration[e][b])
-        fail($sformatf("bank %0d: element %0d iteration %0d left after iteration %0d", b, e, k, last_bank_iteration[e][b]));
-      last_bank_iteration[e][b] = k;
+      if (int'(tag[7:0]) != k % depth)
+        fail($sformatf("bank %0d: element %0d iteration %0d carries entry %0d, expected %0d", b, e, k, tag[7:0], k % depth));
       if (k < expect_count[e] && expect_tag[e][k][15] && expect_tag[e][k][11:0] != tag)
         fail($sformatf("bank %0d: element %0d iteration %0d carries tag %h, the model gives %h", b, e, k, tag, expect_tag[e][k][11:0]));
       if (role[e] == ROLE_STORE_ADDRESS) begin
@@ -714,6 +823,7 @@ module brunig_lsu_tb;
       if (e == latency_element && k >= LATENCY_WARMUP && request_first_seen[b] - taken > forward_latency_max)
         forward_latency_max = request_first_seen[b] - taken;
       requested[e][k] = 1'b1;
+      pair_activity[e & ~1] = cycle;
       while (request_floor[e] < in_count[e] && requested[e][request_floor[e]]) request_floor[e]++;
       outstanding[e]++;
       requests_total[e]++;
@@ -724,7 +834,11 @@ module brunig_lsu_tb;
     end
   endtask
 
+  // An answer counts as present only once it can have crossed the return path.
+  // Under a burst that path serves about one answer per cycle for all banks
+  // together, so every answer still ahead of it adds up to four cycles.
   task automatic observe_responses();
+    return_backlog = (return_backlog > 0 ? return_backlog - 1 : 0) + $countones(l1_rsp_valid);
     /*verilator unroll_disable*/
     for (int b = 0; b < BANKS; b++) begin
       logic [75:0] response;
@@ -742,14 +856,13 @@ module brunig_lsu_tb;
         answers_total[e]++;
         if (pending_store[tag]) begin
           answered_stores[e]++;
+          store_answer_cycle[e] = cycle;
         end else begin
           rsp_data[e][k] = response[RESPONSE_DATA_LSB +: DATA_BITS];
           rsp_cycle[e][k] = cycle;
+          rsp_settled[e][k] = cycle + 4 * return_backlog;
         end
-        if (closing[e] && outstanding[e & ~1] + outstanding[e | 1] == 0) begin
-          progress($sformatf("last L1 response of pair %0d/%0d, MODE takes effect", e & ~1, e | 1));
-          apply_mode(e);
-        end
+        pair_activity[e & ~1] = cycle;
       end
       pending_element.delete(tag);
       pending_iteration.delete(tag);
@@ -781,9 +894,10 @@ module brunig_lsu_tb;
       released[e][k] = 1'b0;
       in_count[e]++;
       // the two-entry input skid holds words that have no tag yet
-      if (releases_to_pe(e) && in_count[e] - released_count[e] > depth_of(e) + SKID_WORDS && !overfilled[e]) begin
+      if (releases_to_pe(e) && in_count[e] - released_count[e] - ahead[e].size() > depth_of(e) + SKID_WORDS && !overfilled[e]) begin
         overfilled[e] = 1'b1;
-        fail($sformatf("element %0d took iteration %0d while %0d iterations were in it (depth %0d and a %0d-word skid)", e, k, in_count[e] - 1 - released_count[e], depth_of(e), SKID_WORDS));
+        fail($sformatf("element %0d took iteration %0d while %0d iterations were in it (depth %0d and a %0d-word skid)", e, k,
+                       in_count[e] - 1 - released_count[e] - ahead[e].size(), depth_of(e), SKID_WORDS));
       end
     end
   endtask
@@ -839,6 +953,22 @@ module brunig_lsu_tb;
         fail($sformatf("pe_in_ready[%0d] high while the element is off", e));
       if (closing[e] && cycle - closing_since[e] >= SETTLE_CYCLES)
         fail($sformatf("pe_in_ready[%0d] high while closed for a MODE change", e));
+    end
+  endtask
+
+  // A MODE write takes effect once every accepted word has issued and been answered.
+  task automatic observe_closing();
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ELEMENTS; e += 2) begin
+      if (!closing[e]) continue;
+      if (pair_drained(e)) begin
+        progress($sformatf("pair %0d/%0d drained, MODE takes effect", e, e + 1));
+        apply_mode(e);
+      end else if (outstanding[e] + outstanding[e + 1] == 0 && cycle - pair_activity[e] > CLOSING_LIMIT) begin
+        fail($sformatf("pair %0d/%0d closed for a MODE change: %0d and %0d accepted words never reached the L1",
+                       e, e + 1, requests_owed(e), requests_owed(e + 1)));
+        apply_mode(e);
+      end
     end
   endtask
 
@@ -910,6 +1040,7 @@ module brunig_lsu_tb;
         observe_outputs();
         observe_requests();
         observe_responses();
+        observe_closing();
         observe_inputs();
         observe_readies();
         observe_status_probe();
@@ -982,28 +1113,31 @@ module brunig_lsu_tb;
   endfunction
 
   // STATUS must match what the bench saw while the read was under way
-  // The design counts a request from its issue to the return of its
-  // answer to the element, so the count may lead or lag the bench's view
-  // by a few cycles on either path.
+  // The design counts a request from its issue to the return of its answer
+  // to the element, so the count may lag the bench's view by a few cycles and
+  // may include accepted words that still wait inside the ring for the L1.
   task automatic serve_probe(input int e);
     logic [31:0] value;
     int requests_before;
     int answers_before;
     int lowest;
     int highest;
+    int owed;
     probe_closed = '0;
     probe_stores_done = '0;
     probe_modes = '0;
     probe_element = e;
     requests_before = requests_total[e];
     answers_before = answers_total[e];
+    owed = requests_owed(e);
     repeat (STATUS_MARGIN) @(posedge clk);
     serve_read(status_address(e), value);
     repeat (STATUS_MARGIN) @(posedge clk);
     probe_element = -1;
     lowest = requests_before - answers_total[e];
     if (lowest < 0) lowest = 0;
-    highest = requests_total[e] - answers_before;
+    if (requests_owed(e) > owed) owed = requests_owed(e);
+    highest = requests_total[e] - answers_before + owed;
     if (highest > 255) highest = 255;
     progress($sformatf("STATUS of element %0d: outstanding %0d, closed %0d, stores_done %0d, mode %0d",
                        e, value[7:0], value[8], value[9], value[18:16]));
@@ -1243,6 +1377,28 @@ module brunig_lsu_tb;
     if (value[4:0] != expected) fail($sformatf("TOP_AWAKE %02h %s, expected %02h", value[4:0], when, expected));
   endtask
 
+  task automatic read_awake_bit(input int partition, input logic expected, input string when);
+    logic [31:0] value;
+    cfg_read({STOP_TOP, TOP_AWAKE}, value);
+    progress($sformatf("TOP_AWAKE %02h %s", value[4:0], when));
+    if (value[partition] != expected)
+      fail($sformatf("TOP_AWAKE %02h %s, expected bit %0d at %0d", value[4:0], when, partition, expected));
+  endtask
+
+  // poll until a quad sleeps
+  task automatic wait_asleep(input int quad);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      settle(20);
+      cfg_read({STOP_TOP, TOP_AWAKE}, value);
+      tries++;
+    end while (value[quad] && tries < 10);
+    if (value[quad]) fail($sformatf("quad %0d still awake, TOP_AWAKE %02h", quad, value[4:0]));
+    else progress($sformatf("quad %0d asleep, TOP_AWAKE %02h", quad, value[4:0]));
+  endtask
+
   // ------------------------------------------------------------------
   // command process
 
@@ -1347,6 +1503,8 @@ module brunig_lsu_tb;
     progress($sformatf("element 5 made %0d requests and handed over %0d words in %0d cycles",
                        window_element_requests[5], window_element_returns[5], cycle - window_start));
     $display("FIGURE element_accesses_per_cycle %s", rate(accesses, cycle - window_start));
+    if (accesses < 0.98 * (cycle - window_start))
+      fail($sformatf("element 5 alone made %0d accesses in %0d cycles, below one per cycle", accesses, cycle - window_start));
     wait_streams(2000, "unit stride");
     latency_element = -1;
 
@@ -1389,6 +1547,68 @@ module brunig_lsu_tb;
     progress($sformatf("return latency with staging: %0d", return_latency_max));
     $display("FIGURE forward_latency_cycles %0d", forward_latency_max);
     $display("FIGURE return_latency_cycles %0d", return_latency_max);
+
+    progress("phase 6: element 5 with pe_out_ready held low, then single-cycle drops");
+    out_ready_mode[5] = READY_HELD_LOW;
+    load_streams(6);
+    give_all();
+    settle(200);
+    progress($sformatf("element 5 took %0d words and handed over %0d with pe_out_ready low", in_count[5], released_count[5]));
+    out_ready_mode[5] = READY_SINGLE_DROPS;
+    out_drop_percent[5] = 30;
+    wait_streams(2000, "phase 6");
+    out_ready_mode[5] = READY_ALWAYS;
+
+    progress("phase 7: store pair 6/7 with the PE and the L1 always ready");
+    load_streams(7);
+    accesses = in_count[7];
+    give_all();
+    while (in_count[7] < accesses + 80) @(posedge clk);
+    window_start = cycle;
+    open_window();
+    settle(250);
+    window_on = 1'b0;
+    $display("FIGURE store_accesses_per_cycle %s", rate(window_element_requests[6], cycle - window_start));
+    if (window_element_requests[6] < 0.98 * (cycle - window_start))
+      fail($sformatf("store pair 6/7 made %0d stores in %0d cycles, below one per cycle", window_element_requests[6], cycle - window_start));
+    wait_streams(2000, "phase 7");
+    run_phase(8, 1000);
+
+    // The L1 holds its answers, then banks 0 and 2 answer quad 3 in the same
+    // cycles, so the return path must alternate between the two banks.
+    progress("phase 9: banks 0 and 2 answer elements 12 and 13 in one burst");
+    set_l1(1, 1, READY_ALWAYS, 0);
+    l1_order = ORDER_OLDEST;
+    l1_hold = 1'b1;
+    apply_records(9);
+    load_streams(9);
+    give(12, -1);
+    give(13, -1);
+    window_start = cycle;
+    while ((request_floor[12] < 20 || request_floor[13] < 20) && cycle < window_start + 100) @(posedge clk);
+    window_start = cycle;
+    l1_hold = 1'b0;
+    begin
+      int seen [2];
+      logic late [2];
+      seen = '{0, 0};
+      late = '{1'b0, 1'b0};
+      while ((released_count[12] < 20 || released_count[13] < 20) && cycle < window_start + 200) begin
+        @(posedge clk);
+        for (int i = 0; i < 2; i++) begin
+          while (seen[i] < released_count[12 + i]) begin
+            if (!late[i] && cycle > window_start + 2 * seen[i] + BURST_SLACK) begin
+              late[i] = 1'b1;
+              fail($sformatf("element %0d handed over answer %0d of the burst %0d cycles after it began", 12 + i, seen[i], cycle - window_start));
+            end
+            seen[i]++;
+          end
+        end
+      end
+    end
+    progress($sformatf("elements 12 and 13 handed over both bursts %0d cycles after the L1 released them", cycle - window_start));
+    l1_order = ORDER_RANDOM;
+    wait_streams(500, "phase 9");
   endtask
 
   // random latency, out-of-order answers, gathers and back-pressure
@@ -1422,10 +1642,21 @@ module brunig_lsu_tb;
     set_l1(1, 80, READY_RANDOM, 15);
     set_pe(READY_RANDOM, 25, 10);
     run_phase(2, 4000);
+
+    // every bank answers a batch at once, newest first
+    progress("phase 3: chain 0/1 and FIFO element 5 with answers in reverse order");
+    set_l1(10, 10, READY_ALWAYS, 0);
+    set_pe(READY_ALWAYS, 0, 0);
+    l1_order = ORDER_NEWEST;
+    l1_due_align = 32;
+    run_phase(3, 4000);
+    l1_order = ORDER_RANDOM;
+    l1_due_align = 0;
   endtask
 
   // store align, stores_done, loads after and racing stores
   task automatic test_store();
+    int requests_before;
     set_l1(10, 60, READY_ALWAYS, 0);
     progress("phase 1: store pair 4/5");
     apply_records(1);
@@ -1452,6 +1683,44 @@ module brunig_lsu_tb;
     wait_streams(1000, "phase 4");
     status_probe(4);
     run_phase(5, 1000);
+
+    progress("phase 6: a store pair at every pair position, five partners start late, three are slow");
+    set_l1(1, 80, READY_RANDOM, 10);
+    pe_gap_percent[9] = 70;
+    pe_gap_percent[11] = 70;
+    pe_gap_percent[13] = 90;
+    run_phase(6, 8000);
+    set_pe(READY_ALWAYS, 0, 0);
+    progress("phase 7: every element loads the stored words");
+    run_phase(7, 4000);
+
+    set_l1(10, 30, READY_ALWAYS, 0);
+    progress("phase 8: store pair 2/3");
+    run_phase(8, 1000);
+    progress("phase 9: element 2 becomes FIFO load while its pair is idle");
+    apply_records(9);
+    settle(60);
+    read_awake(5'h00, "60 cycles after the MODE write");
+    cfg_check(status_address(2), {13'd0, MODE_FIFO, 16'd0}, 32'h0007_0000);
+    run_phase(10, 1000);
+
+    progress("phase 11: the L1 holds the answer of a store of pair 10/11 for 50 cycles");
+    set_l1(50, 50, READY_ALWAYS, 0);
+    apply_records(11);
+    load_streams(11);
+    requests_before = requests_total[10];
+    give_all();
+    while (requests_total[10] == requests_before) @(posedge clk);
+    progress("phase 12: element 10 becomes FIFO load while its store is answered late");
+    apply_records(12);
+    status_probe(10);
+    load_streams(13);
+    give(10, -1);
+    wait_streams(1000, "phase 13");
+    if (in_cycle[10][0] <= store_answer_cycle[10])
+      fail($sformatf("element 10 took a load address at cycle %0d, before its store was answered at cycle %0d",
+                     in_cycle[10][0], store_answer_cycle[10]));
+    cfg_check(status_address(10), {13'd0, MODE_FIFO, 6'd0, 1'b1, 1'b0, 8'd0}, 32'h0007_03FF);
   endtask
 
   // indirect align pair in quad 3 with followers in other quads
@@ -1459,6 +1728,7 @@ module brunig_lsu_tb;
     int window_start;
     int alone;
     int with_followers;
+    int released_before;
     set_l1(30, 30, READY_ALWAYS, 0);
     for (int phase = 1; phase <= 2; phase++) begin
       progress($sformatf("phase %0d: indirect pair 12/13%s", phase, phase == 2 ? " with followers 0 and 6" : ""));
@@ -1474,11 +1744,12 @@ module brunig_lsu_tb;
       else with_followers = window_element_releases[12];
       wait_streams(2000, $sformatf("phase %0d", phase));
     end
+    progress($sformatf("pair 12/13 released %0d iterations in 200 cycles alone and %0d with followers", alone, with_followers));
     $display("FIGURE indirect_iterations_per_cycle %s", rate(with_followers, 200));
     if (with_followers < 0.9 * alone)
       fail($sformatf("followers slow the leader pair from %0d to %0d iterations in 200 cycles", alone, with_followers));
 
-    progress("phase 3: random latency, follower 9 starts 100 cycles late");
+    progress("phase 3: random latency, follower 9 starts 500 cycles late");
     set_l1(5, 60, READY_ALWAYS, 0);
     /*verilator unroll_disable*/
     for (int e = 0; e < ELEMENTS; e++) begin
@@ -1488,6 +1759,90 @@ module brunig_lsu_tb;
     overtakes = 0;
     run_phase(3, 4000);
     progress($sformatf("%0d iterations left the pair ahead of an older one", overtakes));
+    set_pe(READY_ALWAYS, 0, 0);
+
+    progress("phase 4: indirect pair 6/7 with followers 2 and 11, answers newest first");
+    set_l1(5, 40, READY_ALWAYS, 0);
+    l1_order = ORDER_NEWEST;
+    age_margin = AGE_MARGIN;
+    apply_records(4);
+    load_streams(4);
+    give_all();
+    while (released_count[6] < 70) @(posedge clk);
+    // An empty output register of element 7 can still take one word while its ready is low.
+    progress("pe_out_ready of element 7 held low for 120 cycles");
+    out_ready_mode[7] = READY_HELD_LOW;
+    settle(2);
+    released_before = released_count[6];
+    settle(118);
+    if (released_count[6] > released_before + 1)
+      fail($sformatf("pair 6/7 released %0d iterations while element 7 held its output", released_count[6] - released_before));
+    out_ready_mode[7] = READY_ALWAYS;
+    // Short windows let the full buffer's oldest entry step through every position.
+    progress("pe_out_ready of element 7 high for 3 of every 64 cycles");
+    hold_element = 7;
+    hold_low = 61;
+    hold_high = 3;
+    wait_streams(5000, "phase 4");
+    hold_element = -1;
+
+    progress("phase 5: indirect pair 14/15, followers 0 and 3 in a sleeping quad start late");
+    set_l1(20, 20, READY_ALWAYS, 0);
+    l1_order = ORDER_RANDOM;
+    apply_records(5);
+    load_streams(5);
+    wait_asleep(0);
+    give(14, -1);
+    give(15, -1);
+    window_start = cycle;
+    while (log_order.size() == 0 && cycle < window_start + 200) @(posedge clk);
+    if (log_order.size() == 0) fail("pair 14/15 logged no iteration within 200 cycles");
+    settle(12);
+    read_awake_bit(0, 1'b1, "with replay tags waiting for quad 0");
+    settle(400);
+    released_before = released_count[14];
+    settle(60);
+    progress($sformatf("pair 14/15 released %0d of %0d iterations while its followers read nothing", released_before, pushed_count[14]));
+    if (released_count[14] != released_before || released_before >= pushed_count[14])
+      fail($sformatf("pair 14/15 kept releasing (%0d, then %0d) while followers 0 and 3 held their tags", released_before, released_count[14]));
+    give(0, -1);
+    give(3, -1);
+    wait_streams(3000, "phase 5");
+
+    progress("phase 6: indirect pair 2/3 logs with no followers, answers in reversed batches");
+    set_l1(10, 10, READY_ALWAYS, 0);
+    l1_order = ORDER_NEWEST;
+    l1_due_align = 24;
+    hold_element = 3;
+    hold_low = 100;
+    hold_high = 37;
+    run_phase(6, 6000);
+    hold_element = -1;
+    l1_order = ORDER_RANDOM;
+    l1_due_align = 0;
+
+    // The pair fills while element 7 holds its output, then drains. The last two
+    // partner words come during the drain, so the two youngest entries complete
+    // while older ones still wait, next to the resting allocation pointers.
+    progress("phase 7: indirect pair 6/7 drains while its two youngest iterations complete");
+    set_l1(20, 20, READY_ALWAYS, 0);
+    l1_order = ORDER_OLDEST;
+    apply_records(7);
+    load_streams(7);
+    give(6, -1);
+    give(7, stock[7].size() - 2);
+    window_start = cycle;
+    while (released_count[6] < 70 && cycle < window_start + 1000) @(posedge clk);
+    out_ready_mode[7] = READY_HELD_LOW;
+    while ((in_count[7] < pushed_count[7] || outstanding[6] + outstanding[7] > 0) && cycle < window_start + 1000) @(posedge clk);
+    settle(20);
+    progress($sformatf("pair 6/7 holds %0d iterations, its output released", in_count[7] - released_count[6]));
+    out_ready_mode[7] = READY_ALWAYS;
+    settle(8);
+    give(7, -1);
+    wait_streams(2000, "phase 7");
+    l1_order = ORDER_RANDOM;
+    age_margin = 0;
   endtask
 
   // single-cycle ready drops on every port
@@ -1526,9 +1881,23 @@ module brunig_lsu_tb;
 
   // sleep and wake
   task automatic test_sleep();
+    logic [ELEMENTS-1:0] watched;
     set_l1(10, 10, READY_ALWAYS, 0);
     run_phase(1, 1000);
-    settle(60);
+
+    // each quad holds its readies for 16 idle cycles after its last word
+    watched = 16'h1842;
+    repeat (60) begin
+      @(posedge clk);
+      /*verilator unroll_disable*/
+      for (int e = 0; e < ELEMENTS; e++) begin
+        if (!watched[e] || pe_in_ready[e]) continue;
+        watched[e] = 1'b0;
+        progress($sformatf("pe_in_ready[%0d] fell %0d cycles after the last word", e, cycle - transfer_cycle[e]));
+        if (cycle - transfer_cycle[e] < IDLE_LIMIT)
+          fail($sformatf("pe_in_ready[%0d] fell %0d cycles after the last word, before 16 idle cycles", e, cycle - transfer_cycle[e]));
+      end
+    end
     read_awake(5'h00, "with the ring idle");
 
     progress("phase 2: one access at every distance from the last");
@@ -1548,6 +1917,9 @@ module brunig_lsu_tb;
     give_all();
     settle(70);
     read_awake(5'h11, "with a load of element 1 at the L1");
+    cfg_check({STOP_PORT, PORT_STATUS}, 32'h0, 32'h3);
+    cfg_check({4'd0, QUAD_STATUS}, 32'h0, 32'h3);
+    cfg_check({4'd3, QUAD_STATUS}, 32'h1, 32'h3);
     wait_streams(400, "phase 3");
     set_l1(10, 10, READY_ALWAYS, 0);
     settle(60);
@@ -1626,6 +1998,9 @@ module brunig_lsu_tb;
     while (in_count[13] == 0 && cycle < deadline) @(posedge clk);
     if (in_count[13] == 0) fail($sformatf("element 13 took no word within %0d cycles of its offer", WAKE_LIMIT));
     wait_streams(1000, "phase 4");
+    progress("phase 5: every mode after the reset");
+    set_l1(1, 60, READY_ALWAYS, 0);
+    run_phase(5, 2000);
   endtask
 
   // register read-back, MODE change with stores in flight, arbiter fairness
@@ -1648,6 +2023,8 @@ module brunig_lsu_tb;
     deadline = cycle + 1000;
     while (request_floor[8] < 40 && cycle < deadline) @(posedge clk);
     if (request_floor[8] < 40) fail("store pair 8/9 did not issue its 40 stores");
+    cfg_check({STOP_PORT, PORT_STATUS}, 32'h0, 32'h1);
+    cfg_check({4'd2, QUAD_STATUS}, 32'h0, 32'h1);
     progress("phase 4: element 8 becomes FIFO load with stores in flight");
     apply_records(4);
     status_probe(8);
@@ -1656,7 +2033,7 @@ module brunig_lsu_tb;
     wait_streams(1000, "phase 4");
     status_probe(8);
 
-    progress("phase 5: elements 4 and 5 share bank 0");
+    progress("phase 5: elements 0 and 1, and 4 and 5, share bank 0");
     set_l1(20, 20, READY_ALWAYS, 0);
     apply_records(5);
     load_streams(5);
@@ -1666,25 +2043,74 @@ module brunig_lsu_tb;
     open_window();
     settle(600);
     window_on = 1'b0;
-    progress($sformatf("requests in 600 cycles: %0d %0d %0d %0d", window_element_requests[4], window_element_requests[5],
-                       window_element_requests[6], window_element_requests[7]));
-    if (3 * (window_element_requests[4] + window_element_requests[5]) < 0.96 * 600)
-      fail("bank 0 served elements 4 and 5 below one request in three cycles");
-    for (int e = 4; e <= 5; e++)
-      if (window_element_requests[e] < 0.4 * (window_element_requests[4] + window_element_requests[5]))
-        fail($sformatf("element %0d got %0d of %0d bank-0 requests", e, window_element_requests[e], window_element_requests[4] + window_element_requests[5]));
-    for (int e = 6; e <= 7; e++)
-      if (3 * window_element_requests[e] < 0.96 * 600)
-        fail($sformatf("element %0d made %0d requests on its own bank in 600 cycles", e, window_element_requests[e]));
+    for (int quad = 0; quad < 2; quad++) begin
+      int first;
+      int bank_zero;
+      first = 4 * quad;
+      bank_zero = window_element_requests[first] + window_element_requests[first + 1];
+      progress($sformatf("quad %0d requests in 600 cycles: %0d %0d %0d %0d", quad, window_element_requests[first],
+                         window_element_requests[first + 1], window_element_requests[first + 2], window_element_requests[first + 3]));
+      if (3 * bank_zero < 0.96 * 600)
+        fail($sformatf("bank 0 served elements %0d and %0d below one request in three cycles", first, first + 1));
+      for (int e = first; e <= first + 1; e++)
+        if (window_element_requests[e] < 0.4 * bank_zero)
+          fail($sformatf("element %0d got %0d of %0d bank-0 requests", e, window_element_requests[e], bank_zero));
+      for (int e = first + 2; e <= first + 3; e++)
+        if (3 * window_element_requests[e] < 0.96 * 600)
+          fail($sformatf("element %0d made %0d requests on its own bank in 600 cycles", e, window_element_requests[e]));
+    end
     wait_streams(3000, "phase 5");
+
+    // The L1 holds its ready low, so the element fills its request path and its skid.
+    progress("phase 6: element 12 with the L1 not ready");
+    set_l1(20, 20, READY_HELD_LOW, 0);
+    apply_records(6);
+    load_streams(6);
+    give(12, -1);
+    settle(80);
+    progress($sformatf("element 12 took %0d words, %0d reached the L1, pe_in_ready %0d", in_count[12], request_floor[12], pe_in_ready[12]));
+    progress("phase 7: element 12 switched off with words in its skid");
+    apply_records(7);
+    status_probe(12);
+    set_l1(20, 20, READY_ALWAYS, 0);
+    deadline = cycle + 600;
+    while (closing[12] && cycle < deadline) @(posedge clk);
+    flush_pe();
+    settle(20);
+    run_phase(8, 1000);
+
+    progress("phase 9: element 12 with its PE holding an output word");
+    set_l1(30, 30, READY_ALWAYS, 0);
+    load_streams(9);
+    give(12, -1);
+    while (!pe_out_valid[12]) @(posedge clk);
+    out_ready_mode[12] = READY_HELD_LOW;
+    deadline = cycle + 300;
+    while (!pair_drained(12) && cycle < deadline) @(posedge clk);
+    settle(10);
+    progress("phase 10: MODE write to element 12 with every answer back and its output held");
+    apply_records(10);
+    load_streams(10);
+    give(12, -1);
+    settle(60);
+    out_ready_mode[12] = READY_ALWAYS;
+    wait_streams(1000, "phase 10");
   endtask
 
-  // BIST, then ordinary traffic
+  // BIST, traffic on every element, a second BIST, traffic again
   task automatic test_bist();
     pe_queue[3].push_back(64'h0);
     apply_records(1);
     flush_pe();
-    run_phase(2, 1000);
+    progress("phase 2: every element after BIST, two banks answer each quad together");
+    set_l1(12, 12, READY_ALWAYS, 0);
+    l1_due_align = 8;
+    run_phase(2, 3000);
+    l1_due_align = 0;
+    progress("phase 3: every element off, BIST again");
+    apply_records(3);
+    run_phase(4, 2000);
+    run_phase(5, 1000);
   endtask
 
   // every mode at once with random timing

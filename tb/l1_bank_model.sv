@@ -12,6 +12,8 @@ module l1_bank_model #(
   input  int           latency_max,
   input  int           ready_mode,
   input  int           drop_percent,
+  input  int           order_mode,
+  input  logic         hold,
   input  int           due_align,
   input  logic         req_valid,
   output logic         req_ready,
@@ -30,6 +32,12 @@ module l1_bank_model #(
   localparam int READY_ALWAYS = 0;
   localparam int READY_SINGLE_DROPS = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_HELD_LOW = 3;
+
+  // answer order among due requests
+  localparam int ORDER_RANDOM = 0;
+  localparam int ORDER_OLDEST = 1;
+  localparam int ORDER_NEWEST = 2;
 
   logic [63:0] memory [logic [40:0]];
 
@@ -126,14 +134,23 @@ module l1_bank_model #(
       last_ready = req_ready;
       last_data = req_data;
 
-      // answer one request for the next edge, any order
+      // answer one request for the next edge
+      // Newest first skips the overdue rule, because it must keep reversing a
+      // whole batch. The batch is small enough to stay inside the answer limit.
       pick = -1;
       due_count = 0;
       foreach (pending_due[i]) begin
         if (pending_due[i] <= cycle + 1) begin
-          if (pending_due[i] + OVERDUE_CYCLES <= cycle + 1 && (pick < 0 || pending_due[i] < pending_due[pick])) pick = i;
+          if (order_mode == ORDER_NEWEST) pick = i;
+          else if (order_mode == ORDER_OLDEST && pick < 0) pick = i;
+          else if (order_mode == ORDER_RANDOM && pending_due[i] + OVERDUE_CYCLES <= cycle + 1
+                   && (pick < 0 || pending_due[i] < pending_due[pick])) pick = i;
           due_count++;
         end
+      end
+      if (hold) begin
+        pick = -1;
+        due_count = 0;
       end
       if (pick < 0 && due_count > 0) begin
         int choice;
@@ -163,6 +180,7 @@ module l1_bank_model #(
       case (ready_mode)
         READY_SINGLE_DROPS: req_ready <= !req_ready || $urandom_range(99) >= drop_percent;
         READY_RANDOM: req_ready <= $urandom_range(99) >= drop_percent;
+        READY_HELD_LOW: req_ready <= 1'b0;
         default: req_ready <= 1'b1;
       endcase
     end
