@@ -8,8 +8,10 @@ power plans, and the design's own hazards. Rows R1 to R10 come from that
 review, and rows S1 to S5 from a second review worked the same way. Each row gives the failing case, its
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
-by their plusarg. A status of "not yet run" means that the test or run does not
-exist yet or has not passed yet.
+by their plusarg. A status of "passed" means that every named bench run passed
+on the RTL of commit 8a93ca5, and that the named model passed with
+``make model``. "Not yet run" means that the run does not exist yet or has not
+passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ exist yet or has not passed yet.
      - ``+test=backpressure`` (one-cycle ready drops on ``pe_out``,
        ``l1_req`` and ``cfg_out``, checked for loss and duplication),
        ``+test=workload``
-     - not yet run
+     - passed
    * - R2
      - Sixteen unit-stride streams start from 32-byte aligned bases. The
        round-robin merge in each quad sends runs of four requests to one
@@ -49,7 +51,7 @@ exist yet or has not passed yet.
        whose head request goes to a bank for which it holds a credit.
      - ``+test=workload`` (common aligned start), ``+test=random``,
        ``make model`` (``lsu_messages.m``)
-     - not yet run
+     - passed
    * - R3
      - Latency was counted from a sampling edge to a launching edge. Counted
        that way at the pins, a store takes 7 cycles and a staged return 8, so
@@ -63,7 +65,7 @@ exist yet or has not passed yet.
        read address.
      - ``+test=single`` and ``+test=store`` (forward and return latency of
        loads and stores at the pins), flat timing with extracted parasitics
-     - not yet run
+     - passed
    * - R4
      - A follower with a 4-entry replay queue faces a credit loop of 4 to 7
        cycles (the quad port register and repeaters on the 250 um route to
@@ -74,7 +76,7 @@ exist yet or has not passed yet.
        with a repeater register each way.
      - ``+test=indirect`` (leader pair in quad 3, follower in quad 0, full
        rate)
-     - not yet run
+     - passed
    * - R5
      - Sleep strands a transfer. The top drops ``wake`` at edge W,
        ``pe_in_ready`` is still high at W+1 and takes a lone pointer-chase
@@ -89,7 +91,7 @@ exist yet or has not passed yet.
        sleep.
      - ``+test=sleep`` (an access in every cycle of the shutdown window, a
        response owed at sleep time)
-     - not yet run
+     - passed
    * - R6
      - Reset arrives with tags 0 to 9 outstanding at one bank. Credits and
        tags reset but the L1 does not, so the stale response for the old tag 0
@@ -104,7 +106,7 @@ exist yet or has not passed yet.
        cycles.
      - ``+test=reset`` (responses in flight and arriving after reset, quads
        asleep, an access in the first cycle after reset)
-     - not yet run
+     - passed
    * - R7
      - One element alone with a stride of 32 bytes sends every request to
        bank 0, with an L1 latency of 40 cycles. Its tag loop of about 51
@@ -117,7 +119,7 @@ exist yet or has not passed yet.
        for streams spread across banks, and the one-bank rate is stated in
        the plan and the interface.
      - ``+test=single`` (one-bank rate reported beside the unit-stride rate)
-     - not yet run
+     - passed (0.333 a cycle on one bank, as stated)
    * - R8
      - The port partition planned at 200 x 27 um has 2,099 um2 at 54% for
        20,000 cells and about 4,000 flops (0.04 um2 a cell). A vertical cut
@@ -127,7 +129,7 @@ exist yet or has not passed yet.
      - About 170 x 41 um (7,000 um2), with the staging macros kept off the
        centre line and the track use checked at the first global route.
      - First global route of ``lsu_port`` with its congestion map
-     - not yet run
+     - passed (r03: no overflow, 1,178 nets across the centre line)
    * - R9
      - Partitions sized at 54% of the synthesized area. Scan flops (0.073 um2
        more each), hold buffers at 312 macro inputs, the clock tree and repair
@@ -139,7 +141,7 @@ exist yet or has not passed yet.
        and the floorplan step sizes it again from the synthesized netlist.
      - Utilization check at placement and after routing at every level
        (``scripts/check_floorplan.py``)
-     - not yet run
+     - placement passed (r02), routing not yet run
    * - R10
      - Partition budgets of 300 ps on each side and 400 ps of top wire use
        the whole period and leave nothing for 30 ps of uncertainty, skew
@@ -171,7 +173,7 @@ exist yet or has not passed yet.
      - high
      - A pending ``MODE`` write keeps its quad from being idle.
      - ``make model`` (``lsu_messages.m``), ``+test=config``
-     - passed (model)
+     - passed (model and bench)
    * - M2
      - The leader pair keeps releasing while the followers read nothing. The
        stop signal reaches the pick only after the log and stop registers,
@@ -183,7 +185,7 @@ exist yet or has not passed yet.
        most five registers on the log path, and it has three.
      - ``make model`` (``lsu_pick.m``), ``+test=indirect`` (followers
        holding their credits)
-     - passed (model)
+     - passed (model and bench)
    * - T1
      - The two-entry input skid lets an element accept two words beyond the
        64 that hold a tag, so a PE that counts on 64 sees 66 (found by the
@@ -202,6 +204,18 @@ exist yet or has not passed yet.
        the port partition during its drain window.
      - ``+test=single``, ``+test=chain``, ``+test=reset``
      - passed
+   * - W1
+     - A ``MODE`` write reaches an indirect leader pair that logs its
+       releases. An iteration picked in the cycle in which the pair is seen
+       drained is logged to the tag FIFO, and its data is then discarded when
+       the write takes effect, so followers could replay an iteration that no
+       leader element handed over.
+     - low
+     - The interface tells software to write ``TOP_TAG_CONTROL`` or
+       ``TOP_FOLLOWERS`` again once the leader's inputs are no longer closed,
+       which empties the tag FIFO.
+     - none yet: no bench run changes the mode of a logging leader
+     - open
    * - S1
      - A PE holds ``pe_out_ready`` low while a word waits in an element's
        output register, and the quad goes to sleep. With its clock stopped
@@ -211,7 +225,7 @@ exist yet or has not passed yet.
      - ``idle`` includes every output register, so an untaken ``pe_out``
        word keeps its quad awake until it is taken, exactly once.
      - ``+test=sleep`` (``pe_out_ready`` held low across the sleep window)
-     - not yet run
+     - passed
    * - S2
      - The tag FIFO replays entries to a follower whose quad is asleep. The
        pulses reach a partition without a clock and are lost, and the
@@ -221,7 +235,7 @@ exist yet or has not passed yet.
        to a follower only while its quad is awake.
      - ``make model`` (``lsu_messages.m``), ``+test=indirect``,
        ``+test=sleep``
-     - not yet run
+     - passed
    * - S3
      - A ``MODE`` write turns a store pair into a load element while a store
        response is outstanding. The tag counter restarts, a new load takes the
@@ -232,7 +246,7 @@ exist yet or has not passed yet.
        outstanding, stores included.
      - ``+test=config`` (mode change with stores in flight),
        ``make model`` (``lsu_messages.m``)
-     - not yet run
+     - passed
    * - S4
      - In one quad, elements 0 and 1 send to bank 0, element 2 to bank 1 and
        element 3 to bank 2. With one round-robin pointer over the elements
@@ -244,7 +258,7 @@ exist yet or has not passed yet.
        each bank, then grants round robin between the banks.
      - ``+test=config`` (arbiter fairness), ``make model``
        (``lsu_messages.m``)
-     - not yet run
+     - passed
    * - S5
      - A load from one element reaches the L1 ahead of another element's
        store to the same address and returns the old value, and software has
@@ -254,4 +268,4 @@ exist yet or has not passed yet.
        store pair reports ``stores_done`` in its ``STATUS`` register, which
        software reads before it sends dependent addresses.
      - ``+test=store`` (``stores_done`` read before dependent loads)
-     - not yet run
+     - passed

@@ -85,6 +85,16 @@ In indirect align the leader pair logs the entry of every release to the tag
 FIFO at the top. Each follower element replays that order from its own read
 pointer through an 8-entry replay queue in the element.
 
+Two structures keep these paths inside the cycle without adding a stage. The
+indirect pick is computed one cycle ahead, from the ready table and the
+response that is being written in that cycle, and held in a register that
+drives the read address. A response written at stage 3 can therefore still be
+picked at stage 4, as the return table requires. Each element also has a
+64-bit catch register behind the macro output. A word that is read while the
+output register is still full waits there, so a pick depends only on
+registered state and ``pe_out_ready`` acts only as the load enable of the
+output and catch registers.
+
 Pipeline and latency
 --------------------
 
