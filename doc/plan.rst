@@ -492,8 +492,10 @@ and ties included, from the flow's ``synth`` stage (run r01 in ``runs/``).
 ``BUFFER_DEPTH`` stays at 64. A generic synthesis of the quad at depth 32 gave
 13,419 cells against 18,874 at depth 64, which maps to about 16,500 ASAP7
 cells, 4,500 below the estimate, while depth 64 lies 2,210 above it. Depth 128
-would be larger still. The quad estimate is therefore corrected to about
-23,000 cells, and the ring to about 121,000 cells in all. Note that the
+would be larger still. The timing changes of run r02 (catch registers and
+registered look-ups in the pick) took the quad to 25,230 cells, the port
+partition to 18,486 and the top to 10,166. The quad estimate is therefore
+corrected to about 25,000 cells, and the ring to about 130,000 cells in all. Note that the
 locked limits give ``cells`` as 42,000 for the quad, 40,000 for the port
 partition and 20,000 for the top, twice the estimates above. The
 size check allows 1.5 times that figure, so it does not hold the design to
