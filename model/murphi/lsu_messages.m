@@ -104,7 +104,7 @@ var
   replay_count: array [follower_t] of replay_count_t;
   replay: array [follower_t] of array [replay_index_t] of log_t;
 
--- element helpers
+-- element functions
 
 function QuadOf(e: element_t): quad_t;
 begin
