@@ -36,11 +36,3 @@ ci:
 
 clean:
 	rm -rf build/*
-
-# first global route of a placed level, with its congestion map
-groute-%: place-%
-	@mkdir -p build/$*/logs
-	LEVEL=$* LEVEL_DIR=build/$* STAGE=9_groute PREVIOUS_STAGE=8_place THREADS=$(THREADS) \
-		openroad -exit -no_init -threads $(THREADS) flow/stages/global_route.tcl > build/$*/logs/9_groute.log 2>&1 \
-		|| { tail -n 30 build/$*/logs/9_groute.log; exit 1; }
-	@grep '^groute:' build/$*/logs/9_groute.log

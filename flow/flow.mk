@@ -12,9 +12,10 @@ design_json_brunig_lsu ?= design.json
 
 # Stage order per level
 # The top places its partitions before its pins, which line up with theirs.
-flow_stages_lsu_quad := floorplan pins macros taps pdn scan place
-flow_stages_lsu_port := floorplan pins macros taps pdn scan place
-flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place
+flow_backend := stitch cts repair groute droute final
+flow_stages_lsu_quad := floorplan pins macros taps pdn scan place $(flow_backend)
+flow_stages_lsu_port := floorplan pins macros taps pdn scan place $(flow_backend)
+flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(flow_backend)
 flow_partitions := lsu_quad lsu_port
 flow_corners := ss tt ff
 
@@ -29,6 +30,12 @@ flow_inputs_taps = flow/$(1)/settings.tcl\#Taps
 flow_inputs_pdn = $(if $(filter brunig_lsu,$(1)),flow/macro_rows.tcl,flow/partition_pdn.tcl) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl\#Power\ grid
 flow_inputs_scan =
 flow_inputs_place = flow/$(1)/settings.tcl\#Placement $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_stitch = flow/backend.tcl
+flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_repair = flow/backend.tcl $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Routing
+flow_inputs_droute = flow/$(1)/settings.tcl\#Routing
+flow_inputs_final = flow/backend.tcl
 
 flow_rtl = $(if $(wildcard $(design_json_$(1))),$(shell $(PYTHON) flow/design_files.py $(design_json_$(1)) files))
 
@@ -89,16 +96,20 @@ flow_before_number = $(if $(filter 1,$(call flow_index,$(1),$(2))),,$(call flow_
 $(foreach level,lsu_quad lsu_port brunig_lsu,$(eval $(call flow_level_rules,$(level))))
 
 # Partition abstracts, one corner a session
+# They come from the routed database with its parasitics; CI, which stops at
+# placement, writes them from the placed database (ABSTRACT_SOURCE=place).
+ABSTRACT_SOURCE ?= final
+abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,14_final)
 define flow_abstract_rules
-$(FLOW_BUILD)/$(1)/stamps/abstract.key: $(FLOW_BUILD)/$(1)/stamps/place.key flow-stamps-force
-	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
-		$(FLOW_BUILD)/$(1)/stamps/place.key
+$(FLOW_BUILD)/$(1)/stamps/abstract.key: $(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key flow-stamps-force
+	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
+		$(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key
 
-$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(FLOW_BUILD)/$(1)/8_place.odb
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(FLOW_BUILD)/$(1)/$(abstract_checkpoint).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/abstract $(FLOW_BUILD)/$(1)/logs
 	@for corner in $(flow_corners); do \
 		echo "flow: $(1) abstract at $$$$corner"; \
-		LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) PREVIOUS_STAGE=8_place CORNER=$$$$corner THREADS=$(THREADS) \
+		LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) ABSTRACT_CHECKPOINT=$(abstract_checkpoint) CORNER=$$$$corner THREADS=$(THREADS) \
 			$(OPENROAD) -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl \
 			> $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 			|| { tail -n 30 $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
@@ -109,18 +120,35 @@ endef
 
 $(foreach level,$(flow_partitions),$(eval $(call flow_abstract_rules,$(level))))
 
+# GDS of each routed level; the top merges its partitions' GDS
+define flow_gds_rules
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/14_final.odb flow/gds.sh $(2)
+	@echo "flow: $(1) GDS"
+	@bash flow/gds.sh $(1) $(FLOW_BUILD)/$(1) $(2) > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) GDS FAILED"; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(FLOW_BUILD)/$(1)/logs/gds.log | sort | uniq -c | head -n 5 || true
+
+gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
+endef
+$(foreach p,$(flow_partitions),$(eval $(call flow_gds_rules,$(p),)))
+$(eval $(call flow_gds_rules,brunig_lsu,$(foreach p,$(flow_partitions),$(FLOW_BUILD)/$(p)/final.gds)))
+
+# Every level to GDS with its views
+flow-all: gds-brunig_lsu $(foreach p,$(flow_partitions),gds-$(p) abstract-$(p))
+
 # The top reads its partitions as macros
 $(FLOW_BUILD)/brunig_lsu/stamps/floorplan.key: $(foreach p,$(flow_partitions),$(FLOW_BUILD)/$(p)/stamps/abstract.key)
 $(FLOW_BUILD)/brunig_lsu/2_floorplan.odb: $(foreach p,$(flow_partitions),$(FLOW_BUILD)/$(p)/abstract/$(p).lef)
 
 .PHONY: $(foreach level,lsu_quad lsu_port brunig_lsu,$(foreach stage,synth $(flow_stages_$(level)),$(stage)-$(level))) \
-	abstract-lsu_quad abstract-lsu_port ci-flow check-floorplan
+	abstract-lsu_quad abstract-lsu_port ci-flow check-floorplan flow-all \
+	$(foreach level,lsu_quad lsu_port brunig_lsu,gds-$(level))
 
 # Every level through placement, as CI runs it
 # The partitions are placed and their abstracts written before the top.
 # The stages stop on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or cell, and an unconnected supply.
-ci-flow: place-brunig_lsu
+ci-flow: $(FLOW_BUILD)/brunig_lsu/8_place.odb
 
 # Floorplan and scan targets of every placed level, then the check's own bad inputs
 # Each bad input must fail on the rule that it breaks.

@@ -1,7 +1,7 @@
 # Top level constraints
 
 # Clock
-set period [dict get {func 1000 bist 1000 shift 10000} $mode]
+set period [dict get {func 1000 bist 1000 shift 10000 flow 1000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -10,8 +10,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Scan is off in the at-speed modes and on in shift. The BIST enable
 # registers sit in the partitions, whose timing models are written in func,
 # so bist differs from func only inside the partitions.
-set scan_state [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $scan_state [get_ports {test_mode scan_en}]
+# The flow's own mode leaves them free, so that one repair closes both
+# the at-speed paths and the shift paths, and the partitions' timing
+# models carry the scan arcs.
+if {$mode ne "flow"} {
+    set scan_state [expr {$mode eq "shift" ? 1 : 0}]
+    set_case_analysis $scan_state [get_ports {test_mode scan_en}]
+}
 
 # Quad request tags
 # Entry bit 7 of each quad's request tag is held at 0. The quad drives it

@@ -1,20 +1,26 @@
 # Quad partition constraints
 
 # Clock
-set period [dict get {func 1000 bist 1000 shift 10000} $mode]
+set period [dict get {func 1000 bist 1000 shift 10000 flow 1000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Test ports
 # Scan is off in the at-speed modes and on in shift.
-set scan_state [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $scan_state [get_ports {test_mode scan_en}]
+# The flow's own mode leaves them free, so that one repair closes both
+# the at-speed paths and the shift paths, and the partitions' timing
+# models carry the scan arcs.
+if {$mode ne "flow"} {
+    set scan_state [expr {$mode eq "shift" ? 1 : 0}]
+    set_case_analysis $scan_state [get_ports {test_mode scan_en}]
+}
 
 # BIST enable register of the ring stop
 # The register drives its QN pin, so QN high holds BIST off in func and low
-# holds it on in bist. Shift leaves it free, since it sits in a chain.
-if {$mode ne "shift"} {
+# holds it on in bist. Shift and the flow's mode leave it free, since it
+# sits in a chain.
+if {$mode in {func bist}} {
     set_case_analysis [expr {$mode eq "func" ? 1 : 0}] [get_pins {u_ring_stop.bist_enable_reg/QN}]
 }
 

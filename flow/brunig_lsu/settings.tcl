@@ -43,3 +43,9 @@ set bump_pitch 40.0
 # Placement
 set place_density 0.60
 set routing_layers {M2 M7}
+
+# Routing
+# The clock keeps to M4 and above, where the wires are wider; every layer
+# keeps a quarter of its tracks back for the detailed router.
+set clock_layers {M4 M7}
+set route_adjustments {M2-M7 0.25}

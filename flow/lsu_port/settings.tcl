@@ -51,3 +51,9 @@ set m5_macro_strap_pitch 2.16
 # Placement
 set place_density 0.60
 set routing_layers {M2 M6}
+
+# Routing
+# The clock keeps to M4 and above, where the wires are wider; every layer
+# keeps a quarter of its tracks back for the detailed router.
+set clock_layers {M4 M6}
+set route_adjustments {M2-M6 0.25}

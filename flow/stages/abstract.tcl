@@ -1,17 +1,27 @@
-# Partition abstract
+# Partition views from the routed database
 
 source flow/common.tcl
-open_checkpoint $previous_stage
+source flow/backend.tcl
+set checkpoint $::env(ABSTRACT_CHECKPOINT)
+open_checkpoint $checkpoint
+set routed [expr {$checkpoint ne "8_place"}]
 
 # Read one corner only
 # With several corners loaded, every view gets the slow clock-to-output,
-# which would hide hold misses at the top.
+# which would hide hold misses at the top. The flow's mode leaves scan and
+# BIST free, so the view carries every arc that a mode at the top needs,
+# and the SDC leaves out the driving cell, which would enter every arc.
 set corner $::env(CORNER)
 read_libraries [list $corner]
 set ::timing_model 1
-read_constraints func
-set_parasitics
-estimate_parasitics -placement
+set ::clock_tree_built $routed
+read_constraints flow
+if {$routed} {
+    read_spef $level_dir/final.spef
+} else {
+    set_parasitics
+    estimate_parasitics -placement
+}
 
 # Write the timing view
 # The model must not carry the source latency, which the top supplies.

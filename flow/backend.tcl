@@ -1,0 +1,43 @@
+# Settings of the stages after placement, shared by every level
+
+# Scan chains
+# No chain may hold more than 800 flops; each runs as a serpentine of rows.
+set max_chain_flops 800
+set scan_band_um 5.4
+
+# Clock tree cells
+# The first flavour's buffers; the root drives the whole partition.
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Hold repair
+# The margin covers the difference between placement and extracted
+# parasitics, and the 4 to 6 ps that flat timing adds inside a block.
+set hold_margin_ps 15
+set hold_max_buffer_percent 30
+
+# Scan enable tree
+set scan_tree_leaf_loads 16
+set scan_tree_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_tree_buffer BUFx8_ASAP7_75t_R
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+
+# Liberty releases
+# The kit ships the fast corner's SIMPLE library in two releases. Only the
+# first, which the platform's own corner lists name, is read.
+rename corner_libs corner_libs_every_release
+proc corner_libs {corner {flavours ""}} {
+    set files {}
+    set groups {}
+    foreach file [lsort [corner_libs_every_release $corner $flavours]] {
+        regsub {_nldm_[0-9]+\.lib(\.gz)?$} [file tail $file] {} group
+        if {[dict exists $groups $group]} {
+            continue
+        }
+        dict set groups $group 1
+        lappend files $file
+    }
+    return $files
+}

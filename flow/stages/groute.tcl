@@ -1,0 +1,71 @@
+# Global route, with repair on its parasitics
+
+source flow/common.tcl
+source flow/backend.tcl
+open_checkpoint $previous_stage
+read_libraries {ss ff}
+set ::clock_tree_built 1
+read_constraints flow
+set_parasitics
+set_dont_use_cells
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally and keep the congestion map
+set congestion $level_dir/reports/congestion.rpt
+global_route -congestion_report_file $congestion -verbose
+
+# Count the nets that cross the vertical centre line
+# At the port partition the line carries the requests of two quads and the
+# returns of two banks.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set left 0
+    set right 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMin] < $centre} {
+            set left 1
+        }
+        if {[$box xMax] > $centre} {
+            set right 1
+        }
+    }
+    if {$left && $right} {
+        incr crossing
+    }
+}
+set report $level_dir/reports/global_route.txt
+set out [open $report w]
+puts $out "nets crossing the centre line $crossing"
+close $out
+puts "groute: $crossing nets cross the centre line"
+
+# Repair on global-route parasitics, rerouting what changed
+estimate_parasitics -global_routing
+puts "groute: before repair setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
+    -max_buffer_percent $hold_max_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "groute: setup [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps; hold [format %.1f [sta::worst_slack -min]] ps"
+
+report_stage $stage
+save_checkpoint $stage

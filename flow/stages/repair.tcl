@@ -1,0 +1,35 @@
+# Timing repair after the clock tree, at SS for setup and FF for hold
+
+source flow/common.tcl
+source flow/backend.tcl
+open_checkpoint $previous_stage
+read_libraries {ss ff}
+set ::clock_tree_built 1
+read_constraints flow
+set_parasitics
+set_dont_use_cells
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout first: scan_en and test_mode are free here,
+# so their nets get buffer trees.
+repair_design
+
+# Setup, then hold with a margin for the extracted parasitics
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -repair_tns 100
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
+    -max_buffer_percent $hold_max_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set report $level_dir/reports/repair_timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "repair: setup [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps; hold [format %.1f [sta::worst_slack -min]] ps"
+
+report_stage $stage
+save_checkpoint $stage
