@@ -10,10 +10,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Scan is off in the at-speed modes and on in shift. The BIST enable
 # registers sit in the partitions, whose timing models are written in func,
 # so bist differs from func only inside the partitions.
-# The flow's own mode leaves them free, so that one repair closes both
+# The flow's own mode leaves scan_en free, so that one repair closes both
 # the at-speed paths and the shift paths, and the partitions' timing
-# models carry the scan arcs.
-if {$mode ne "flow"} {
+# models carry the scan arcs. It holds test_mode low as func does, since
+# test_mode reaches outputs through gates that no mode times at speed.
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+} else {
     set scan_state [expr {$mode eq "shift" ? 1 : 0}]
     set_case_analysis $scan_state [get_ports {test_mode scan_en}]
 }

@@ -1,5 +1,5 @@
 # Top level, the flow's own mode
-# Scan, test and BIST controls are left free. Repair, the clock tree and the
+# Scan enable and BIST are left free. Repair, the clock tree and the
 # partitions' timing models use this mode; sign-off judges func, bist and shift.
 
 set mode flow

@@ -108,7 +108,7 @@ proc after_clock_tree {} {
     set target [expr {([tcl::mathfunc::min {*}$partitions] + [tcl::mathfunc::max {*}$partitions]) / 2}]
     puts [format "cts: top flops at %.1f ps, partition flops at %s ps" $top [join [lmap value $partitions {format %.1f $value}] " "]]
     set count 0
-    while {$top < $target - 10 && $count < 12} {
+    while {$top < $target - 10 && $count < 16} {
         incr count
         set driver_net $clock_net
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_top_delay_$count]

@@ -53,7 +53,8 @@ set place_density 0.60
 set routing_layers {M2 M6}
 
 # Routing
-# The clock keeps to M4 and above, where the wires are wider; every layer
-# keeps a quarter of its tracks back for the detailed router.
+# The clock keeps to M4 and above, where the wires are wider. The four
+# request and return buses converge here, and a quarter of the tracks held
+# back overflowed the centre, so every layer keeps a tenth back.
 set clock_layers {M4 M6}
-set route_adjustments {M2-M6 0.25}
+set route_adjustments {M2-M6 0.10}

@@ -8,10 +8,8 @@ if {![grt::have_routes]} {
 }
 set_thread_count $::env(THREADS)
 set drc_report $level_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report \
-    -bottom_routing_layer [lindex $routing_layers 0] \
-    -top_routing_layer [lindex $routing_layers end] \
-    -droute_end_iter 64 -verbose 1
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 # Count the router's own markers
 set violations 0
