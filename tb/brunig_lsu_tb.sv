@@ -49,6 +49,7 @@ module brunig_lsu_tb;
   localparam int READY_SINGLE_DROPS = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_HELD_LOW = 3;
+  localparam int READY_ONE_IN_FOUR = 4;
 
   // L1 answer order
   localparam int ORDER_RANDOM = 0;
@@ -192,6 +193,7 @@ module brunig_lsu_tb;
   int          grace_until [ELEMENTS];
   logic        overfilled [ELEMENTS];
   int          log_order [$];
+  int          discarded [$];
   int          overtakes = 0;
   int          age_margin = 0;
   int          pair_releases [ELEMENTS][$];
@@ -431,7 +433,50 @@ module brunig_lsu_tb;
     end
   endtask
 
+  // The leader logs an iteration when it picks it, so iterations that were
+  // complete but not handed over when the write takes effect may have reached
+  // the tag FIFO. Followers may replay them until the tag FIFO is written.
+  task automatic note_discarded(input int leader);
+    int last;
+    last = in_count[leader] < in_count[leader + 1] ? in_count[leader] : in_count[leader + 1];
+    for (int k = release_floor[leader]; k < last; k++)
+      if (!released[leader][k] && rsp_cycle[leader][k] >= 0 && rsp_cycle[leader + 1][k] >= 0) discarded.push_back(k);
+    progress($sformatf("pair %0d/%0d discards complete iterations that it may have logged: %0d", leader, leader + 1, discarded.size()));
+  endtask
+
+  function automatic logic follower_word(input int f, input int k, input logic [63:0] data);
+    if (k >= in_count[f] || released[f][k]) return 1'b0;
+    if (role[f] == ROLE_FOLLOW_VALUE) return in_word[f][k] == data;
+    return rsp_cycle[f][k] >= 0 && rsp_data[f][k] == data;
+  endfunction
+
+  task automatic take_discarded(input int f, input logic [63:0] data, output logic taken);
+    taken = 1'b0;
+    foreach (discarded[i]) begin
+      if (follower_word(f, discarded[i], data)) begin
+        progress($sformatf("follower %0d replays iteration %0d, which the leader pair discarded", f, discarded[i]));
+        settle_release(f, discarded[i], data);
+        taken = 1'b1;
+        return;
+      end
+    end
+  endtask
+
   task automatic apply_mode(input int e);
+    if (logging(e & ~1)) begin
+      note_discarded(e & ~1);
+      /*verilator unroll_disable*/
+      for (int f = 0; f < ELEMENTS; f++) begin
+        logic [63:0] kept [$];
+        logic taken;
+        while (ahead[f].size() > 0) begin
+          take_discarded(f, ahead[f][0], taken);
+          if (!taken) kept.push_back(ahead[f][0]);
+          void'(ahead[f].pop_front());
+        end
+        ahead[f] = kept;
+      end
+    end
     for (int i = e & ~1; i <= (e | 1); i++) retire_words(i);
     for (int i = e & ~1; i <= (e | 1); i++) begin
       mode_applied[i] = mode_register[i];
@@ -489,10 +534,10 @@ module brunig_lsu_tb;
         progress($sformatf("MODE of element %0d waits for %0d words to issue and %0d L1 answers", e,
                            requests_owed(e & ~1) + requests_owed(e | 1), outstanding[e & ~1] + outstanding[e | 1]));
       end
-      if (logging(e & ~1) || (e & ~1) == log_leader()) log_order.delete();
     end else if (stop == int'(STOP_TOP) && offset == int'(TOP_TAG_CONTROL)) begin
       tag_control = data[3:0];
       log_order.delete();
+      discarded.delete();
       /*verilator unroll_disable*/
       for (int i = 0; i < ELEMENTS; i++) begin
         follower_position[i] = 0;
@@ -501,6 +546,7 @@ module brunig_lsu_tb;
     end else if (stop == int'(STOP_TOP) && offset == int'(TOP_FOLLOWERS)) begin
       followers = data[15:0];
       log_order.delete();
+      discarded.delete();
       /*verilator unroll_disable*/
       for (int i = 0; i < ELEMENTS; i++) begin
         follower_position[i] = 0;
@@ -623,6 +669,9 @@ module brunig_lsu_tb;
       // The leader logs an iteration when it reads it, so a follower can hand
       // it over while the pair still holds it behind a full output register.
       if (follower_position[e] >= log_order.size()) begin
+        logic taken;
+        take_discarded(e, data, taken);
+        if (taken) return;
         if (ahead[e].size() >= AHEAD_LIMIT) fail($sformatf("follower %0d released a word before the leader pair logged its iteration", e));
         else ahead[e].push_back(data);
         return;
@@ -1721,6 +1770,127 @@ module brunig_lsu_tb;
       fail($sformatf("element 10 took a load address at cycle %0d, before its store was answered at cycle %0d",
                      in_cycle[10][0], store_answer_cycle[10]));
     cfg_check(status_address(10), {13'd0, MODE_FIFO, 6'd0, 1'b1, 1'b0, 8'd0}, 32'h0007_03FF);
+
+    progress("phase 14: every store pair takes its data well ahead of its addresses");
+    set_l1(10, 30, READY_ALWAYS, 0);
+    for (int leader = 0; leader < ELEMENTS; leader += 2) cfg_write(mode_address(leader), 32'(MODE_STORE));
+    wait_applied();
+    for (int leader = 0; leader < ELEMENTS; leader += 2) begin
+      for (int n = 0; n < 12; n++) begin
+        stock[leader].push_back({8'd0, 8'(n % 3 == 0 ? 0 : 37 * n), 4'd0, 44'h0C_0000_0000 + 44'(leader) * 44'h1000 + 44'(8 * n)});
+        stock[leader + 1].push_back(64'h5D00_0000_0000_0000 + 64'(leader) * 64'h1_0000 + 64'(n));
+      end
+      give(leader + 1, -1);
+    end
+    begin
+      int stores_before [ELEMENTS];
+      for (int leader = 0; leader < ELEMENTS; leader += 2) stores_before[leader] = requests_total[leader];
+      settle(60);
+      for (int leader = 0; leader < ELEMENTS; leader += 2)
+        if (requests_total[leader] != stores_before[leader])
+          fail($sformatf("store pair %0d/%0d issued %0d stores with data but no address", leader, leader + 1,
+                         requests_total[leader] - stores_before[leader]));
+    end
+    for (int leader = 0; leader < ELEMENTS; leader += 2) give(leader, -1);
+    wait_streams(1000, "phase 14");
+
+    stores_done_sweep(10);
+  endtask
+
+  // A read returns only after every earlier write has reached its register.
+  task automatic wait_applied();
+    int deadline;
+    logic open;
+    cfg_check({STOP_TOP, TOP_ID}, TOP_ID_VALUE, '1);
+    deadline = cycle + 1000;
+    do begin
+      @(posedge clk);
+      open = 1'b1;
+      for (int e = 0; e < ELEMENTS; e++) if (closing[e]) open = 1'b0;
+    end while (!open && cycle < deadline);
+    if (!open) fail("a MODE change did not take effect within 1000 cycles");
+  endtask
+
+  // One half of a store reaches the pair while its STATUS is read. An address
+  // and a data word are both accepted store words, so a read must see the same
+  // stores_done for either half accepted at the same distance from the header.
+  task automatic stores_done_trial(input int leader, input int half, input int offset, output logic done, output int distance);
+    logic [31:0] value;
+    int e;
+    int other;
+    int k;
+    int deadline;
+    e = leader + half;
+    other = leader + 1 - half;
+    k = in_count[e];
+    stock[leader].push_back({16'd0, 4'd0, 44'h0C_8000_0000 + 44'(8 * k)});
+    stock[leader + 1].push_back(64'hD0_0000_0000 + 64'(k));
+    fork
+      cfg_read(status_address(leader), value);
+      begin
+        settle(offset);
+        give(e, 1);
+      end
+    join
+    deadline = cycle + 100;
+    while (in_count[e] == k && cycle < deadline) @(posedge clk);
+    done = value[9];
+    distance = in_count[e] > k ? in_cycle[e][k] - reply_header_cycle : 1000;
+    give(other, 1);
+    deadline = cycle + 200;
+    while ((in_count[other] == k || answered_stores[leader] <= k) && cycle < deadline) @(posedge clk);
+    if (answered_stores[leader] <= k) fail($sformatf("store %0d of pair %0d/%0d was not answered", k, leader, leader + 1));
+    settle(4);
+  endtask
+
+  function automatic int holder(input int quad, input int leader);
+    return 4 * quad + (quad == leader / 4 && leader % 4 == 0 ? 2 : 0);
+  endfunction
+
+  task automatic stores_done_sweep(input int leader);
+    localparam int OFFSETS = 24;
+    logic done [2][OFFSETS];
+    int distance [2][OFFSETS];
+    logic seen [2];
+    progress($sformatf("phase 15: STATUS of store pair %0d/%0d read while one half of a store arrives", leader, leader + 1));
+    set_l1(10, 10, READY_ALWAYS, 0);
+
+    // A word held in one output register of every quad keeps the ring awake,
+    // so every trial meets the same read timing.
+    for (int quad = 0; quad < QUADS; quad++) cfg_write(mode_address(holder(quad, leader)), 32'(MODE_FIFO));
+    wait_applied();
+    for (int quad = 0; quad < QUADS; quad++) begin
+      int e;
+      e = holder(quad, leader);
+      out_ready_mode[e] = READY_HELD_LOW;
+      stock[e].push_back(64'h0C_9000_0000 + 64'(8 * quad));
+      give(e, 1);
+    end
+    settle(80);
+    read_awake(5'h1f, "with a word held in every quad");
+
+    seen = '{1'b0, 1'b0};
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      for (int half = 0; half < 2; half++) begin
+        stores_done_trial(leader, half, offset, done[half][offset], distance[half][offset]);
+        seen[done[half][offset]] = 1'b1;
+      end
+      if (distance[0][offset] != distance[1][offset])
+        fail($sformatf("offset %0d: address accepted %0d cycles after the read header, data %0d", offset,
+                       distance[0][offset], distance[1][offset]));
+      else if (done[0][offset] != done[1][offset])
+        fail($sformatf("store word accepted %0d cycles after the read header: stores_done %0d for an address, %0d for data",
+                       distance[0][offset], done[0][offset], done[1][offset]));
+    end
+    begin
+      string pattern;
+      pattern = "";
+      for (int offset = 0; offset < OFFSETS; offset++) pattern = {pattern, done[0][offset] ? "1" : "0"};
+      progress($sformatf("stores_done by offer offset 0 to %0d: %s", OFFSETS - 1, pattern));
+    end
+    if (!seen[0] || !seen[1]) fail("the sweep did not cross the STATUS sample point");
+    for (int quad = 0; quad < QUADS; quad++) out_ready_mode[holder(quad, leader)] = READY_ALWAYS;
+    wait_streams(1000, "phase 15");
   endtask
 
   // indirect align pair in quad 3 with followers in other quads
@@ -1843,6 +2013,197 @@ module brunig_lsu_tb;
     wait_streams(2000, "phase 7");
     l1_order = ORDER_RANDOM;
     age_margin = 0;
+
+    leader_mode_change();
+  endtask
+
+  // A MODE write reaches the logging leader pair 4/5 while the PE holds the
+  // leader's output word and answers are still due, then software empties the
+  // tag FIFO as the interface asks and starts a new loop.
+  task automatic leader_mode_change();
+    localparam logic [9:0] TAG_CONTROL = {STOP_TOP, TOP_TAG_CONTROL};
+    localparam logic [9:0] FOLLOWERS = {STOP_TOP, TOP_FOLLOWERS};
+    localparam logic [31:0] LEADER_4 = 32'b0011;
+    logic [31:0] value;
+    int deadline;
+    int handed [2];
+    int replayed [2];
+    int follower [2];
+    follower = '{9, 14};
+
+    progress("phase 8: indirect pair 4/5 logs for followers 9 and 14");
+    set_l1(40, 40, READY_ALWAYS, 0);
+    cfg_write(mode_address(9), 32'(MODE_FOLLOW_LOAD));
+    cfg_write(mode_address(14), 32'(MODE_FOLLOW_VALUE));
+    cfg_write(FOLLOWERS, (32'd1 << 9) | (32'd1 << 14));
+    cfg_write(TAG_CONTROL, LEADER_4);
+    cfg_write(mode_address(4), {28'd0, 1'b1, MODE_INDIRECT});
+    wait_applied();
+    for (int n = 0; n < 48; n++) begin
+      stock[4].push_back(64'h0E_0000_0000 + 64'(40 * n));
+      stock[5].push_back(64'h0E_0100_0000 + 64'(24 * n));
+      stock[9].push_back(64'h0E_0200_0000 + 64'(8 * n));
+      stock[14].push_back(64'h4C00_0000_0000_0000 + 64'(n));
+    end
+    give(9, -1);
+    give(14, -1);
+    give(4, -1);
+    give(5, -1);
+    deadline = cycle + 1000;
+    while (released_count[4] < 16 && cycle < deadline) @(posedge clk);
+    out_ready_mode[4] = READY_HELD_LOW;
+    while ((in_count[4] < 48 || in_count[5] < 48) && cycle < deadline) @(posedge clk);
+    settle(2);
+    progress($sformatf("MODE write to element 4 with %0d answers due and its output held", outstanding[4] + outstanding[5]));
+    cfg_write(mode_address(4), 32'(MODE_FIFO));
+    status_probe(4);
+    deadline = cycle + 600;
+    do begin
+      cfg_read(status_address(4), value);
+    end while (value[8] && cycle < deadline);
+    if (value[8]) fail("STATUS of element 4 still shows its inputs closed");
+    if (value[18:16] != MODE_FIFO) fail($sformatf("STATUS of element 4 gives mode %0d in effect after the write", value[18:16]));
+    settle(100);
+
+    // the word in the output register is still handed over, and nothing after it
+    handed = '{transfer_count[4], transfer_count[5]};
+    out_ready_mode[4] = READY_ALWAYS;
+    settle(60);
+    if (transfer_count[4] != handed[0] + 1 || transfer_count[5] != handed[1])
+      fail($sformatf("elements 4 and 5 handed over %0d and %0d words after the write took effect, expected 1 and 0",
+                     transfer_count[4] - handed[0], transfer_count[5] - handed[1]));
+
+    progress("phase 9: the tag FIFO written again, no follower replays");
+    cfg_write(TAG_CONTROL, LEADER_4);
+    replayed = '{transfer_count[9], transfer_count[14]};
+    settle(150);
+    for (int i = 0; i < 2; i++) begin
+      if (transfer_count[follower[i]] != replayed[i])
+        fail($sformatf("follower %0d handed over %0d words after the tag FIFO was emptied", follower[i], transfer_count[follower[i]] - replayed[i]));
+      if (ahead[follower[i]].size() > 0)
+        fail($sformatf("follower %0d handed over %0d words that the leader pair neither released nor held complete", follower[i], ahead[follower[i]].size()));
+    end
+
+    // The leader's output holds iteration 0 while the answers of iteration 1
+    // are due, so the pair picks iteration 1 in the cycle in which it drains.
+    progress("phase 10: the last answer completes an iteration of pair 4/5 as it drains");
+    cfg_write(mode_address(9), 32'(MODE_FOLLOW_LOAD));
+    cfg_write(mode_address(14), 32'(MODE_FOLLOW_VALUE));
+    cfg_write(FOLLOWERS, (32'd1 << 9) | (32'd1 << 14));
+    cfg_write(TAG_CONTROL, LEADER_4);
+    cfg_write(mode_address(4), {28'd0, 1'b1, MODE_INDIRECT});
+    wait_applied();
+    out_ready_mode[4] = READY_HELD_LOW;
+    for (int n = 0; n < 2; n++) begin
+      stock[4].push_back(64'h0E_0800_0000 + 64'(40 * n));
+      stock[5].push_back(64'h0E_0900_0000 + 64'(24 * n));
+      stock[9].push_back(64'h0E_0A00_0000 + 64'(8 * n));
+      stock[14].push_back(64'h4C08_0000_0000_0000 + 64'(n));
+    end
+    give(9, -1);
+    give(14, -1);
+    give(4, 1);
+    give(5, 1);
+    deadline = cycle + 300;
+    while (released_count[4] == 0 && cycle < deadline) @(posedge clk);
+    give(4, 1);
+    give(5, 1);
+    while ((in_count[4] < 2 || in_count[5] < 2) && cycle < deadline) @(posedge clk);
+    cfg_write(mode_address(4), 32'(MODE_FIFO));
+    deadline = cycle + 600;
+    do begin
+      cfg_read(status_address(4), value);
+    end while (value[8] && cycle < deadline);
+    if (value[8]) fail("STATUS of element 4 still shows its inputs closed");
+    settle(40);
+    handed = '{transfer_count[4], transfer_count[5]};
+    out_ready_mode[4] = READY_ALWAYS;
+    settle(40);
+    if (transfer_count[4] != handed[0] + 1 || transfer_count[5] != handed[1])
+      fail($sformatf("elements 4 and 5 handed over %0d and %0d words after the write took effect, expected 1 and 0",
+                     transfer_count[4] - handed[0], transfer_count[5] - handed[1]));
+    cfg_write(TAG_CONTROL, LEADER_4);
+    replayed = '{transfer_count[9], transfer_count[14]};
+    settle(100);
+    for (int i = 0; i < 2; i++)
+      if (transfer_count[follower[i]] != replayed[i])
+        fail($sformatf("follower %0d handed over %0d words after the tag FIFO was emptied", follower[i], transfer_count[follower[i]] - replayed[i]));
+
+    progress("phase 11: followers restarted, pair 4/5 logs a new loop");
+    cfg_write(mode_address(9), 32'(MODE_FOLLOW_LOAD));
+    cfg_write(mode_address(14), 32'(MODE_FOLLOW_VALUE));
+    cfg_write(FOLLOWERS, (32'd1 << 9) | (32'd1 << 14));
+    cfg_write(TAG_CONTROL, LEADER_4);
+    cfg_write(mode_address(4), {28'd0, 1'b1, MODE_INDIRECT});
+    wait_applied();
+    for (int n = 0; n < 40; n++) begin
+      stock[4].push_back(64'h0E_1000_0000 + 64'(40 * n));
+      stock[5].push_back(64'h0E_1100_0000 + 64'(24 * n));
+      stock[9].push_back(64'h0E_1200_0000 + 64'(8 * n));
+      stock[14].push_back(64'h4C10_0000_0000_0000 + 64'(n));
+    end
+    give_all();
+    wait_streams(2000, "phase 11");
+
+    followers_in_turn();
+  endtask
+
+  // Two followers in each of quads 0 and 1 hold their outputs until the
+  // leader pair stops on a nearly full tag FIFO, then all four take their
+  // words together. The tag FIFO replays to the followers of one quad in turn,
+  // so neither falls far behind the other.
+  task automatic followers_in_turn();
+    localparam int ITERATIONS = 120;
+    localparam int PACE_LIMIT = 16;
+    int follower [4];
+    int deadline;
+    int released_before;
+    int gap [2];
+    logic done;
+    follower = '{0, 3, 6, 7};
+
+    progress("phase 12: indirect pair 10/11 logs for followers 0 and 3, and 6 and 7, which hold their outputs");
+    set_l1(20, 20, READY_ALWAYS, 0);
+    cfg_write(mode_address(2), 32'(MODE_OFF));
+    for (int i = 0; i < 4; i++) cfg_write(mode_address(follower[i]), 32'(MODE_FOLLOW_VALUE));
+    cfg_write({STOP_TOP, TOP_FOLLOWERS}, (32'd1 << 0) | (32'd1 << 3) | (32'd1 << 6) | (32'd1 << 7));
+    cfg_write({STOP_TOP, TOP_TAG_CONTROL}, 32'b1101);
+    cfg_write(mode_address(10), {28'd0, 1'b1, MODE_INDIRECT});
+    wait_applied();
+    for (int n = 0; n < ITERATIONS; n++) begin
+      stock[10].push_back(64'h0F_0000_0000 + 64'(40 * n));
+      stock[11].push_back(64'h0F_0100_0000 + 64'(24 * n));
+      for (int i = 0; i < 4; i++) stock[follower[i]].push_back(64'h7E00_0000_0000_0000 + 64'(follower[i]) * 64'h1_0000 + 64'(n));
+    end
+    for (int i = 0; i < 4; i++) out_ready_mode[follower[i]] = READY_HELD_LOW;
+    give_all();
+    deadline = cycle + 1500;
+    do begin
+      released_before = released_count[10];
+      settle(40);
+    end while ((released_count[10] == 0 || released_count[10] != released_before) && cycle < deadline);
+    progress($sformatf("pair 10/11 stopped after %0d iterations with its followers held", released_count[10]));
+
+    for (int i = 0; i < 4; i++) out_ready_mode[follower[i]] = READY_ALWAYS;
+    gap = '{0, 0};
+    deadline = cycle + 3000;
+    do begin
+      @(posedge clk);
+      done = 1'b1;
+      for (int i = 0; i < 4; i++) if (!element_done(follower[i])) done = 1'b0;
+      for (int pair = 0; pair < 2; pair++) begin
+        int lead;
+        lead = transfer_count[follower[2 * pair]] - transfer_count[follower[2 * pair + 1]];
+        if (lead < 0) lead = -lead;
+        if (lead > gap[pair]) gap[pair] = lead;
+      end
+    end while (!done && cycle < deadline);
+    for (int pair = 0; pair < 2; pair++) begin
+      progress($sformatf("followers %0d and %0d were at most %0d words apart", follower[2 * pair], follower[2 * pair + 1], gap[pair]));
+      if (gap[pair] > PACE_LIMIT)
+        fail($sformatf("followers %0d and %0d of one quad drifted %0d words apart", follower[2 * pair], follower[2 * pair + 1], gap[pair]));
+    end
+    wait_streams(2000, "phase 12");
   endtask
 
   // single-cycle ready drops on every port
@@ -2095,6 +2456,32 @@ module brunig_lsu_tb;
     settle(60);
     out_ready_mode[12] = READY_ALWAYS;
     wait_streams(1000, "phase 10");
+
+    // All four entries of every bank queue stay occupied, so each bank must
+    // serve the quads in turn.
+    progress("phase 11: every quad streams to every bank, the L1 takes one request in four cycles");
+    for (int e = 0; e < ELEMENTS; e++) cfg_write(mode_address(e), 32'(MODE_FIFO));
+    wait_applied();
+    for (int e = 0; e < ELEMENTS; e++)
+      for (int n = 0; n < 60; n++) stock[e].push_back(64'h0D_0000_0000 + 64'(e) * 64'h10_0000 + 64'(8 * (e % BANKS)) + 64'(32 * n));
+    set_l1(20, 20, READY_ONE_IN_FOUR, 0);
+    give_all();
+    settle(80);
+    open_window();
+    settle(400);
+    window_on = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      int total;
+      total = 0;
+      for (int quad = 0; quad < QUADS; quad++) total += window_element_requests[4 * quad + b];
+      progress($sformatf("bank %0d took %0d %0d %0d %0d requests from quads 0 to 3", b, window_element_requests[b],
+                         window_element_requests[4 + b], window_element_requests[8 + b], window_element_requests[12 + b]));
+      for (int quad = 0; quad < QUADS; quad++)
+        if (4 * window_element_requests[4 * quad + b] < total - 4)
+          fail($sformatf("bank %0d served quad %0d %0d times of %0d", b, quad, window_element_requests[4 * quad + b], total));
+    end
+    set_l1(20, 20, READY_ALWAYS, 0);
+    wait_streams(2000, "phase 11");
   endtask
 
   // BIST, traffic on every element, a second BIST, traffic again

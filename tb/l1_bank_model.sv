@@ -33,6 +33,7 @@ module l1_bank_model #(
   localparam int READY_SINGLE_DROPS = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_HELD_LOW = 3;
+  localparam int READY_ONE_IN_FOUR = 4;
 
   // answer order among due requests
   localparam int ORDER_RANDOM = 0;
@@ -181,6 +182,7 @@ module l1_bank_model #(
         READY_SINGLE_DROPS: req_ready <= !req_ready || $urandom_range(99) >= drop_percent;
         READY_RANDOM: req_ready <= $urandom_range(99) >= drop_percent;
         READY_HELD_LOW: req_ready <= 1'b0;
+        READY_ONE_IN_FOUR: req_ready <= (cycle + 1) % 4 == 0;
         default: req_ready <= 1'b1;
       endcase
     end
