@@ -9,8 +9,8 @@ SIGNOFF := signoff
 all: flow-all
 
 include flow/flow.mk
--include flow/checks_sim.mk
--include flow/checks_report.mk
+include flow/checks_sim.mk
+include flow/checks_report.mk
 
 # testbench and mutants through the sign-off command
 bench:

@@ -6,10 +6,12 @@ targets of the specification: utilisation, top channels, keep-outs at
 macros, pin sides, macro orientation, scan chains and routing layers.
 Prints each rule with PASS or FAIL and exits non-zero on any failure.
 
-    scripts/check_floorplan.py LEVEL [--settings FILE] [--layout FILE | --odb FILE]
+    scripts/check_floorplan.py LEVEL [--settings FILE] [--layout FILE | --odb FILE] [--routed]
 
 The layout is read from the level's placed database through
 `openroad -python`, or from a layout report written by an earlier run.
+With --routed the routed database (default LEVEL_DIR/final.odb) is held
+to the measured utilisation and the top's channels only.
 """
 import argparse
 import json
@@ -206,6 +208,23 @@ def pin_side(pin, die):
     return min(distances, key=distances.get)
 
 
+def channel_gaps(boxes):
+    # Only the nearest partition to the east and to the north bounds a channel.
+    gaps = []
+    for first in boxes:
+        east = []
+        north = []
+        for second in boxes:
+            overlap_y = min(first[3], second[3]) - max(first[1], second[1])
+            overlap_x = min(first[2], second[2]) - max(first[0], second[0])
+            if second[0] >= first[2] and overlap_y > 0:
+                east.append(second[0] - first[2])
+            if second[1] >= first[3] and overlap_x > 0:
+                north.append(second[1] - first[3])
+        gaps.extend(min(side) for side in (east, north) if side)
+    return gaps
+
+
 class Report:
     def __init__(self):
         self.failed = []
@@ -265,20 +284,7 @@ def check(level, settings, layout, sizing, report):
 
     # Channels between partitions at the top
     if level == "brunig_lsu":
-        # Only the nearest partition to the east and to the north bounds a channel.
-        boxes = [m["bbox"] for m in macros if m["master"] in PARTITIONS]
-        gaps = []
-        for first in boxes:
-            east = []
-            north = []
-            for second in boxes:
-                overlap_y = min(first[3], second[3]) - max(first[1], second[1])
-                overlap_x = min(first[2], second[2]) - max(first[0], second[0])
-                if second[0] >= first[2] and overlap_y > 0:
-                    east.append(second[0] - first[2])
-                if second[1] >= first[3] and overlap_x > 0:
-                    north.append(second[1] - first[3])
-            gaps.extend(min(side) for side in (east, north) if side)
+        gaps = channel_gaps([m["bbox"] for m in macros if m["master"] in PARTITIONS])
         report.rule("channels in layout", bool(gaps) and max(gaps) <= MAX_CHANNEL_UM,
                     f"{len(gaps)} channels, widest {max(gaps):.3f} um" if gaps else "no partitions found")
 
@@ -386,6 +392,25 @@ def check(level, settings, layout, sizing, report):
                     f"limit {MAX_CHAIN_FLOPS}")
 
 
+def check_routed(level, layout, report):
+    # Utilisation as built, with the clock tree and repair in place
+    if level in PARTITIONS:
+        if not layout.get("core_um2"):
+            report.rule("utilisation", False, "no core area in the layout")
+        else:
+            used = layout["used_um2"] / layout["core_um2"]
+            report.rule("utilisation", used <= UTILISATION,
+                        f"{100 * used:.1f}% ({layout['used_um2']:.0f} of {layout['core_um2']:.0f} um2, "
+                        f"taps {layout['tap_um2']:.0f} um2), limit {100 * UTILISATION:.0f}%")
+    else:
+        print("check_floorplan: the top has no utilisation target")
+
+    if level == "brunig_lsu":
+        gaps = channel_gaps([m["bbox"] for m in layout.get("macros", []) if m["master"] in PARTITIONS])
+        report.rule("channels in layout", bool(gaps) and max(gaps) <= MAX_CHANNEL_UM,
+                    f"{len(gaps)} channels, widest {max(gaps):.3f} um" if gaps else "no partitions found")
+
+
 def main():
     if os.environ.get("CHECK_FLOORPLAN_DUMP"):
         odb_path, out_path = os.environ["CHECK_FLOORPLAN_DUMP"].split(",")
@@ -397,6 +422,8 @@ def main():
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/settings.tcl)")
     parser.add_argument("--layout", help="layout report (JSON) in place of the database")
     parser.add_argument("--odb", help="placed database (default LEVEL_DIR/8_place.odb)")
+    parser.add_argument("--routed", action="store_true",
+                        help="check the routed database (default LEVEL_DIR/final.odb) for utilisation and channels")
     args = parser.parse_args()
 
     level_dir = pathlib.Path(os.environ.get("LEVEL_DIR", f"build/{args.level}"))
@@ -409,7 +436,7 @@ def main():
         print(f"check_floorplan: layout from {args.layout}")
         layout = json.loads(pathlib.Path(args.layout).read_text())
     else:
-        odb_path = args.odb or str(level_dir / "8_place.odb")
+        odb_path = args.odb or str(level_dir / ("final.odb" if args.routed else "8_place.odb"))
         if pathlib.Path(odb_path).is_file():
             print(f"check_floorplan: reading {odb_path}")
             with tempfile.TemporaryDirectory() as scratch:
@@ -423,13 +450,20 @@ def main():
                     print("FAIL layout: the database could not be read")
                     sys.exit(1)
                 layout = json.loads(pathlib.Path(out_path).read_text())
-            (level_dir / "reports").mkdir(parents=True, exist_ok=True)
-            (level_dir / "reports" / "layout.json").write_text(json.dumps(layout))
+            if not args.routed:
+                (level_dir / "reports").mkdir(parents=True, exist_ok=True)
+                (level_dir / "reports" / "layout.json").write_text(json.dumps(layout))
         else:
             print(f"check_floorplan: no database at {odb_path}")
 
     report = Report()
-    check(args.level, settings, layout, read_sizing(level_dir / "reports" / "sizing.txt"), report)
+    if args.routed:
+        if layout is None:
+            report.rule("layout", False, "no routed layout to check")
+        else:
+            check_routed(args.level, layout, report)
+    else:
+        check(args.level, settings, layout, read_sizing(level_dir / "reports" / "sizing.txt"), report)
     if report.failed:
         print(f"check_floorplan: {args.level} FAIL ({len(report.failed)} rules: {', '.join(report.failed)})")
         sys.exit(1)

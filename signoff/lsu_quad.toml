@@ -37,6 +37,21 @@ what = "constant_output"
 names = ["mem_req_data[7]"]
 reason = "tag entry bit 7 is used only by a chain at BUFFER_DEPTH 128, so at depth 64 the request register's bit is a constant 0"
 
+[[allow]]
+what = "constant_output"
+names = ["tag_log_data[6]", "tag_log_data[7]"]
+reason = "only indirect align logs, and its entries lie in one 64-entry buffer, so entry bits 6 and 7 are 0 at BUFFER_DEPTH 64"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rsp_data[7]", "mem_rsp_data[10]", "mem_rsp_data[11]"]
+reason = "a response's entry bit 7 is used only by a chain at BUFFER_DEPTH 128, and its quad field is spent by the port partition, which routes the response to this quad"
+
+[[allow]]
+what = "unread_input"
+names = ["tag_replay_data[6]", "tag_replay_data[7]", "tag_replay_data[14]", "tag_replay_data[15]", "tag_replay_data[22]", "tag_replay_data[23]", "tag_replay_data[30]", "tag_replay_data[31]"]
+reason = "replayed entries come from indirect align, whose entries lie in one 64-entry buffer, so bits 6 and 7 of each replayed entry are 0 at BUFFER_DEPTH 64"
+
 # port budgets
 # Partition ports are driven straight from registers, so a sender needs at most
 # 180 ps and the top wire 250 ps, which leaves the receiver 450 ps and 120 ps
