@@ -15,8 +15,10 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 # Hold repair
 # The margin covers the difference between placement and extracted
 # parasitics, and the 4 to 6 ps that flat timing adds inside a block.
+# The top carries about 3 hold buffers on each of its 1,300 or so inputs
+# to partition pins, a third of its own cells, so the cap is set above that.
 set hold_margin_ps 15
-set hold_max_buffer_percent 30
+set hold_max_buffer_percent 50
 
 # Scan enable tree
 set scan_tree_leaf_loads 16

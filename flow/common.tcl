@@ -73,9 +73,14 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
+# Synthesis keeps scan flops out, but once the flops are swapped the
+# resizer may size them, since a link output needs a strong one.
 proc set_dont_use_cells {} {
     global dont_use_cells
     foreach pattern $dont_use_cells {
+        if {$pattern eq "SDF*"} {
+            continue
+        }
         set cells [get_lib_cells -quiet */$pattern]
         if {[llength $cells]} {
             set_dont_use $cells

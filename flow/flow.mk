@@ -31,7 +31,8 @@ flow_inputs_pdn = $(if $(filter brunig_lsu,$(1)),flow/macro_rows.tcl,flow/partit
 flow_inputs_scan =
 flow_inputs_place = flow/$(1)/settings.tcl\#Placement $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_stitch = flow/backend.tcl
-flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1)/*.sdc) \
+	$(if $(filter brunig_lsu,$(1)),flow/$(1)/settings.tcl\#Clock\ tree)
 flow_inputs_repair = flow/backend.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Routing
 flow_inputs_droute = flow/$(1)/settings.tcl\#Routing

@@ -56,12 +56,20 @@ set_output_delay {*}$outside -max 450 $l1_outputs
 set_output_delay {*}$outside -min 0 $l1_outputs
 
 # Configuration packets, reset and test
-set cfg_inputs [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready rst_n test_mode scan_en}]
+set cfg_inputs [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready rst_n test_mode}]
 set cfg_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_data*}]
 set_input_delay {*}$outside -max 550 $cfg_inputs
 set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 550 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
+
+# Scan enable
+# It changes only in shift, whose 10 ns period leaves its tree most of the
+# cycle. The flow's own mode times it at 1 ns, so there it starts at the
+# clock edge, which still leaves the partitions' scan enable trees their share.
+set scan_enable_delay [expr {$mode eq "flow" ? 0 : 550}]
+set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$outside -max 300 [get_ports scan_in*]

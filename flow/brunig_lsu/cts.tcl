@@ -53,11 +53,29 @@ proc clock_balance {} {
             if {[$master isBlock]} {
                 set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 set arrival [sta::time_sta_ui [lindex [dict values [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]] 0]]
-                lappend partitions [expr {$arrival + [partition_insertion [$master getName]]}]
+                dict set partitions [$gate getName] [expr {$arrival + [partition_insertion [$master getName]]}]
             }
         }
     }
     return [list $top $partitions]
+}
+
+# Put a delay buffer ahead of the given sinks
+proc insert_delay {name driver_net sinks} {
+    global block clock_delay_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
+    lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    return $buffer
 }
 
 # Feed the gates from a trunk and delay the top's own tree to match
@@ -65,7 +83,7 @@ proc clock_balance {} {
 # and from there to one buffer between each pair of quads and one above
 # the port partition, so every gate sees about the same wire.
 proc after_clock_tree {} {
-    global block partition_gates clock_delay_buffer
+    global block partition_gates clock_balance_tolerance_ps
     set ::clock_tree_built 1
     set clock_net [$block findNet clk]
     set root_buffers {}
@@ -103,37 +121,55 @@ proc after_clock_tree {} {
         }
     }
 
+    # Delay the earlier branches until every partition's flops meet
+    # The quads and the port partition differ in internal insertion, and the
+    # branch that reaches the earlier ones gets delay buffers of its own.
+    set gate_branch {}
+    dict for {key gates} $branches {
+        foreach gate $gates {
+            dict set gate_branch [[[lindex $gate 0] getInst] getName] $key
+        }
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        lassign [clock_balance] top partitions
+        set latest [tcl::mathfunc::max {*}[dict values $partitions]]
+        set early {}
+        dict for {gate arrival} $partitions {
+            if {$arrival < $latest - $clock_balance_tolerance_ps} {
+                dict set early [dict get $gate_branch $gate] 1
+            }
+        }
+        if {![dict size $early]} {
+            break
+        }
+        foreach key [dict keys $early] {
+            set branch_input [[$block findInst clock_trunk_$key] findITerm A]
+            insert_delay clock_branch_delay_${key}_$round [$branch_input getNet] [list $branch_input]
+        }
+    }
+
     # Delay the top's own tree until its flops meet the partitions' flops
     lassign [clock_balance] top partitions
-    set target [expr {([tcl::mathfunc::min {*}$partitions] + [tcl::mathfunc::max {*}$partitions]) / 2}]
-    puts [format "cts: top flops at %.1f ps, partition flops at %s ps" $top [join [lmap value $partitions {format %.1f $value}] " "]]
+    set values [dict values $partitions]
+    set target [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    puts [format "cts: top flops at %.1f ps, partition flops at %s ps" $top [join [lmap value $values {format %.1f $value}] " "]]
     set count 0
-    while {$top < $target - 10 && $count < 16} {
+    while {$top < $target - $clock_balance_tolerance_ps && $count < 16} {
         incr count
-        set driver_net $clock_net
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_top_delay_$count]
-        lassign [[lindex $root_buffers 0] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clock_top_delay_${count}_net"]
-        $net setSigType CLOCK
+        set sinks {}
         foreach root $root_buffers {
-            set input [$root findITerm A]
-            $input disconnect
-            $input connect $net
+            lappend sinks [$root findITerm A]
         }
-        [$buffer findITerm A] connect $driver_net
-        [$buffer findITerm Y] connect $net
-        set root_buffers [list $buffer]
+        set root_buffers [list [insert_delay clock_top_delay_$count $clock_net $sinks]]
         lassign [clock_balance] top partitions
         puts [format "cts: %d delay buffers, top flops at %.1f ps against %.1f ps" $count $top $target]
     }
-    if {$top > $target + 15} {
-        puts [format "cts: top flops %.1f ps after the partitions' flops" [expr {$top - $target}]]
-    }
+    set values [dict values $partitions]
     set report [open $::level_dir/reports/clock_balance.txt w]
     puts $report [format "top_flops_ps %.1f" $top]
-    puts $report "partition_flops_ps [join [lmap value $partitions {format %.1f $value}] " "]"
+    puts $report "partition_flops_ps [join [lmap value $values {format %.1f $value}] " "]"
     puts $report "delay_buffers $count"
     close $report
+    puts [format "cts: top flops at %.1f ps, partition flops from %.1f to %.1f ps" $top \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }

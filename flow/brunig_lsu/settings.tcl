@@ -42,6 +42,7 @@ set bump_pitch 40.0
 
 # Placement
 set place_density 0.60
+set pinned_outputs {}
 set routing_layers {M2 M7}
 
 # Routing
@@ -49,3 +50,8 @@ set routing_layers {M2 M7}
 # keeps a quarter of its tracks back for the detailed router.
 set clock_layers {M4 M7}
 set route_adjustments {M2-M7 0.25}
+
+# Clock tree
+# The trunk's branches and the top's own tree get delay buffers until
+# their flops lie within this much of each other.
+set clock_balance_tolerance_ps 10

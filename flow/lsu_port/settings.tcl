@@ -50,6 +50,7 @@ set m5_macro_strap_pitch 2.16
 
 # Placement
 set place_density 0.60
+set pinned_outputs {quad_req_credit* quad_rsp_* ring_out_* idle asleep}
 set routing_layers {M2 M6}
 
 # Routing

@@ -49,6 +49,7 @@ set m5_macro_strap_pitch 2.16
 
 # Placement
 set place_density 0.60
+set pinned_outputs {mem_req_* tag_log_* tag_replay_credit* ring_out_* idle asleep}
 set routing_layers {M2 M6}
 
 # Routing

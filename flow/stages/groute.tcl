@@ -49,16 +49,18 @@ puts $out "nets crossing the centre line $crossing"
 close $out
 puts "groute: $crossing nets cross the centre line"
 
-# Repair on global-route parasitics, rerouting what changed
+# Repair on global-route parasitics
 estimate_parasitics -global_routing
 puts "groute: before repair setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_max_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
+# Route again from scratch
+# An incremental route after repair once stopped on an edge usage of 65535
+# (GRT-0228) in the port partition, so the whole design is routed again.
+global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -16,8 +16,63 @@ if {[regexp {[^\s]} $unconstrained]} {
     error "place: check_setup is not clean"
 }
 
+# Hold the link output registers at their ports
+# These ports leave the sender only its share of the cycle, clock to pin,
+# so each register that drives one through inverters or buffers is fixed
+# next to its pin while the rest is placed around it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set pinned {}
+foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $pinned_outputs {
+        if {[string match $pattern [$bterm getName]]} {
+            set matched 1
+        }
+    }
+    if {!$matched || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set chain {}
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        lappend chain $inst
+        if {[string match SDFH* $master]} {
+            break
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            set chain {}
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {![llength $chain] || ![string match SDFH* [[[lindex $chain end] getMaster] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, ([$box yMin] + [$box yMax]) / 2))}]
+    foreach inst $chain {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend pinned $inst
+    }
+}
+puts "place: [llength $pinned] cells of link outputs held at their ports"
+
 # Place globally
 global_placement -timing_driven -density $place_density
+foreach inst $pinned {
+    $inst setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -10,9 +10,12 @@ set_parasitics
 set_dont_use_cells
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout first: scan_en and test_mode are free here,
-# so their nets get buffer trees.
+# Buffer the ports and repair slew, capacitance and fanout
+# Both skip a net held by case analysis, so test_mode is freed for them.
+unset_case_analysis [get_ports test_mode]
+buffer_ports
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Setup, then hold with a margin for the extracted parasitics
 estimate_parasitics -placement
