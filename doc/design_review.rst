@@ -214,7 +214,21 @@ passed yet.
      - The interface tells software to write ``TOP_TAG_CONTROL`` or
        ``TOP_FOLLOWERS`` again once the leader's inputs are no longer closed,
        which empties the tag FIFO.
-     - none yet: no bench run changes the mode of a logging leader
+     - ``+test=indirect`` phases 8 to 11 (the last answer completes an
+       iteration in the drain cycle, followers replay only what the pair
+       handed over or held complete, and nothing after the rewrite)
+     - passed at 1538bbf
+   * - W2
+     - Software rewrites ``TOP_TAG_CONTROL`` while a follower still holds
+       tags in its 8-entry replay queue. The rewrite does not clear them, so
+       the follower releases them afterwards, and each release returns a
+       credit on top of the 8 that the rewrite restored. The 4-bit credit
+       count can then wrap to 0 and stall that follower.
+     - low
+     - The interface tells software to rewrite the tag FIFO only once every
+       follower is idle or has had its ``MODE`` written. Found by reading the
+       RTL.
+     - none: no bench run rewrites the tag FIFO under a busy follower
      - open
    * - S1
      - A PE holds ``pe_out_ready`` low while a word waits in an element's

@@ -290,7 +290,10 @@ clears its replay queue without returning the replay credits, so write
 mode. Do the same after changing the mode of the
 leader pair, once its ``STATUS`` no longer shows the inputs closed, because an
 iteration that the leader logs while its write takes effect is discarded with
-the rest of its data.
+the rest of its data. Rewrite the tag FIFO only while every follower is idle
+or after its ``MODE`` has been written, because a rewrite leaves the tags
+already in a follower's replay queue in place, and their releases would
+return more credits than the follower can count.
 
 Macro numbering for BIST: macro ``4q + e`` is the buffer of element e in quad
 q, and macro ``16 + 2b + k`` is staging macro k of bank b.

@@ -593,6 +593,69 @@ handling add a few tens of cycles. The whole test of 24 macros is therefore
 about 650 to 700 cycles against the limit of 5,000, and its result is read as
 registers.
 
+Implementation
+--------------
+
+Every level goes through the same stages, each a script in ``flow/stages``
+that reads the previous stage's database and writes its own: synthesis,
+floorplan, pins, macros, taps, power grid, scan swap, placement, scan
+stitching, clock tree, repair, global route, detailed route and final. The
+top's floorplan reads the partitions' LEF and Liberty, which are written from
+each routed partition with its extracted parasitics, one corner a session.
+
+From the clock tree on, the flow times a mode of its own, ``flow``, in which
+``scan_en`` and the BIST enable register are free and ``test_mode`` is 0. One
+repair then closes the at-speed paths and the shift paths together, and the
+partitions' timing views carry the scan arcs that the top's ``shift`` mode
+needs. Sign-off judges ``func``, ``bist`` and ``shift`` as the modes table
+gives them.
+
+Scan stitching
+~~~~~~~~~~~~~~
+
+After placement the flops of a level are split into stripes of equal count
+from west to east, one for each chain, and each stripe is chained as a
+serpentine of 5.4 um rows. The quads' chains hold 405 flops at most and the
+port partition's 467. ``scan_en`` gets a tree built by splitting its loads
+into quadrants down to 16 loads a leaf buffer, because the resizer buffers a
+net of 3,000 loads as one long chain.
+
+Clock tree
+~~~~~~~~~~
+
+Each partition's tree starts at its ``clk`` pin and is built by the tree
+builder with the register files taken off. Each register file then gets a
+leaf buffer of its own, placed at its clock pins and driven from the branch
+above the nearest leaf. Hung directly on a leaf, the macros were clocked about
+100 ps after the flops around them. A partition's flops see about 230 ps
+(quad) and 190 ps (port partition) of internal insertion at SS.
+
+At the top, the tree builder clocks the top's own flops, and the root clock
+gates are fed from a trunk of their own: a buffer at the clock port, one at
+the die's centre, and one branch buffer between each pair of quads and one
+above the port partition. The branches that reach partitions with less
+internal insertion get delay buffers, and the top's own tree gets delay
+buffers at its root, until every partition's flops and the top's flops lie
+within 10 ps of each other at SS.
+
+Link outputs
+~~~~~~~~~~~~
+
+A register that drives a port between partitions is held next to its pin
+during global placement. The scan flop's clock to QN is about 100 ps at SS,
+so with an inverter and the port buffer the launching side needs about
+170 ps, and any wire to the pin comes out of the receiver's share.
+
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and the top on M2 to M7, with the clock
+on M4 and above. Global routing keeps a quarter of every layer back in the
+quads and at the top, and a tenth in the port partition, where the four
+request and return buses meet. ``make handoff`` collects each level's GDS,
+netlist, SPEF and SDC, and each partition's LEF, Liberty per corner and port
+budgets (the ``[[timing.port]]`` tables of its sign-off configuration).
+
 Decisions from the second review
 --------------------------------
 
