@@ -52,4 +52,15 @@ set west [concat [port_bits cfg_in_valid] [port_bits cfg_in_ready] [port_bits cf
     [port_bits cfg_out_valid] [port_bits cfg_out_ready] [port_bits cfg_out_data] \
     [port_bits rst_n] [port_bits test_mode] [port_bits scan_en] [port_bits clk] \
     [port_bits scan_in 40 43] [port_bits scan_out 40 43]]
-place_pin_row west $pin_layer_horizontal [expr {$die_height / 2}] $west $pin_step_tracks
+# Keep them below the quad row, where the top's own logic sits, since the
+# strip between the die edge and quad 0 has no room for their wires.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set quad_bottom [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsu_quad"} {
+        set quad_bottom [expr {min($quad_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set west_centre [expr {([$die yMin] + $quad_bottom) / 2.0 / [$block getDbUnitsPerMicron]}]
+place_pin_row west $pin_layer_horizontal $west_centre $west $pin_step_tracks

@@ -59,3 +59,5 @@ set routing_layers {M2 M6}
 # back overflowed the centre, so every layer keeps a tenth back.
 set clock_layers {M4 M6}
 set route_adjustments {M2-M6 0.10}
+set route_allow_congestion 0
+set droute_end_iterations 64

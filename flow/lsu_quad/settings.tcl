@@ -57,3 +57,5 @@ set routing_layers {M2 M6}
 # keeps a quarter of its tracks back for the detailed router.
 set clock_layers {M4 M6}
 set route_adjustments {M2-M6 0.25}
+set route_allow_congestion 0
+set droute_end_iterations 64

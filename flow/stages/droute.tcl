@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 set_thread_count $::env(THREADS)
 set drc_report $level_dir/reports/route_drc.rpt
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iterations -verbose 1
 
 # Count the router's own markers
 set violations 0

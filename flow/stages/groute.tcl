@@ -15,7 +15,8 @@ foreach {layer adjustment} $route_adjustments {
 
 # Route globally and keep the congestion map
 set congestion $level_dir/reports/congestion.rpt
-global_route -congestion_report_file $congestion -verbose
+set congestion_args [expr {$route_allow_congestion ? "-allow_congestion -congestion_iterations 5" : ""}]
+global_route -congestion_report_file $congestion -verbose {*}$congestion_args
 
 # Count the nets that cross the vertical centre line
 # At the port partition the line carries the requests of two quads and the
@@ -60,7 +61,7 @@ detailed_placement
 # Route again from scratch
 # An incremental route after repair once stopped on an edge usage of 65535
 # (GRT-0228) in the port partition, so the whole design is routed again.
-global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt
+global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt {*}$congestion_args
 check_placement -verbose
 
 estimate_parasitics -global_routing

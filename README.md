@@ -10,96 +10,117 @@ March C- BIST, scan, and per-partition root clock gates for idle power. It is
 built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
-![Placed top level](runs/pictures/brunig_lsu_place.png)
+![Routed quad partition](runs/pictures/lsu_quad_routed.png)
 
-The picture shows the placed top level of run r02 (473.5 x 144.7 um): the
-four quads along the north edge, the port partition centred to the south, and
-the top's own cells in the channels and the south-west corner. Pictures of the
-placed partitions are in `runs/pictures/`.
+The picture shows the routed `lsu_quad` of run r05 (108.0 x 86.4 um): the
+four 64x64 register files in two facing pairs across the middle, the request
+register and its link outputs along the south edge, and the PE ports on the
+north edge. Pictures of the placed levels of run r02 are in `runs/pictures/`.
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized at full size and
-placed on its floorplan. Clock trees, routing, GDS and the full sign-off runs
-are not done yet, and the RTL is not frozen. Figures below come from commit
-8a93ca5 (bench in CI, flow run r02) unless a row says otherwise.
+The design is **not signed off**. Both partitions are routed to GDS and have
+had full `signoff run`s (verdict FAIL, every miss listed below and in
+`signoff/pending`). The top is placed, has its clock tree and trunk, and is
+routed only with overflow in the channel between the quads and the port
+partition, which the floorplan must widen or relieve. The RTL is frozen at
+the RTL of commit 8a93ca5 (see "RTL freeze" below).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, four quads, spread streams | 4 requests and 4 returns a cycle | 4.00 and 4.00 (`bench_requests_per_cycle`, `bench_returns_per_cycle`) | bench `+test=workload`, RTL |
-| One element alone, unit stride | 1 access a cycle | 1.00 (`bench_element_accesses_per_cycle`) | bench `+test=single`, RTL |
+| Throughput, four quads, spread streams | 4 requests and 4 returns a cycle | 4.00 and 4.00 | bench `+test=workload`, RTL, every level |
+| One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles in RTL; netlist not simulated | bench `+test=bist` |
-| Clock, setup at SS 0.63 V 100 C | 1.0 GHz, 5% OCV, 30 ps uncertainty | placed WNS: quad -31.5 ps, port -0.1 ps, top +18.4 ps (ideal clocks, before clock trees and routing); port after global route -4.9 ps | r02, r03 |
-| Hold at SS and FF | 10 ps uncertainty | not measured (no clock tree yet) | |
-| Utilization per partition | 54% | placed 46.3% (quad) and 46.1% (port), projected 53.5% and 53.6% after routing | r02 |
-| Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition (widest in the layout) | r02, `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | 0%: synthesis and placement load only the LVT and RVT libraries | r02 |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Static IR drop | 1% per partition, 2% at the top (3% in all) | not measured | |
-| Scan chains | within partitions, at most 800 flops | flops swapped to scan cells; chains not stitched yet | |
-| Functional SRAM paths | 50 ps setup slack in `func` | not measured at sign-off | |
-| Modes | `func`, `bist`, `shift` | constrained at every level | `signoff run --early` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL and on the synthesized top with both routed partition netlists | `make check-bist` (routed top netlist not simulated yet) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -22.9 ps (r05), port see r05, top not routed | `signoff run` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +3.0 ps (r04), port -1.1 ps (r04) | `signoff run` |
+| Utilization per partition | 54% | 50.1% quad, 51.9% port (routed, r05) | flow reports, `make check-reports` |
+| Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | 0% at every level: the flow loads LVT and RVT only | `scripts/check_vt_mix.py` on synthesized netlists |
+| Idle standard-cell power | at most 15% of full load | 12.3% (2.97 of 24.17 mW) on synthesized netlists without parasitics, an estimate | `scripts/check_idle_power.py --stage synth` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.99%, port 1.24% (r04) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage, `make check-scan-shift` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 135 ps in, 365 ps out on the placed database; routed not yet measured | `scripts/macro_slack.tcl` |
+| Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
 
-The bench passes its twelve runs at every level. Mutants: 27 of 30 and 15 of
-20 caught at `lsu_quad`, the bar met at `lsu_port`, and 23 of 30 at the top,
-which is below the bar of 26 and listed in `signoff/pending`. The Murphi
-models of the message protocol and of the pair's pick pass (`make model`).
+Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, the bars met at `lsu_port`
+(26 of 30, 17 of 20) and 27 of 30 at the top. Coverage: 99.6% of lines and
+99.4% of branches at the top, 99.6% and 99.6% at `lsu_quad`, 97.9% and 98.0%
+at `lsu_port`, with no exclusion. The Murphi models of the message protocol
+and of the pair's pick pass (`make model`).
 
 Open items:
 
-- Clock trees, routing, GDS, hold, IR drop, idle power, scan stitching and the
-  full `signoff run` of every level have not been done.
-- Top-level mutants: 23 of 30 caught (26 needed).
+- Top: global routing overflows in the channel between the quads and the
+  port partition (6,904 overflows, mostly M6 and M2 to M3). The quads' link
+  pins must spread along their south edges over the port partition, or the
+  channel must widen toward its 10 um limit.
+- Top: the top's own clock tree spreads its flops by about 70 ps, so the
+  configuration inputs miss setup by up to 184 ps after hold repair, and
+  hold repair needs some 3,100 buffers.
+- Partitions: setup misses of 20 to 30 ps on the link outputs and on the
+  credit that loads the quad's request register; 13 slew misses on a net
+  that case analysis holds during repair; the port partition's IR drop under
+  the bank 3 staging macros.
+- The full sign-off of the top, flat timing and the project's checks on the
+  routed hierarchy have not run.
 - The locked limits give `cells` as twice the estimates of the requirements
   (`signoff/pending`, row `cells_limit`).
-- The quad came to 25,230 cells against the estimate of 21,000, at the
-  planned `BUFFER_DEPTH` of 64, which is the depth nearest to the estimate.
-- The top's own cells are placed in the south-west corner. The plan puts the
-  tag FIFO in the south-east corner, and no placement region holds it there
-  yet.
-- A `MODE` write to a logging indirect leader can log one iteration whose data
-  is then discarded (review row W1); the interface tells software to reset the
-  tag FIFO after such a change, and no test covers it.
-- Review findings and their status are in `doc/design_review.rst`.
+- Review row W2: a rewrite of the tag FIFO while a follower still holds
+  replay tags would return more credits than the follower counts; the
+  interface tells software how to avoid it, and no bench run covers it.
+
+## RTL freeze
+
+The RTL is frozen at the `rtl/` of commit 8a93ca5, which no later commit
+changes. This pass called for no RTL change: the one finding in the RTL
+(review row W2) is a software rule in the interface. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Using the repository
 
 The CI test command is `bash .ci/run`. It runs the locked-limit check, the
-testbench at every level through the sign-off command, the reference-model
-vectors, the `lsu_quad` flow through placement, the floorplan check and the
-early constraint checks of every level, and ends with a line
-`N passed, N failed`.
+reference-model vectors, the testbench, mutants and coverage at every level
+through the sign-off command, every level's flow through placement, the
+floorplan check and the early constraint checks of every level, and ends
+with a line `N passed, N failed`.
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | testbench (twelve runs) at every level through `signoff run --only lock,design,bench` |
 | `make mutants` | mutant runs of the sign-off command |
-| `make place-lsu_quad` (`lsu_port`, `brunig_lsu`) | synthesis to detailed placement of one level |
-| `make abstract-lsu_quad` | LEF and Liberty of a placed partition for the top |
-| `make check-floorplan` | floorplan and scan targets, with the check's own bad inputs |
+| `make gds-lsu_quad` (`lsu_port`, `brunig_lsu`) | one level from synthesis to routed GDS |
+| `make abstract-lsu_quad` (`lsu_port`) | LEF and Liberty per corner of a routed partition |
+| `make handoff` | GDS, netlist, SPEF and SDC of every level and the partitions' views and budgets, in `build/handoff` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's checks (hours, outside CI) |
+| `make check-floorplan` | floorplan and scan targets of the placed levels, with the check's own bad inputs |
+| `make check-reports` | routed utilisation and channels, SLVT share, register-file slack, clock balance, flat timing and idle power |
+| `make check-scan-shift`, `check-reset-x`, `check-bist` | scan shift through every chain, four-state reset in Icarus, BIST in RTL and netlist |
 | `make model` | Murphi models of the ordering and replay rules (outside CI) |
 | `make vectors` | regenerates the bench's vectors from the Python reference model and compares |
 
-Build results go to `build/`, which may be a link to a cache folder. Stages
-rebuild when the content of their inputs changes.
+Each of the project's checks first runs its bad input from `tests/cases` and
+requires it to fail. Build results go to `build/`, which may be a link to a
+cache folder. Stages rebuild when the content of their inputs changes.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, KLayout, Python 3 and, for `make model`, `rumur` (Debian
-package). The ASAP7 platform files are read from `$FLOW_HOME/platforms/asap7`.
+SIGNOFF PASS is signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout, Python 3 and, for `make model`, `rumur`
+(Debian package). The ASAP7 platform files are read from
+`$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds behavioural models of the register files with the LEF's pins, used in simulation only |
-| `tb/` | self-checking top-level testbench and its vectors |
+| `tb/` | self-checking top-level testbench, its vectors, and the benches of the project's checks |
 | `model/` | Python reference model, vector generator and Murphi models |
-| `constraints/` | SDC per level and mode |
-| `flow/` | Yosys and OpenROAD scripts per stage, settings per level, `flow.mk` |
+| `constraints/` | SDC per level and mode, and the flow's own mode |
+| `flow/` | Yosys and OpenROAD scripts per stage, settings per level, `flow.mk` and the checks' make files |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface specification and design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and pictures |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | bad inputs that each check must reject |
