@@ -64,12 +64,27 @@ abstract LEF has no access point for the top's router. The abstract is
 written with its obstructions bloated over every occupied layer, which can
 cover a pin's only access.
 
+Follow-up with the west pins moved
+-----------------------------------
+
+The west-edge pins were centred on the space below the quad row (commit
+03098a2) and the top was run again from its pins to global routing, in a
+scratch folder, on the same partition views::
+
+    cts: top flops at 676.5 ps, partition flops from 673.1 to 677.5 ps
+    groute: setup -97.2 ps, total -1661.4 ps; hold 3.6 ps
+
+Overflow fell from 10,758 to 3,819. What remains is vertical, on edges
+with no capacity inside the quads' footprints (912 reported edges, 36 a
+10 um bin at x = 40 um), which the bloated obstructions of the abstract
+close completely. The abstracts are now written with the partitions' own
+shapes as obstructions, which has not been run at the top yet.
+
 Next
 ----
 
-* Centre the west-edge pins on the space below the quad row.
-* Write the partitions' abstracts with obstructions that leave their pins'
-  access open, and check every pin's access at the top before routing.
+* Rebuild the top on abstracts with the partitions' own obstructions.
+* Check every partition pin's access at the top before detailed routing.
 * Build the top's own tree with a tighter skew target, and hold the top's
   configuration registers near the west-edge pins.
 

@@ -12,19 +12,22 @@ built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 
 ![Routed quad partition](runs/pictures/lsu_quad_routed.png)
 
-The picture shows the routed `lsu_quad` of run r05 (108.0 x 86.4 um): the
-four 64x64 register files in two facing pairs across the middle, the request
+The picture shows the cells of the routed `lsu_quad` of run r05 (108.0 x
+86.4 um, north up): the four 64x64 register files in two facing pairs across the middle, the request
 register and its link outputs along the south edge, and the PE ports on the
 north edge. Pictures of the placed levels of run r02 are in `runs/pictures/`.
 
 ## Status
 
 The design is **not signed off**. Both partitions are routed to GDS and have
-had full `signoff run`s (verdict FAIL, every miss listed below and in
-`signoff/pending`). The top is placed, has its clock tree and trunk, and is
+had full `signoff run`s (runs r04 and r05, verdict FAIL, every miss listed
+below and in `signoff/pending`). DRC, LVS, equivalence, gate-level
+simulation, crossings, routing, bench, coverage and mutants pass at both. The top is placed, has its clock tree and trunk, and is
 routed only with overflow in the channel between the quads and the port
 partition, which the floorplan must widen or relieve. The RTL is frozen at
-the RTL of commit 8a93ca5 (see "RTL freeze" below).
+the RTL of commit 8a93ca5 (see "RTL freeze" below). The figures come from
+runs r04 (commit 1538bbf), r05 (c10bf6f) and r06 (c10bf6f, with its
+follow-up at 03098a2), as each row names; the records are in `runs/`.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -33,15 +36,15 @@ the RTL of commit 8a93ca5 (see "RTL freeze" below).
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
 | BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL and on the synthesized top with both routed partition netlists | `make check-bist` (routed top netlist not simulated yet) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -22.9 ps (r05), port see r05, top not routed | `signoff run` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +3.0 ps (r04), port -1.1 ps (r04) | `signoff run` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -22.9 ps; port -38.1 ps in `func`, -73.9 ps in `bist` (r05); top -97.2 ps at global route (r06 follow-up) | `signoff run` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +11.4 ps, port +13.3 ps (r05; port -1.1 ps in r04) | `signoff run` |
 | Utilization per partition | 54% | 50.1% quad, 51.9% port (routed, r05) | flow reports, `make check-reports` |
 | Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% of cells | 0% at every level: the flow loads LVT and RVT only | `scripts/check_vt_mix.py` on synthesized netlists |
 | Idle standard-cell power | at most 15% of full load | 12.3% (2.97 of 24.17 mW) on synthesized netlists without parasitics, an estimate | `scripts/check_idle_power.py --stage synth` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.99%, port 1.24% (r04) | `signoff run` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.98%, port 1.24% (r05); top not measured | `signoff run` |
 | Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage, `make check-scan-shift` |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 135 ps in, 365 ps out on the placed database; routed not yet measured | `scripts/macro_slack.tcl` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 65.2 ps in, 322.4 ps out; port 0.0 ps in, 131.0 ps out (r05, routed, extracted) | `scripts/macro_slack.tcl` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, the bars met at `lsu_port`
@@ -52,17 +55,21 @@ and of the pair's pick pass (`make model`).
 
 Open items:
 
-- Top: global routing overflows in the channel between the quads and the
-  port partition (6,904 overflows, mostly M6 and M2 to M3). The quads' link
-  pins must spread along their south edges over the port partition, or the
-  channel must widen toward its 10 um limit.
+- Top: global routing overflowed (10,758) where the west-edge pins sat
+  beside quad 0. With those pins below the quad row it falls to 3,819, all
+  inside the quads' footprints, which the partitions' bloated abstracts
+  close. The abstracts are now written with the partitions' own shapes, and
+  the top has not been rebuilt on them. Detailed routing also stopped on a
+  port-partition pin with no access point (`DRT-0073`).
 - Top: the top's own clock tree spreads its flops by about 70 ps, so the
   configuration inputs miss setup by up to 184 ps after hold repair, and
   hold repair needs some 3,100 buffers.
-- Partitions: setup misses of 20 to 30 ps on the link outputs and on the
-  credit that loads the quad's request register; 13 slew misses on a net
-  that case analysis holds during repair; the port partition's IR drop under
-  the bank 3 staging macros.
+- Partitions (r05): setup misses of 10 to 40 ps on the link outputs, the
+  credit that loads the quad's request register and the port's return
+  crossbar, and 74 ps in `bist` on the port's collar write data; slew misses
+  on nets that case analysis holds during repair (13 in the quad, 458 in the
+  port partition); the port partition's IR drop under the bank 3 staging
+  macros and its register-file read enables at 0.0 ps of the 50 ps asked.
 - The full sign-off of the top, flat timing and the project's checks on the
   routed hierarchy have not run.
 - The locked limits give `cells` as twice the estimates of the requirements
