@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Rows R1 to R10 come from that
-review, and rows S1 to S5 from a second review worked the same way. Each row gives the failing case, its
+review, rows S1 to S5 from a second review worked the same way, and rows I1
+to I3 from the first routed implementation. Each row gives the failing case, its
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
 by their plusarg. A status of "passed" means that every named bench run passed
@@ -283,3 +284,38 @@ passed yet.
        software reads before it sends dependent addresses.
      - ``+test=store`` (``stores_done`` read before dependent loads)
      - passed
+   * - I1
+     - A link output leaves the sender 150 ps after uncertainty. The scan
+       flop's clock to QN is 100 ps at SS, and with its inverter and a port
+       buffer the launching side needs about 170 ps, against the plan's
+       estimate of 80 ps. The quad's request register also takes the
+       returning credit, so it can't move away from the pins.
+     - high
+     - Link output registers are held at their pins in placement, and the
+       resizer may size the scan flops. The remaining 10 to 40 ps is open,
+       and the split of the link budget is to be set again from the top's
+       measured wire delay.
+     - runs r04 and r05 (``output_setup`` and ``setup`` at SS)
+     - open
+   * - I2
+     - The top's partitions sit behind root gates and internal trees of
+       about 230 ps (quad) and 190 ps (port partition), while the top's own
+       flops sit on a tree of about 365 ps, so the partitions' flops and the
+       top's flops missed each other by up to 290 ps.
+     - high
+     - The root gates hang on a trunk of their own, the earlier branches
+       and the top's own tree get delay buffers, and the partitions' flops
+       and the top's flops meet within 10 ps at SS.
+     - run r06 (``cts:`` lines), ``scripts/check_clock_balance.py`` not yet
+       run on the routed top
+     - open
+   * - I3
+     - The abstracts' obstructions were bloated over every occupied layer,
+       which closed the quads' footprints to the top's router and covered
+       the port partition's side-edge pins.
+     - high
+     - Abstracts carry the partitions' own shapes as obstructions, and the
+       top's west pins sit below the quad row.
+     - run r06 and its follow-up (overflow 10,758 to 3,819); the rebuilt top
+       has not run
+     - open

@@ -656,6 +656,14 @@ request and return buses meet. ``make handoff`` collects each level's GDS,
 netlist, SPEF and SDC, and each partition's LEF, Liberty per corner and port
 budgets (the ``[[timing.port]]`` tables of its sign-off configuration).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the ``rtl/`` of commit 8a93ca5, which the first routed
+implementation left unchanged. The one RTL finding of that pass (review row
+W2) is met by a rule in the interface. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message.
+
 Decisions from the second review
 --------------------------------
 
