@@ -61,9 +61,12 @@ $(FLOW_BUILD)/$(1)/stamps/synth.key: flow-stamps-force
 		$(design_json_$(1)) $$(call flow_rtl,$(1))
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/stamps/synth.key
-	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/tmp
 	@echo "flow: $(1) synthesis from $(design_json_$(1))"
+	@# Each synthesis gets a scratch folder of its own and no jobserver: two
+	@# under make -j 2 shared Yosys's Liberty cache and both ABC runs stalled.
 	@LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) DESIGN_JSON=$(design_json_$(1)) THREADS=$(THREADS) \
+		TMPDIR=$(abspath $(FLOW_BUILD)/$(1)/tmp) MAKEFLAGS= MFLAGS= \
 		$(YOSYS) -c flow/stages/synth.tcl > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
 		|| { grep -i -B2 -A4 error $(FLOW_BUILD)/$(1)/logs/1_synth.log | tail -n 30; echo "flow: $(1) synthesis FAILED"; exit 1; }
 	@grep -E "Chip area|cells$$$$" $(FLOW_BUILD)/$(1)/reports/synth_stat.txt | sed 's/^ */flow: $(1) /'
