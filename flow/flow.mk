@@ -61,10 +61,9 @@ $(FLOW_BUILD)/$(1)/stamps/synth.key: flow-stamps-force
 		$(design_json_$(1)) $$(call flow_rtl,$(1))
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/stamps/synth.key
-	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/tmp
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) synthesis from $(design_json_$(1))"
 	@LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) DESIGN_JSON=$(design_json_$(1)) THREADS=$(THREADS) \
-		TMPDIR=$(abspath $(FLOW_BUILD)/$(1)/tmp) MAKEFLAGS= MFLAGS= \
 		$(YOSYS) -c flow/stages/synth.tcl > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
 		|| { grep -i -B2 -A4 error $(FLOW_BUILD)/$(1)/logs/1_synth.log | tail -n 30; echo "flow: $(1) synthesis FAILED"; exit 1; }
 	@grep -E "Chip area|cells$$$$" $(FLOW_BUILD)/$(1)/reports/synth_stat.txt | sed 's/^ */flow: $(1) /'
@@ -137,13 +136,6 @@ $(eval $(call flow_gds_rules,brunig_lsu,$(foreach p,$(flow_partitions),$(FLOW_BU
 
 # Every level to GDS with its views
 flow-all: gds-brunig_lsu $(foreach p,$(flow_partitions),gds-$(p) abstract-$(p))
-
-# One synthesis at a time
-# Two Yosys runs side by side under make -j 2 both stalled before ABC,
-# with their own scratch folders and no jobserver too, so the levels are
-# synthesised in turn while the later stages still run side by side.
-$(FLOW_BUILD)/lsu_port/synth.v: | $(FLOW_BUILD)/lsu_quad/synth.v
-$(FLOW_BUILD)/brunig_lsu/synth.v: | $(FLOW_BUILD)/lsu_port/synth.v
 
 # The top reads its partitions as macros
 $(FLOW_BUILD)/brunig_lsu/stamps/floorplan.key: $(foreach p,$(flow_partitions),$(FLOW_BUILD)/$(p)/stamps/abstract.key)
