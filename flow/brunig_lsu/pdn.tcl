@@ -27,7 +27,7 @@ puts [format "pdn: M8 straps from %.3f um on a %.1f um pitch" $m8_offset $strap_
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -36,6 +36,11 @@ set tap_distance 25
 set strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 5.4
+# At a 2.0 um offset the first M7 strap overlapped quad 0's west edge,
+# where its configuration ring pins sit on M4, and the rails beside them
+# had no via stack (PDN-0179). At 1.0 um no strap comes within 0.3 um of
+# a partition's edge, and one lies in the west strip of rows.
+set m7_strap_offset 1.0
 set m8_strap_width 1.6
 set m9_strap_width 1.6
 set bump_pitch 40.0
