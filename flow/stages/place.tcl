@@ -3,7 +3,15 @@
 source flow/common.tcl
 open_checkpoint $previous_stage
 read_libraries
-read_constraints func
+# The flow's own mode, as in the stages after it
+# In func the BIST paths are held off, so their fan-out from the ring stop
+# to every macro's write data was placed and buffered with no timing, and
+# repair after the clock tree found it 100 ps late in the port partition.
+read_constraints flow
+# Scan enable has no tree until the chains are stitched after placement,
+# so it is held here; left free, its unbuffered net of every flop led
+# placement and repair (-98.6 ps and -89.7 ns in the port partition).
+set_case_analysis 0 [get_ports scan_en]
 set_parasitics
 set_dont_use_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
@@ -88,7 +96,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report timing at SS in func
+# Report timing at SS in the flow's mode
 estimate_parasitics -placement
 set report $level_dir/reports/place_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report
