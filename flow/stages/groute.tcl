@@ -53,7 +53,11 @@ puts "groute: $crossing nets cross the centre line"
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 puts "groute: before repair setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+# repair_design skips a net held by case analysis, as in the repair stage;
+# without this the port buffers on test_mode kept slews of up to 520 ps.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_max_buffer_percent
