@@ -46,7 +46,9 @@ set m6_strap_width 0.288
 set m6_strap_offset 1.35
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
-set m5_macro_strap_pitch 2.16
+# The staging macros draw four fifths of the partition's power; at a
+# 2.16 um pitch their straps left an IR drop of 1.24% against 1% (run r05).
+set m5_macro_strap_pitch 1.08
 
 # Placement
 set place_density 0.60
