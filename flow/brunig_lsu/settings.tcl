@@ -55,7 +55,6 @@ set routing_layers {M2 M7}
 # keeps a quarter of its tracks back for the detailed router.
 set clock_layers {M4 M7}
 set route_adjustments {M2-M7 0.25}
-
 # The channel between the quads and the port partition overflows (6,904
 # global-route overflows, most on M6 and M2 to M3). Until the floorplan is
 # reworked, the top keeps its overflow after five rounds of rip-up and gets

@@ -74,10 +74,11 @@ Open items:
   routed hierarchy have not run.
 - The locked limits give `cells` as twice the estimates of the requirements
   (`signoff/pending`, row `cells_limit`).
-- Started in the background here, CI's synthesis stalled in ABC while the
-  bench's sign-off runs ran beside it (the same make target finished in the
-  foreground). CI now runs the flow before the bench; the cause is not
-  found, and this order has not yet had a whole CI run.
+- Started in the background here, CI's synthesis once stalled in ABC while
+  the bench's sign-off runs ran beside it (the same make target finished in
+  the foreground). CI now runs the flow before the bench, and the whole
+  `.ci/run` in this order passed at commit 58e7ad2 (1,708 s). The cause of
+  the stall is not found.
 - Review row W2: a rewrite of the tag FIFO while a follower still holds
   replay tags would return more credits than the follower counts; the
   interface tells software how to avoid it, and no bench run covers it.
