@@ -2015,6 +2015,8 @@ module brunig_lsu_tb;
     age_margin = 0;
 
     leader_mode_change();
+    busy_follower_rewrite();
+    idle_follower_rewrite();
   endtask
 
   // A MODE write reaches the logging leader pair 4/5 while the PE holds the
@@ -2204,6 +2206,189 @@ module brunig_lsu_tb;
         fail($sformatf("followers %0d and %0d of one quad drifted %0d words apart", follower[2 * pair], follower[2 * pair + 1], gap[pair]));
     end
     wait_streams(2000, "phase 12");
+  endtask
+
+  // poll one STATUS bit
+  task automatic poll_status(input int e, input int field, input logic wanted, input string what);
+    logic [31:0] value;
+    int deadline;
+    deadline = cycle + 1000;
+    do begin
+      cfg_read(status_address(e), value);
+    end while (value[field] != wanted && cycle < deadline);
+    if (value[field] != wanted) fail($sformatf("STATUS of element %0d reads %08h, still not %s after 1000 cycles", e, value, what));
+  endtask
+
+  // A follower with replayed tags that it has not released must not read as
+  // idle, because software takes idle as leave to rewrite the tag FIFO.
+  task automatic check_follower_idle(input int f, input logic expected, input string when);
+    logic [31:0] value;
+    cfg_read(status_address(f), value);
+    progress($sformatf("STATUS of follower %0d %s: idle %0d, mode %0d", f, when, value[10], value[18:16]));
+    if (value[10] != expected) fail($sformatf("STATUS of follower %0d reads idle %0d %s, expected %0d", f, value[10], when, expected));
+  endtask
+
+  // wait for followers, failing on a stall
+  task automatic watch_followers(input logic [ELEMENTS-1:0] watched, input int limit, input string what, output logic stalled);
+    localparam int STALL_LIMIT = 300;
+    int deadline;
+    int handed [ELEMENTS];
+    int moved [ELEMENTS];
+    logic done;
+    /*verilator unroll_disable*/
+    for (int f = 0; f < ELEMENTS; f++) begin
+      handed[f] = transfer_count[f];
+      moved[f] = cycle;
+    end
+    stalled = 1'b0;
+    deadline = cycle + limit;
+    do begin
+      @(posedge clk);
+      done = 1'b1;
+      /*verilator unroll_disable*/
+      for (int f = 0; f < ELEMENTS; f++) begin
+        if (!watched[f]) continue;
+        if (transfer_count[f] != handed[f]) begin
+          handed[f] = transfer_count[f];
+          moved[f] = cycle;
+        end
+        if (element_done(f)) continue;
+        done = 1'b0;
+        if (cycle - moved[f] >= STALL_LIMIT && !stalled) begin
+          fail($sformatf("%s: follower %0d stalled after the tag FIFO rewrite, %0d of %0d words handed over and none in %0d cycles",
+                         what, f, transfer_count[f], pushed_count[f], STALL_LIMIT));
+          stalled = 1'b1;
+        end
+      end
+    end while (!done && !stalled && cycle < deadline);
+    if (!done && !stalled) fail($sformatf("%s: followers %h not done within %0d cycles", what, watched, limit));
+  endtask
+
+  // Followers 3 and 6 hold replay tags of pair 10/11 because their own words
+  // come late. Their MODE is written before the tag FIFO, which clears the
+  // replay queues, so the 8 credits that the rewrite restores are exact. With
+  // +skip_follower_mode the MODE writes are left out and the queued tags
+  // return credits on top of the 8, which must show as a follower stall.
+  task automatic busy_follower_rewrite();
+    localparam logic [9:0] TAG_CONTROL = {STOP_TOP, TOP_TAG_CONTROL};
+    localparam logic [31:0] LEADER_10 = 32'b1101;
+    localparam int LOGGED = 24;
+    localparam int LATER = 96;
+    logic [ELEMENTS-1:0] watched;
+    logic skip_mode;
+    logic stalled;
+    int deadline;
+    watched = (16'd1 << 3) | (16'd1 << 6);
+    skip_mode = $test$plusargs("skip_follower_mode");
+
+    progress("phase 13: followers 3 and 6 hold replay tags of pair 10/11 when the tag FIFO is rewritten");
+    set_l1(20, 20, READY_ALWAYS, 0);
+    cfg_write(mode_address(3), 32'(MODE_FOLLOW_VALUE));
+    cfg_write(mode_address(6), 32'(MODE_FOLLOW_LOAD));
+    cfg_write({STOP_TOP, TOP_FOLLOWERS}, 32'(watched));
+    cfg_write(TAG_CONTROL, LEADER_10);
+    cfg_write(mode_address(10), {28'd0, 1'b1, MODE_INDIRECT});
+    wait_applied();
+
+    // run the leader pair ahead of its followers
+    for (int n = 0; n < LOGGED; n++) begin
+      stock[10].push_back(64'h0F_2000_0000 + 64'(40 * n));
+      stock[11].push_back(64'h0F_2100_0000 + 64'(24 * n));
+    end
+    give(10, -1);
+    give(11, -1);
+    deadline = cycle + 1000;
+    while (released_count[10] < LOGGED && cycle < deadline) @(posedge clk);
+    if (released_count[10] < LOGGED) fail($sformatf("pair 10/11 released %0d of %0d iterations", released_count[10], LOGGED));
+    settle(20);
+    check_follower_idle(3, 1'b0, "with replay tags queued");
+    check_follower_idle(6, 1'b0, "with replay tags queued");
+
+    // clear the replay queues
+    if (skip_mode) begin
+      progress("followers 3 and 6 keep their replay tags (+skip_follower_mode)");
+    end else begin
+      progress("MODE written to followers 3 and 6 before the tag FIFO");
+      cfg_write(mode_address(3), 32'(MODE_FOLLOW_VALUE));
+      cfg_write(mode_address(6), 32'(MODE_FOLLOW_LOAD));
+    end
+
+    // Restart the leader pair as well, so that its entries line up with the
+    // followers' tag counters again.
+    cfg_write(mode_address(10), {28'd0, 1'b1, MODE_INDIRECT});
+    poll_status(10, 8, 1'b0, "with its inputs open");
+    if (!skip_mode) begin
+      poll_status(3, 8, 1'b0, "with its inputs open");
+      poll_status(6, 8, 1'b0, "with its inputs open");
+      check_follower_idle(3, 1'b1, "after its MODE write");
+      check_follower_idle(6, 1'b1, "after its MODE write");
+    end
+
+    // rewrite the tag FIFO and run a longer loop
+    progress($sformatf("TOP_TAG_CONTROL written again, then %0d iterations on pair 10/11 and followers 3 and 6", LATER));
+    cfg_write(TAG_CONTROL, LEADER_10);
+    for (int n = 0; n < LATER; n++) begin
+      stock[10].push_back(64'h0F_2800_0000 + 64'(40 * n));
+      stock[11].push_back(64'h0F_2900_0000 + 64'(24 * n));
+      stock[3].push_back(64'h7F03_0000_0000_0000 + 64'(n));
+      stock[6].push_back(64'h0F_2A00_0000 + 64'(8 * n));
+    end
+    give_all();
+    watch_followers(watched, 3000, "phase 13", stalled);
+
+    // Stop the run at a stall, because every later phase would wait on the same follower.
+    if (stalled) finish_run();
+    wait_streams(1000, "phase 13");
+  endtask
+
+  // The same followers lag again, but this time software lets them catch up
+  // and waits for STATUS to show them idle before it rewrites the tag FIFO,
+  // with no MODE write and no restart of the loop.
+  task automatic idle_follower_rewrite();
+    localparam logic [31:0] LEADER_10 = 32'b1101;
+    localparam int LOGGED = 24;
+    localparam int LATER = 48;
+    logic [ELEMENTS-1:0] watched;
+    logic stalled;
+    int deadline;
+    int target;
+    watched = (16'd1 << 3) | (16'd1 << 6);
+
+    progress("phase 14: followers 3 and 6 catch up, and the tag FIFO is rewritten once STATUS shows them idle");
+    for (int n = 0; n < LOGGED; n++) begin
+      stock[10].push_back(64'h0F_3000_0000 + 64'(40 * n));
+      stock[11].push_back(64'h0F_3100_0000 + 64'(24 * n));
+      stock[3].push_back(64'h7F03_1000_0000_0000 + 64'(n));
+      stock[6].push_back(64'h0F_3200_0000 + 64'(8 * n));
+    end
+    target = released_count[10] + LOGGED;
+    give(10, -1);
+    give(11, -1);
+    deadline = cycle + 1000;
+    while (released_count[10] < target && cycle < deadline) @(posedge clk);
+    if (released_count[10] < target) fail($sformatf("pair 10/11 released %0d of %0d iterations", released_count[10], target));
+    settle(20);
+    check_follower_idle(3, 1'b0, "with replay tags queued");
+    check_follower_idle(6, 1'b0, "with replay tags queued");
+
+    // let the followers drain their replay tags
+    give(3, -1);
+    give(6, -1);
+    poll_status(3, 10, 1'b1, "idle");
+    poll_status(6, 10, 1'b1, "idle");
+    progress($sformatf("followers 3 and 6 idle, TOP_TAG_CONTROL written again, then %0d iterations", LATER));
+    cfg_write({STOP_TOP, TOP_TAG_CONTROL}, LEADER_10);
+
+    // continue the loop on the restored credits
+    for (int n = 0; n < LATER; n++) begin
+      stock[10].push_back(64'h0F_3800_0000 + 64'(40 * n));
+      stock[11].push_back(64'h0F_3900_0000 + 64'(24 * n));
+      stock[3].push_back(64'h7F03_2000_0000_0000 + 64'(n));
+      stock[6].push_back(64'h0F_3A00_0000 + 64'(8 * n));
+    end
+    give_all();
+    watch_followers(watched, 3000, "phase 14", stalled);
+    wait_streams(1000, "phase 14");
   endtask
 
   // single-cycle ready drops on every port
