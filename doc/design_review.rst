@@ -229,8 +229,10 @@ passed yet.
      - The interface tells software to rewrite the tag FIFO only once every
        follower is idle or has had its ``MODE`` written. Found by reading the
        RTL.
-     - none: no bench run rewrites the tag FIFO under a busy follower
-     - open
+     - ``+test=indirect`` phases 13 (``MODE`` written first) and 14
+       (followers idle first); with ``+skip_follower_mode`` the rule is
+       broken and the follower stalls, which the phase reports
+     - passed at 37bdab9
    * - S1
      - A PE holds ``pe_out_ready`` low while a word waits in an element's
        output register, and the quad goes to sleep. With its clock stopped

@@ -247,7 +247,7 @@ The outstanding count covers requests that have left the quad and whose
 response has not yet come back to it. ``stores_done`` is 1 when no store that the pair accepted (address or data) is
 still waiting in the element, in its buffer or for its L1 response. It is read
 on the leader of a store pair. ``idle`` is 1 when the element holds no tag, no
-word in its skid and no word in its output register. The quad's ``idle`` bit
+replay tag, no word in its skid and no word in its output register. The quad's ``idle`` bit
 also reads 0 during the drain window after reset, because the quad stays awake
 to count it.
 
