@@ -18,7 +18,7 @@ proc read_libraries {{corners {ss}}} {
     }
     foreach corner $corners {
         set corner_arg [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        foreach lib [corner_libs $corner] {
+        foreach lib [concat [corner_libs $corner] [corner_libs $corner $::eco_vt]] {
             read_liberty {*}$corner_arg $lib
         }
         foreach master $macro_masters {

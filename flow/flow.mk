@@ -12,7 +12,7 @@ design_json_brunig_lsu ?= design.json
 
 # Stage order per level
 # The top places its partitions before its pins, which line up with theirs.
-flow_backend := stitch cts repair groute droute final
+flow_backend := stitch cts repair groute droute eco final
 flow_stages_lsu_quad := floorplan pins macros taps pdn scan place $(flow_backend)
 flow_stages_lsu_port := floorplan pins macros taps pdn scan place $(flow_backend)
 flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(flow_backend)
@@ -36,6 +36,7 @@ flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard cons
 flow_inputs_repair = flow/backend.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Routing
 flow_inputs_droute = flow/$(1)/settings.tcl\#Routing
+flow_inputs_eco = $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_final = flow/backend.tcl
 
 flow_rtl = $(if $(wildcard $(design_json_$(1))),$(shell $(PYTHON) flow/design_files.py $(design_json_$(1)) files))
@@ -100,7 +101,7 @@ $(foreach level,lsu_quad lsu_port brunig_lsu,$(eval $(call flow_level_rules,$(le
 # They come from the routed database with its parasitics; CI, which stops at
 # placement, writes them from the placed database (ABSTRACT_SOURCE=place).
 ABSTRACT_SOURCE ?= final
-abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,14_final)
+abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,15_final)
 define flow_abstract_rules
 $(FLOW_BUILD)/$(1)/stamps/abstract.key: $(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key flow-stamps-force
 	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
@@ -123,7 +124,7 @@ $(foreach level,$(flow_partitions),$(eval $(call flow_abstract_rules,$(level))))
 
 # GDS of each routed level; the top merges its partitions' GDS
 define flow_gds_rules
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/14_final.odb flow/gds.sh $(2)
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/15_final.odb flow/gds.sh $(2)
 	@echo "flow: $(1) GDS"
 	@bash flow/gds.sh $(1) $(FLOW_BUILD)/$(1) $(2) > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) GDS FAILED"; exit 1; }

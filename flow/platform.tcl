@@ -8,8 +8,12 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 
 # Vt flavours
-# The first flavour gives the flops, ties and clock buffers.
+# The first flavour gives the flops, ties and clock buffers. SLVT is kept
+# for the timing ECO on the routed database, which may swap a critical cell
+# to it, so every timing session reads it and the other stages don't use it.
 set vt_list {R L}
+set eco_vt SL
+set eco_lef $lef_dir/asap7sc7p5t_28_${eco_vt}_1x_220121a.lef
 set cell_lefs {}
 foreach vt $vt_list {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -45,8 +49,9 @@ proc macro_lib {master} {
 }
 
 # Cells kept out of mapping and repair
-# DFFHQx4 has no scan twin, the others are the kit's own exclusions.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+# DFFHQx4 has no scan twin and SLVT waits for the ECO stage. The others are
+# the kit's own exclusions.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* *_ASAP7_75t_SL}
 
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}

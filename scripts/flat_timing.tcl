@@ -7,7 +7,7 @@ set out_dir $::env(OUT_DIR)
 sta::set_thread_count $::env(THREADS)
 
 # Read Liberty, keeping its warnings out of the file checks below
-foreach lib [corner_libs $corner] {
+foreach lib [concat [corner_libs $corner] [corner_libs $corner $eco_vt]] {
     read_liberty $lib
 }
 foreach master $macro_masters {

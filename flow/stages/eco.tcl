@@ -1,0 +1,123 @@
+# Timing ECO on the routed database
+
+source flow/common.tcl
+source flow/backend.tcl
+open_checkpoint $previous_stage
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$eco_vt] eq "NULL"} {
+    read_lef -library $eco_lef
+}
+read_libraries {ss ff}
+set ::clock_tree_built 1
+read_constraints flow
+set_dont_use_cells
+
+# Extract the routed parasitics for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $level_dir/eco.spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before setup %.1f ps, total %.1f ps; hold %.1f ps" $setup_before [sta::total_negative_slack -max] $hold_before]
+
+# Swap cells on failing paths to a faster flavour
+# Each pass takes the worst path to every endpoint within the margin and
+# moves each of its cells one flavour faster, RVT to LVT and LVT to SLVT.
+# The flavours of a cell share its pins and outline, so a swap leaves
+# placement and routing as they are. Clock tree cells keep their flavour,
+# since a swap there would move the skew.
+proc faster_twin {inst} {
+    set master [get_property $inst ref_name]
+    if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] &&
+        ![regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$::eco_vt" twin]} {
+        return ""
+    }
+    set cells [get_lib_cells -quiet */$twin]
+    if {![llength $cells]} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+
+proc on_clock_tree {inst} {
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set eco_passes 8
+set eco_paths 5000
+set eco_setup_margin_ps 5
+set original {}
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    set count 0
+    set seen {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin_ps * 1e-12}]] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set name [get_full_name $inst]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set twin [faster_twin $inst]
+            if {$twin eq "" || [on_clock_tree $inst]} {
+                continue
+            }
+            if {![dict exists $original $name]} {
+                dict set original $name [get_property $inst ref_name]
+            }
+            replace_cell $inst $twin
+            incr count
+        }
+    }
+    puts [format "eco: pass %d swapped %d cells, setup %.1f ps, hold %.1f ps" $pass $count [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {!$count} {
+        break
+    }
+}
+
+# Return swapped cells that break hold to their first flavour
+set restored 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [get_full_name $inst]
+        if {[dict exists $original $name]} {
+            replace_cell $inst [lindex [get_lib_cells */[dict get $original $name]] 0]
+            dict unset original $name
+            incr restored
+        }
+    }
+}
+
+# Count the flavours
+set flavours {}
+foreach name [dict keys $original] {
+    regexp {_([A-Z]+)$} [get_property [get_cells $name] ref_name] -> flavour
+    dict incr flavours $flavour
+}
+puts [format "eco: %d cells swapped (%s), %d returned for hold; setup %.1f ps, total %.1f ps; hold %.1f ps" \
+    [dict size $original] $flavours $restored [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Report and save
+set report $level_dir/reports/eco.txt
+set handle [open $report w]
+puts $handle [format "setup_before_ps %.1f\nhold_before_ps %.1f\nswapped %d\nrestored %d" $setup_before $hold_before [dict size $original] $restored]
+close $handle
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_stage $stage
+save_checkpoint $stage
