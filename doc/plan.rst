@@ -599,16 +599,21 @@ Implementation
 Every level goes through the same stages, each a script in ``flow/stages``
 that reads the previous stage's database and writes its own: synthesis,
 floorplan, pins, macros, taps, power grid, scan swap, placement, scan
-stitching, clock tree, repair, global route, detailed route and final. The
+stitching, clock tree, repair, global route, detailed route, timing ECO and
+final. The
 top's floorplan reads the partitions' LEF and Liberty, which are written from
 each routed partition with its extracted parasitics, one corner a session.
 
-From the clock tree on, the flow times a mode of its own, ``flow``, in which
-``scan_en`` and the BIST enable register are free and ``test_mode`` is 0. One
-repair then closes the at-speed paths and the shift paths together, and the
-partitions' timing views carry the scan arcs that the top's ``shift`` mode
-needs. Sign-off judges ``func``, ``bist`` and ``shift`` as the modes table
-gives them.
+From placement on, the flow times a mode of its own, ``flow``, in which
+``scan_en`` and the BIST enable register are free and ``test_mode`` is 0.
+Placement holds ``scan_en`` at 0, since its tree is built only when the
+chains are stitched. One repair then closes the at-speed paths, the BIST
+paths and the shift paths together, and the partitions' timing views carry
+the scan arcs that the top's ``shift`` mode needs. Sign-off judges ``func``,
+``bist`` and ``shift`` as the modes table gives them. In the partitions the
+flow's mode adds 50 ps of setup uncertainty at the register files' clock
+pins, which is the slack that the requirements keep on every path into a
+macro, and leaves it out of the timing views.
 
 Scan stitching
 ~~~~~~~~~~~~~~
@@ -655,6 +660,17 @@ quads and at the top, and a tenth in the port partition, where the four
 request and return buses meet. ``make handoff`` collects each level's GDS,
 netlist, SPEF and SDC, and each partition's LEF, Liberty per corner and port
 budgets (the ``[[timing.port]]`` tables of its sign-off configuration).
+
+Timing ECO
+~~~~~~~~~~
+
+After detailed routing the ECO stage extracts the routed parasitics and
+times the flow's mode at SS and FF. Every cell on a path within 5 ps of
+failing setup moves one flavour faster, from RVT to LVT or from LVT to SLVT,
+and any cell whose swap breaks hold goes back. The flavours of a cell share
+its pins and outline, so placement and routing stay as they are. Only the
+ECO may use SLVT, and it swaps a few percent of the cells at most, against
+the 35% that the requirements allow.
 
 RTL freeze
 ~~~~~~~~~~
