@@ -104,7 +104,7 @@ ABSTRACT_SOURCE ?= final
 abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,15_final)
 define flow_abstract_rules
 $(FLOW_BUILD)/$(1)/stamps/abstract.key: $(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key flow-stamps-force
-	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
+	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/abstract_lef.py flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
 		$(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key
 
 $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(FLOW_BUILD)/$(1)/$(abstract_checkpoint).odb
@@ -116,6 +116,7 @@ $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(F
 			> $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 			|| { tail -n 30 $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
+	@$(PYTHON) flow/abstract_lef.py $(FLOW_BUILD)/$(1)/abstract/$(1).lef
 
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
 endef

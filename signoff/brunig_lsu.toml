@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.sv"]
 
-# hardened partitions, timed by the views that the flow writes from their placed databases
+# hardened partitions, timed by the views that the flow writes from their routed databases
 
 [[macro]]
 name = "lsu_quad"

@@ -13,3 +13,12 @@ source constraints/lsu_port/lsu_port.sdc
 if {![info exists timing_model] || !$timing_model} {
     set_clock_uncertainty -setup 80 [get_pins {*u_macro/rclk *u_macro/wclk}]
 }
+
+# Inputs from the top's ports
+# At the top these paths see 5% OCV on the whole clock trunk and on the
+# reference register's tree, with no common path credited, which takes some
+# 80 ps more than this level's own analysis does (runs r07 and r08). The
+# flow's repair and ECO therefore close them 80 ps early.
+if {![info exists timing_model] || !$timing_model} {
+    set_input_delay {*}$outside -max 580 [get_ports {l1_req_ready* l1_rsp_*}]
+}

@@ -55,12 +55,8 @@ set routing_layers {M2 M7}
 # keeps a quarter of its tracks back for the detailed router.
 set clock_layers {M4 M7}
 set route_adjustments {M2-M7 0.25}
-# The channel between the quads and the port partition overflows (6,904
-# global-route overflows, most on M6 and M2 to M3). Until the floorplan is
-# reworked, the top keeps its overflow after five rounds of rip-up and gets
-# a short detailed route, so that sign-off can read its database.
-set route_allow_congestion 1
-set droute_end_iterations 8
+set route_allow_congestion 0
+set droute_end_iterations 64
 
 # Clock tree
 # The trunk's branches and the top's own tree get delay buffers until

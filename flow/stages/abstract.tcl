@@ -32,9 +32,10 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 puts "abstract: wrote $view_dir/${level}_$corner.lib"
 
 # Write the physical view once
-# The obstructions follow the partition's own shapes. Bloated over every
-# occupied layer, they covered the pins on the side edges, which then had
-# no access point for the top's router (DRT-0073).
+# The obstructions follow the partition's own shapes, and flow/abstract_lef.py
+# then closes M1 to M6 outside the edge strips. Bloated over every occupied
+# layer, they covered the pins on the side edges, which then had no access
+# point for the top's router (DRT-0073).
 if {$corner eq "ss"} {
     write_abstract_lef $view_dir/$level.lef
     puts "abstract: wrote $view_dir/$level.lef"
