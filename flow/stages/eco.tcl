@@ -86,9 +86,12 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     }
 }
 
-# Return swapped cells that break hold to their first flavour
+# Return swapped cells near a hold miss to their first flavour
+# Flat timing of a hierarchy reads hold inside a block a few ps worse than
+# the block alone, so swaps keep a margin.
+set eco_hold_margin_ps 8
 set restored 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_hold_margin_ps * 1e-12}]] {
     foreach pin [[$path_end path] pins] {
         set inst [$pin instance]
         if {$inst eq "NULL"} {
