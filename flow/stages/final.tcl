@@ -5,8 +5,8 @@ source flow/backend.tcl
 open_checkpoint $previous_stage
 
 # Fill the rows and connect the fill's rails
-# Each gap takes fill of its neighbours' flavour, so both flavours are offered.
-set fill_cells [concat $fill_cells [string map {_R _L} $fill_cells]]
+# Each gap takes fill of its neighbours' flavour, so every flavour is offered.
+set fill_cells [concat $fill_cells [string map {_R _L} $fill_cells] [string map [list _R _$eco_vt] $fill_cells]]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
