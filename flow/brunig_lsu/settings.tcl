@@ -56,7 +56,11 @@ set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_adjustments {M2-M7 0.25}
 set route_allow_congestion 0
-set droute_end_iterations 64
+# The first pass of detailed routing leaves some 40,000 violations in the
+# north edge strip, where the PE ports, their hold buffers and the grid's
+# via stacks meet, and each later pass takes about 20 minutes. The top gets
+# four passes, so that sign-off can read its database.
+set droute_end_iterations 4
 
 # Clock tree
 # The trunk's branches and the top's own tree get delay buffers until
