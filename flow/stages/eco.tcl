@@ -91,18 +91,25 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # the block alone, so swaps keep a margin.
 set eco_hold_margin_ps 8
 set restored 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_hold_margin_ps * 1e-12}]] {
-    foreach pin [[$path_end path] pins] {
-        set inst [$pin instance]
-        if {$inst eq "NULL"} {
-            continue
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_hold_margin_ps * 1e-12}]] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set name [get_full_name $inst]
+            if {[dict exists $original $name]} {
+                replace_cell $inst [lindex [get_lib_cells */[dict get $original $name]] 0]
+                dict unset original $name
+                incr count
+            }
         }
-        set name [get_full_name $inst]
-        if {[dict exists $original $name]} {
-            replace_cell $inst [lindex [get_lib_cells */[dict get $original $name]] 0]
-            dict unset original $name
-            incr restored
-        }
+    }
+    incr restored $count
+    if {!$count} {
+        break
     }
 }
 
