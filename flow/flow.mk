@@ -36,7 +36,7 @@ flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard cons
 flow_inputs_repair = flow/backend.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Routing
 flow_inputs_droute = flow/$(1)/settings.tcl\#Routing
-flow_inputs_eco = $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_eco = flow/stages/eco_apply.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_final = flow/backend.tcl
 
 flow_rtl = $(if $(wildcard $(design_json_$(1))),$(shell $(PYTHON) flow/design_files.py $(design_json_$(1)) files))
@@ -56,6 +56,8 @@ endef
 flow-stamps-force:
 
 # Synthesis of one level
+# ABC runs in one thread: with its parallel runs, Yosys and yosys-abc
+# deadlocked on their pipes here under load, each waiting for the other.
 define flow_synth_rules
 $(FLOW_BUILD)/$(1)/stamps/synth.key: flow-stamps-force
 	@$(PYTHON) flow/stamp.py $$@ flow/stages/synth.tcl flow/platform.tcl flow/$(1)/settings.tcl\#Synthesis \
@@ -64,8 +66,8 @@ $(FLOW_BUILD)/$(1)/stamps/synth.key: flow-stamps-force
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/stamps/synth.key
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) synthesis from $(design_json_$(1))"
-	@LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) DESIGN_JSON=$(design_json_$(1)) THREADS=$(THREADS) \
-		$(YOSYS) -c flow/stages/synth.tcl > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	@LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) DESIGN_JSON=$(design_json_$(1)) THREADS=$(THREADS) YOSYS_MAX_THREADS=1 \
+		$(YOSYS) -c flow/stages/synth.tcl < /dev/null > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
 		|| { grep -i -B2 -A4 error $(FLOW_BUILD)/$(1)/logs/1_synth.log | tail -n 30; echo "flow: $(1) synthesis FAILED"; exit 1; }
 	@grep -E "Chip area|cells$$$$" $(FLOW_BUILD)/$(1)/reports/synth_stat.txt | sed 's/^ */flow: $(1) /'
 

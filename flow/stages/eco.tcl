@@ -53,7 +53,7 @@ proc on_clock_tree {inst} {
 
 set eco_passes 8
 set eco_paths 5000
-set eco_setup_margin_ps 5
+set eco_setup_margin_ps 10
 set original {}
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set count 0
@@ -122,12 +122,23 @@ foreach name [dict keys $original] {
 puts [format "eco: %d cells swapped (%s), %d returned for hold; setup %.1f ps, total %.1f ps; hold %.1f ps" \
     [dict size $original] $flavours $restored [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-# Report and save
+# Report the result
 set report $level_dir/reports/eco.txt
 set handle [open $report w]
 puts $handle [format "setup_before_ps %.1f\nhold_before_ps %.1f\nswapped %d\nrestored %d" $setup_before $hold_before [dict size $original] $restored]
 close $handle
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
-report_stage $stage
-save_checkpoint $stage
+
+# Apply the swaps to the routed database in a session of its own
+# Extraction drops the router's patches from the database in memory, so
+# this session's database is not saved. The swaps are written out and a
+# fresh session applies them to the routed database.
+set swaps $level_dir/eco_swaps.tcl
+set handle [open $swaps w]
+foreach name [dict keys $original] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    puts $handle [list swap_cell [$inst getName] [[$inst getMaster] getName]]
+}
+close $handle
+exec openroad -exit -no_init flow/stages/eco_apply.tcl >@ stdout 2>@ stderr
