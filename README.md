@@ -74,11 +74,10 @@ Open items:
   routed hierarchy have not run.
 - The locked limits give `cells` as twice the estimates of the requirements
   (`signoff/pending`, row `cells_limit`).
-- Started in the background here, CI's synthesis once stalled in ABC while
-  the bench's sign-off runs ran beside it (the same make target finished in
-  the foreground). CI now runs the flow before the bench, and the whole
-  `.ci/run` in this order passed at commit 58e7ad2 (1,708 s). The cause of
-  the stall is not found.
+- Synthesis stalled several times when CI ran here under load: Yosys and
+  `yosys-abc` each waited on the other's pipe, a deadlock of ABC's
+  parallel runs that is known upstream. Synthesis now runs ABC in one
+  thread (`YOSYS_MAX_THREADS=1`), which gives the same netlists.
 - Review row W2: a rewrite of the tag FIFO while a follower still holds
   replay tags would return more credits than the follower counts; the
   interface tells software how to avoid it, and no bench run covers it.
