@@ -56,17 +56,15 @@ endef
 flow-stamps-force:
 
 # Synthesis of one level
-# ABC runs in one thread: with its parallel runs, Yosys and yosys-abc
-# deadlocked on their pipes here under load, each waiting for the other.
 define flow_synth_rules
 $(FLOW_BUILD)/$(1)/stamps/synth.key: flow-stamps-force
-	@$(PYTHON) flow/stamp.py $$@ flow/stages/synth.tcl flow/platform.tcl flow/$(1)/settings.tcl\#Synthesis \
+	@$(PYTHON) flow/stamp.py $$@ flow/stages/synth.tcl flow/abc.sh flow/platform.tcl flow/$(1)/settings.tcl\#Synthesis \
 		$(design_json_$(1)) $$(call flow_rtl,$(1))
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/stamps/synth.key
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) synthesis from $(design_json_$(1))"
-	@LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) DESIGN_JSON=$(design_json_$(1)) THREADS=$(THREADS) YOSYS_MAX_THREADS=1 \
+	@LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) DESIGN_JSON=$(design_json_$(1)) THREADS=$(THREADS) \
 		$(YOSYS) -c flow/stages/synth.tcl < /dev/null > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
 		|| { grep -i -B2 -A4 error $(FLOW_BUILD)/$(1)/logs/1_synth.log | tail -n 30; echo "flow: $(1) synthesis FAILED"; exit 1; }
 	@grep -E "Chip area|cells$$$$" $(FLOW_BUILD)/$(1)/reports/synth_stat.txt | sed 's/^ */flow: $(1) /'

@@ -86,7 +86,7 @@ set liberty_args {}
 foreach lib $ss_libs {
     lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+abc -exe [file normalize flow/abc.sh] -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
     -constr $abc_constraints -D $synth_clock_period_ps
 
 # Clean up
