@@ -75,9 +75,10 @@ Open items:
 - The locked limits give `cells` as twice the estimates of the requirements
   (`signoff/pending`, row `cells_limit`).
 - Synthesis stalled several times when CI ran here under load: Yosys and
-  `yosys-abc` each waited on the other's pipe, a deadlock of ABC's
-  parallel runs that is known upstream. Synthesis now runs ABC in one
-  thread (`YOSYS_MAX_THREADS=1`), which gives the same netlists.
+  its long-lived `yosys-abc` each waited on the other's pipe, a fragility
+  of that protocol that is known upstream. Synthesis now names ABC through
+  `flow/abc.sh`, so that Yosys starts ABC afresh for each run with a script
+  file.
 - Review row W2: a rewrite of the tag FIFO while a follower still holds
   replay tags would return more credits than the follower counts; the
   interface tells software how to avoid it, and no bench run covers it.
