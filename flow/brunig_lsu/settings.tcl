@@ -56,10 +56,10 @@ set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_adjustments {M2-M7 0.25}
 set route_allow_congestion 0
-# The first pass of detailed routing leaves some 40,000 violations in the
-# north edge strip, where the PE ports, their hold buffers and the grid's
-# via stacks meet, and each later pass takes about 20 minutes. The top gets
-# four passes, so that sign-off can read its database.
+# Detailed routing left 41,244 violations after its first pass and 10,393
+# after its fourth, all within 1 um of the partitions' east and west edges,
+# where their side pins sit on every second M4 track. Each pass takes about
+# 20 minutes, so the top gets four, and sign-off reads the rest.
 set droute_end_iterations 4
 
 # Clock tree

@@ -12,8 +12,7 @@ estimate_parasitics -placement
 
 # Leave ports that meet only partition pins unbuffered
 # At the top the pins of a port and its partition line up across the edge
-# strip, and a buffer on each of the PE ports put 3,900 cells in the north
-# strip, where the first pass of detailed routing left 41,000 violations.
+# strip, which held 3,900 cells with a buffer on each of the PE ports.
 set block [ord::get_db_block]
 set feedthrough {}
 foreach bterm [$block getBTerms] {
