@@ -46,6 +46,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# constant partition outputs
+# A quad's log entry names one of 64 slots, so tag_log_data[7:6] are tied
+# low, and the quad's timing view has no arc for a constant output.
+
+[[crossing]]
+scheme = "static"
+from = ["u_quad*.tag_log_data"]
+to = ["u_tag_fifo.log_data[*]_reg"]
+reason = "each quad ties tag_log_data[7:6] low; a log entry names one of 64 slots"
+
 # ports that the specification's limits leave open
 
 [[timing.port]]
