@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Rows R1 to R10 come from that
-review, rows S1 to S5 from a second review worked the same way, and rows I1
-to I3 from the first routed implementation. Each row gives the failing case, its
+review, rows S1 to S5 from a second review worked the same way, rows I1 to I3
+from the first routed implementation and rows I4 and I5 from the first
+routed top. Each row gives the failing case, its
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
 by their plusarg. A status of "passed" means that every named bench run passed
@@ -294,10 +295,11 @@ passed yet.
        returning credit, so it can't move away from the pins.
      - high
      - Link output registers are held at their pins in placement, and the
-       resizer may size the scan flops. The remaining 10 to 40 ps is open,
-       and the split of the link budget is to be set again from the top's
-       measured wire delay.
-     - runs r04 and r05 (``output_setup`` and ``setup`` at SS)
+       resizer may size the scan flops. A timing ECO after routing swaps
+       the cells of failing paths to LVT or SLVT. The quad's two worst link
+       outputs still miss by 10.2 ps, and the split of the link budget is
+       to be set again from the top's measured wire delay.
+     - runs r04, r05 and r07 (``output_setup`` and ``setup`` at SS)
      - open
    * - I2
      - The top's partitions sit behind root gates and internal trees of
@@ -308,16 +310,43 @@ passed yet.
      - The root gates hang on a trunk of their own, the earlier branches
        and the top's own tree get delay buffers, and the partitions' flops
        and the top's flops meet within 10 ps at SS.
-     - run r06 (``cts:`` lines), ``scripts/check_clock_balance.py`` not yet
-       run on the routed top
+     - runs r06 and r08 (``cts:`` lines: partitions' flops 701.9 to
+       706.5 ps, the top's 718.5 ps at SS), ``make check-clock-balance``
+       on the routed hierarchy of r08
      - open
    * - I3
      - The abstracts' obstructions were bloated over every occupied layer,
        which closed the quads' footprints to the top's router and covered
        the port partition's side-edge pins.
      - high
-     - Abstracts carry the partitions' own shapes as obstructions, and the
-       top's west pins sit below the quad row.
-     - run r06 and its follow-up (overflow 10,758 to 3,819); the rebuilt top
-       has not run
+     - Abstracts close M1 to M6 outside a 1 um strip along each edge, where
+       the partitions' own shapes stay, and the top's west pins sit below
+       the quad row.
+     - runs r06 and r08: global routing of the top has no overflow and no
+       pin lacks an access point; detailed routing leaves 10,393 violations
+       at the side pins (row I5)
+     - passed at global route
+   * - I4
+     - The top's input delays count from a register at the mean clock
+       arrival, about 720 ps after the clock port at SS, and the registers
+       that capture the inputs sit behind the trunk and a partition's own
+       tree. With 5% OCV on both clock paths and no common path credited,
+       the L1, PE and configuration inputs miss setup by 24 to 95 ps at the
+       top, and 918 PE inputs miss hold at FF by up to 18.8 ps before
+       repair, though each partition meets its own budget.
+     - high
+     - The flow's mode closes the partitions' PE and L1 inputs 80 ps early.
+       The top has not been built on views with that margin, and the hold
+       side is not yet budgeted.
+     - run r08 (sign-off setup -58.5 ps, flat timing -48.1 ps)
+     - open
+   * - I5
+     - The partitions' side pins sit on every second M4 track along their
+       east and west edges. A via down to one of them breaks end-of-line
+       and cut-spacing rules against its neighbours, which left 10,393
+       violations after four passes of the top's detailed routing.
+     - high
+     - None yet. The side pins need a wider step or a second layer, which
+       changes both partitions' pins.
+     - run r08 (``routing`` fails at the top)
      - open

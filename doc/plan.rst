@@ -665,12 +665,20 @@ Timing ECO
 ~~~~~~~~~~
 
 After detailed routing the ECO stage extracts the routed parasitics and
-times the flow's mode at SS and FF. Every cell on a path within 5 ps of
+times the flow's mode at SS and FF. Every cell on a path within 10 ps of
 failing setup moves one flavour faster, from RVT to LVT or from LVT to SLVT,
-and any cell whose swap breaks hold goes back. The flavours of a cell share
-its pins and outline, so placement and routing stay as they are. Only the
-ECO may use SLVT, and it swaps a few percent of the cells at most, against
-the 35% that the requirements allow.
+and any swapped cell on a path with less than 8 ps of hold goes back. The
+flavours of a cell share its pins and outline, so placement and routing stay
+as they are. Extraction drops the router's patches from the database in
+memory, so the swaps are written out and applied to the routed database in
+a fresh session. Only the ECO may use SLVT. In run r07 it moved 2.1% of the
+quad's cells and 1.1% of the port partition's to SLVT, against the 35%
+that the requirements allow.
+
+In the partitions the flow's mode also closes the inputs that come from the
+top's ports (PE inputs of the quad, L1 inputs of the port partition) 80 ps
+early. At the top these paths see 5% OCV on the whole trunk and on the
+reference register's tree, which the partitions' own analysis does not.
 
 RTL freeze
 ~~~~~~~~~~
