@@ -10,24 +10,34 @@ March C- BIST, scan, and per-partition root clock gates for idle power. It is
 built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
-![Routed quad partition](runs/pictures/lsu_quad_routed.png)
+![Routed top](runs/pictures/brunig_lsu_routed.png)
 
-The picture shows the cells of the routed `lsu_quad` of run r05 (108.0 x
-86.4 um, north up): the four 64x64 register files in two facing pairs across the middle, the request
-register and its link outputs along the south edge, and the PE ports on the
-north edge. Pictures of the placed levels of run r02 are in `runs/pictures/`.
+The picture shows the routed top of run r08 (456.2 x 146.9 um, north up):
+the four quads in a row along the north edge, the port partition centred
+under them, and the top's own cells (configuration decoder, tag FIFO, BIST
+controller and clock roots) in the south-west. `runs/pictures/` also holds
+the routed quad of run r05 and the placed levels of run r02.
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed to GDS and have
-had full `signoff run`s (runs r04 and r05, verdict FAIL, every miss listed
-below and in `signoff/pending`). DRC, LVS, equivalence, gate-level
-simulation, crossings, routing, bench, coverage and mutants pass at both. The top is placed, has its clock tree and trunk, and is
-routed only with overflow in the channel between the quads and the port
-partition, which the floorplan must widen or relieve. The RTL is frozen at
-the RTL of commit 8a93ca5 (see "RTL freeze" below). The figures come from
-runs r04 (commit 1538bbf), r05 (c10bf6f) and r06 (c10bf6f, with its
-follow-up at 03098a2), as each row names; the records are in `runs/`.
+The design is **not signed off**. Every level is routed to GDS and has had
+a full `signoff run`. Both partitions (run r07) end in SIGNOFF OPEN, every
+open item listed in `signoff/pending`: the quad misses setup by 2.1 ps and
+its link outputs by 10.2 ps, and both have slew misses. The port partition
+meets setup and hold in every mode and corner, its IR drop limit and the
+register-file margin. The top (run r08, built on the partitions of r05)
+ends in SIGNOFF FAIL on its interface timing, its port registers' clock
+skew, its IR drop, 10,393 routing violations and the LVS shorts they cause
+at the partitions' side pins, and a constant partition output that its
+crossing list lacked. Flat timing of the routed hierarchy fails on the same
+interface paths. The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL
+freeze" below).
+
+Runs r07 and r08 were made during one working session while the flow
+changed. r07's partitions were placed and routed with the flow of commit
+a060fe9 and ECO'd, filled and viewed with that of 91db3b5. r08's top was
+placed with the flow of e4a3659 and routed, ECO'd and filled with that of
+91db3b5. The records in `runs/` give the details and each figure's run.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,17 +45,19 @@ follow-up at 03098a2), as each row names; the records are in `runs/`.
 | One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL and on the synthesized top with both routed partition netlists | `make check-bist` (routed top netlist not simulated yet) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -22.9 ps; port -38.1 ps in `func`, -73.9 ps in `bist` (r05); top -97.2 ps at global route (r06 follow-up) | `signoff run` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +11.4 ps, port +13.3 ps (r05; port -1.1 ps in r04) | `signoff run` |
-| Utilization per partition | 54% | 50.1% quad, 51.9% port (routed, r05) | flow reports, `make check-reports` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy of r08 (r05 partitions) | `make check-bist` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -2.1 ps, link outputs -10.2 ps; port +1.4 ps in every mode (r07); top -58.5 ps (r08); flat -48.1 ps in `func`, -74.0 ps in `bist` (r08 on r05 partitions) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +6.3 ps, port +0.6 ps (r07); top -30.6 ps at SS (r08); flat -62.3 ps | `signoff run`, `make flat-timing` |
+| Utilization per partition | 54% | 49.9% quad, 51.8% port (routed, r07) | `signoff run` |
 | Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | 0% at every level: the flow loads LVT and RVT only | `scripts/check_vt_mix.py` on synthesized netlists |
+| SLVT share | at most 35% of cells | 2.1% quad, 1.1% port (r07), 0.3% top (r08), 1.8% across the hierarchy | `scripts/check_vt_mix.py` on routed netlists |
 | Idle standard-cell power | at most 15% of full load | 12.3% (2.97 of 24.17 mW) on synthesized netlists without parasitics, an estimate | `scripts/check_idle_power.py --stage synth` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.98%, port 1.24% (r05); top not measured | `signoff run` |
-| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage, `make check-scan-shift` |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 65.2 ps in, 322.4 ps out; port 0.0 ps in, 131.0 ps out (r05, routed, extracted) | `scripts/macro_slack.tcl` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.85%, port within 1% (r07); top 2.64% on VDD and 4.47% on VSS (r08) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage; `make check-scan-shift` shifts every chain of the routed hierarchy of r08 (r05 partitions) and passes |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 73.4 ps in, 313.6 ps out; port 69.2 ps in, 180.2 ps out (r07, routed, extracted) | `scripts/macro_slack.tcl` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
+| Registers of different partitions (plan) | within 30 ps | 28.1 ps at SS, 32.2 ps at FF (r08 on r05 partitions) | `make check-clock-balance` |
+| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r08 on r05 partitions) | `make check-reset-x` |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, the bars met at `lsu_port`
 (26 of 30, 17 of 20) and 27 of 30 at the top. Coverage: 99.6% of lines and
@@ -55,23 +67,35 @@ and of the pair's pick pass (`make model`).
 
 Open items:
 
-- Top: global routing overflowed (10,758) where the west-edge pins sat
-  beside quad 0. With those pins below the quad row it falls to 3,819, all
-  inside the quads' footprints, which the partitions' bloated abstracts
-  close. The abstracts are now written with the partitions' own shapes, and
-  the top has not been rebuilt on them. Detailed routing also stopped on a
-  port-partition pin with no access point (`DRT-0073`).
-- Top: the top's own clock tree spreads its flops by about 70 ps, so the
-  configuration inputs miss setup by up to 184 ps after hold repair, and
-  hold repair needs some 3,100 buffers.
-- Partitions (r05): setup misses of 10 to 40 ps on the link outputs, the
-  credit that loads the quad's request register and the port's return
-  crossbar, and 74 ps in `bist` on the port's collar write data; slew misses
-  on nets that case analysis holds during repair (13 in the quad, 458 in the
-  port partition); the port partition's IR drop under the bank 3 staging
-  macros and its register-file read enables at 0.0 ps of the 50 ps asked.
-- The full sign-off of the top, flat timing and the project's checks on the
-  routed hierarchy have not run.
+- Top interface timing (review row I4): the top's input delays count from a
+  register at the mean clock arrival, about 720 ps after the clock port,
+  and 5% OCV on both clock paths with no common path credited costs some
+  70 ps that the partitions' budgets do not hold. The L1, PE and
+  configuration inputs miss setup by 24 to 95 ps at the top, and the PE
+  inputs need some 1,700 hold buffers along the north edge. The partitions'
+  flow now closes their PE and L1 inputs 80 ps early (r07), and the top has
+  not been built on those views.
+- Top routing (review row I5): 10,393 violations after four passes of
+  detailed routing, all within 1 um of the partitions' east and west edges,
+  where the side pins sit on every second M4 track.
+- Top IR drop: 2.64% on VDD and 4.47% on VSS against 2%, over the port
+  partition, fed from bumps on a 40 um grid at M9.
+- Top crossings: the quads tie `tag_log_data[7:6]` low and their views give
+  those outputs no arc. The top's configuration now lists them as a static
+  crossing, which has not yet run.
+- Top hold: `scan_in[42]` into the configuration decoder misses by 30.6 ps
+  at SS, and flat timing reads up to 62.3 ps on the scan and configuration
+  inputs.
+- Top clocks: the top's own tree spreads its registers from 653 to 811 ps
+  at SS, so its port registers lie up to 120 ps from the mean arrival (50
+  ps asked), and `make check-clock-balance` finds the partitions' mean
+  arrivals 32.2 ps apart at FF (30 ps asked; 28.1 ps at SS).
+- Partitions (r07): the quad's credit path (-2.1 ps) and two link outputs
+  (-10.2 ps); slew misses on one OR5x1 net in the quad (5 pins) and on the
+  port buffers of `quad_req_data` inputs in the port partition (402 pins);
+  the port partition's hold margin is 0.6 ps on a scan path.
+- The top has not been built on the r07 partitions, so the hierarchy's
+  flat timing and checks read the r05 partitions.
 - The locked limits give `cells` as twice the estimates of the requirements
   (`signoff/pending`, row `cells_limit`).
 - Synthesis stalled several times when CI ran here under load: Yosys and
@@ -79,9 +103,6 @@ Open items:
   of that protocol that is known upstream. Synthesis now names ABC through
   `flow/abc.sh`, so that Yosys starts ABC afresh for each run with a script
   file.
-- Review row W2: a rewrite of the tag FIFO while a follower still holds
-  replay tags would return more credits than the follower counts; the
-  interface tells software how to avoid it, and no bench run covers it.
 
 ## RTL freeze
 
