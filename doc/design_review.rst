@@ -336,9 +336,10 @@ passed yet.
        repair, though each partition meets its own budget.
      - high
      - The flow's mode closes the partitions' PE and L1 inputs 80 ps early.
-       The top has not been built on views with that margin, and the hold
-       side is not yet budgeted.
-     - run r08 (sign-off setup -58.5 ps, flat timing -48.1 ps)
+       On those views the top's misses into the partitions fell to 5.3 ps
+       at global route. The top's own configuration and wake paths and the
+       hold side are not yet budgeted.
+     - runs r08 (sign-off setup -58.5 ps, flat timing -48.1 ps) and r09
      - open
    * - I5
      - The partitions' side pins sit on every second M4 track along their

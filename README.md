@@ -73,8 +73,10 @@ Open items:
   70 ps that the partitions' budgets do not hold. The L1, PE and
   configuration inputs miss setup by 24 to 95 ps at the top, and the PE
   inputs need some 1,700 hold buffers along the north edge. The partitions'
-  flow now closes their PE and L1 inputs 80 ps early (r07), and the top has
-  not been built on those views.
+  flow now closes their PE and L1 inputs 80 ps early (r07). Built on those
+  views to global route (r09), the top's misses into the partitions fall to
+  5.3 ps at most, while its own configuration inputs miss by up to 146.5 ps
+  and the wake registers by 26.8 ps.
 - Top routing (review row I5): 10,393 violations after four passes of
   detailed routing, all within 1 um of the partitions' east and west edges,
   where the side pins sit on every second M4 track.
@@ -94,8 +96,9 @@ Open items:
   (-10.2 ps); slew misses on one OR5x1 net in the quad (5 pins) and on the
   port buffers of `quad_req_data` inputs in the port partition (402 pins);
   the port partition's hold margin is 0.6 ps on a scan path.
-- The top has not been built on the r07 partitions, so the hierarchy's
-  flat timing and checks read the r05 partitions.
+- The top has been built on the r07 partitions only to global route (r09),
+  so the hierarchy's sign-off, flat timing and checks read the r05
+  partitions.
 - The locked limits give `cells` as twice the estimates of the requirements
   (`signoff/pending`, row `cells_limit`).
 - Synthesis stalled several times when CI ran here under load: Yosys and
