@@ -311,8 +311,9 @@ passed yet.
        and the top's own tree get delay buffers, and the partitions' flops
        and the top's flops meet within 10 ps at SS.
      - runs r06 and r08 (``cts:`` lines: partitions' flops 701.9 to
-       706.5 ps, the top's 718.5 ps at SS), ``make check-clock-balance``
-       on the routed hierarchy of r08
+       706.5 ps, the top's 718.5 ps at SS); ``make check-clock-balance`` on
+       the routed hierarchy of r08 finds the mean arrivals 28.1 ps apart at
+       SS and 32.2 ps at FF, against 30 ps
      - open
    * - I3
      - The abstracts' obstructions were bloated over every occupied layer,
