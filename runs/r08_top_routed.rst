@@ -59,6 +59,20 @@ The sign-off run::
     FAIL  ir  drop/VDD: 2.639 % (at most 2), 18.5 mV at u_port (228.186, 19.798)
     FAIL  ir  drop/VSS: 4.47 % (at most 2), 31.3 mV at u_port (228.096, 24.57)
     FAIL  routing  4 of 30 items passed
+    FAIL  lvs  shorts: 61 shorts: VDD to _01827_ (...), ring_data[0] to ring_data[1] to ring_data[2] ...
+    FAIL  drc  rule/V6.S.1-2-3: 28993 of 'Min. spacing between V6 : 45nm' ...
+          (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    FAIL  drc  rule/M4.AUX.3: 554 of 'M4 may not bend' at (137.38, 39.26) ...
+    FAIL  clocks  port_skew/func/SS/clk: 0.12015 ns (at most 0.05), u_clock_root.wake[3]_reg/CLK
+          at 0.7998, mean 0.6797; 11 of 113 port registers over
+    FAIL  levels  lsu_quad: build/signoff/lsu_quad/report.json says FAIL
+    SIGNOFF FAIL brunig_lsu (not signed off): 20 passed; failed: crossings, routing, ir, drc,
+          lvs, slack, clocks, electrical, levels
+
+Bench, coverage, mutants, gate-level simulation, equivalence, placement,
+the grid, power and the constraint checks pass. The other DRC markers (905
+on M4, M5, M6, V4 and V5) lie at the partitions' side pins and along the
+west edge, where the router left its violations.
 
 Flat timing (``make flat-timing``, every level's routed netlist and SPEF)::
 
@@ -111,7 +125,17 @@ repair without leave to spend setup took the configuration inputs from
 
 The tag FIFO's ``log_data[7:6]`` registers take constant quad outputs,
 which the views give no arc. The top's configuration now lists them as a
-static crossing, which has not yet run.
+static crossing, which has not yet run. The V6 markers sit in the grid's
+stacked vias from the M2 rails to the M7 straps, which now take the wider
+cut pitch that the partition grid already had. That change has not yet
+been through DRC.
+
+The project's checks on this hierarchy: scan shift through all 44 chains,
+the four-state reset in RTL, synthesized and routed netlists, and BIST of
+all 24 macros in 659 cycles on the routed netlists pass.
+``make check-clock-balance`` passes at SS (28.1 ps between the groups'
+mean arrivals) and fails at FF (32.2 ps, against 30 ps), and the top's own
+registers spread from 652.9 to 810.7 ps at SS.
 
 Not run: the top on the r07 partitions' views to detailed route, and
 the netlist simulations and checks on the r07 partitions.

@@ -1,4 +1,28 @@
 name,figure,value
+brunig_lsu,bench_bist_cycles,659
+brunig_lsu,bench_chain_accesses_per_cycle,1
+brunig_lsu,bench_element_accesses_per_cycle,1
+brunig_lsu,bench_forward_latency_cycles,6
+brunig_lsu,bench_indirect_iterations_per_cycle,0.35
+brunig_lsu,bench_one_bank_accesses_per_cycle,0.333
+brunig_lsu,bench_requests_per_cycle,4
+brunig_lsu,bench_return_latency_cycles,8
+brunig_lsu,bench_returns_per_cycle,4
+brunig_lsu,bench_store_accesses_per_cycle,1
+brunig_lsu,bench_window_end_ns,1553
+brunig_lsu,bench_window_start_ns,553
+brunig_lsu,cell_area_um2,1691.67
+brunig_lsu,core_area_um2,66355.3
+brunig_lsu,die_area_um2,67005.5
+brunig_lsu,excepted_endpoints,0
+brunig_lsu,exceptions,2
+brunig_lsu,hold_slack_ns,-0.030601
+brunig_lsu,period_ns,1
+brunig_lsu,power_mw,207.498
+brunig_lsu,setup_slack_ns,-0.058546
+brunig_lsu,synth_cells,10161
+brunig_lsu,timed_endpoints,19194
+brunig_lsu,wire_length_um,167443
 lsu_port,bench_bist_cycles,659
 lsu_port,bench_chain_accesses_per_cycle,1
 lsu_port,bench_element_accesses_per_cycle,1
