@@ -70,7 +70,7 @@ The sign-off run::
           lvs, slack, clocks, electrical, levels
 
 Bench, coverage, mutants, gate-level simulation, equivalence, placement,
-the grid, power and the constraint checks pass. The other DRC markers (905
+the grid, power and the constraint checks pass. The other DRC markers (907
 on M4, M5, M6, V4 and V5) lie at the partitions' side pins and along the
 west edge, where the router left its violations.
 
