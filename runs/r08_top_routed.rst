@@ -137,5 +137,10 @@ all 24 macros in 659 cycles on the routed netlists pass.
 mean arrivals) and fails at FF (32.2 ps, against 30 ps), and the top's own
 registers spread from 652.9 to 810.7 ps at SS.
 
-Not run: the top on the r07 partitions' views to detailed route, and
-the netlist simulations and checks on the r07 partitions.
+``make check-idle-power`` ran the workload on this hierarchy and then
+stopped, because the idle run's window began at 513 ns in the netlist and
+at 514 ns in RTL, which the script requires to match.
+
+Not run: the top on the r07 partitions' views to detailed route (run r09
+stops at global route), and the netlist simulations and checks with the
+r07 partitions.
