@@ -655,7 +655,10 @@ Routing and views
 ~~~~~~~~~~~~~~~~~
 
 Partitions route signals on M2 to M6 and the top on M2 to M7, with the clock
-on M4 and above. Global routing keeps a quarter of every layer back in the
+on M4 and above. A partition's abstract closes M1 to M6 over the whole
+partition except a 1 um strip along each edge, where the partition's own
+shapes stand, so that the top's router reaches the pins but never enters
+the partition. Global routing keeps a quarter of every layer back in the
 quads and at the top, and a tenth in the port partition, where the four
 request and return buses meet. ``make handoff`` collects each level's GDS,
 netlist, SPEF and SDC, and each partition's LEF, Liberty per corner and port
