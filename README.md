@@ -46,8 +46,8 @@ placed with the flow of e4a3659 and routed, ECO'd and filled with that of
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
 | BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy of r08 (r05 partitions) | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -2.1 ps, link outputs -10.2 ps; port +1.4 ps in every mode (r07); top -58.5 ps (r08); flat -48.1 ps in `func`, -74.0 ps in `bist` (r08 on r05 partitions) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +6.3 ps, port +0.6 ps (r07); top -30.6 ps at SS (r08); flat -62.3 ps | `signoff run`, `make flat-timing` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -2.1 ps, link outputs -10.2 ps; port +1.4 ps in every mode (r07); top -58.5 ps (r08); flat -48.1 ps in `func`, -74.0 ps in `bist` (r08 on r05 partitions), -13.0 ps (r09 on r07 partitions) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +6.3 ps, port +0.6 ps (r07); top -30.6 ps at SS (r08); flat -62.3 ps (r08), -69.6 ps (r09) at SS | `signoff run`, `make flat-timing` |
 | Utilization per partition | 54% | 49.9% quad, 51.8% port (routed, r07) | `signoff run` |
 | Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% of cells | 2.1% quad, 1.1% port (r07), 0.3% top (r08), 1.8% across the hierarchy | `scripts/check_vt_mix.py` on routed netlists |
@@ -74,9 +74,11 @@ Open items:
   configuration inputs miss setup by 24 to 95 ps at the top, and the PE
   inputs need some 1,700 hold buffers along the north edge. The partitions'
   flow now closes their PE and L1 inputs 80 ps early (r07). Built on those
-  views to global route (r09), the top's misses into the partitions fall to
-  5.3 ps at most, while its own configuration inputs miss by up to 146.5 ps
-  and the wake registers by 26.8 ps.
+  views (r09), the top's misses into the partitions fell to 5.3 ps at most
+  at global route, and the ECO closed the top's own configuration paths.
+  Flat timing of that routed hierarchy misses setup by 13.0 ps (a quad's
+  replay slot, behind the tag FIFO) and hold by 69.6 ps at SS on the top's
+  scan and PE inputs. That top has had no `signoff run`.
 - Top routing (review row I5): 10,393 violations after four passes of
   detailed routing, all within 1 um of the partitions' east and west edges,
   where the side pins sit on every second M4 track.
@@ -96,9 +98,10 @@ Open items:
   (-10.2 ps); slew misses on one OR5x1 net in the quad (5 pins) and on the
   port buffers of `quad_req_data` inputs in the port partition (402 pins);
   the port partition's hold margin is 0.6 ps on a scan path.
-- The top has been built on the r07 partitions only to global route (r09),
-  so the hierarchy's sign-off, flat timing and checks read the r05
-  partitions.
+- The top built on the r07 partitions (r09) is routed to GDS with 10,218
+  router violations and has had flat timing only. The top's sign-off, the
+  checks of the routed hierarchy and the table above read the r05
+  partitions under the top of r08.
 - Idle power on the routed netlists: `make check-idle-power` ran the
   workload on the routed hierarchy of r08 and then stopped, because the
   idle run's window began 1 ns earlier in the netlist than in RTL. The
