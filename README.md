@@ -33,11 +33,13 @@ crossing list lacked. Flat timing of the routed hierarchy fails on the same
 interface paths. The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL
 freeze" below).
 
-Runs r07 and r08 were made during one working session while the flow
+Runs r07 to r09 were made during one working session while the flow
 changed. r07's partitions were placed and routed with the flow of commit
 a060fe9 and ECO'd, filled and viewed with that of 91db3b5. r08's top was
 placed with the flow of e4a3659 and routed, ECO'd and filled with that of
-91db3b5. The records in `runs/` give the details and each figure's run.
+91db3b5. r09's top, on the views of r07, used the flow of 25db6c0
+throughout. The records in `runs/` give the details and each figure's
+run.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
