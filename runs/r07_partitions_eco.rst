@@ -48,7 +48,7 @@ sign-off setup WNS in bist, SS    -22.9 / -2.1 ps         -73.9 / +1.4 ps
 link output setup, SS             -20.9 / -10.2 ps        -10.4 / met
 sign-off hold WNS                 +11.4 / +6.3 ps         +13.3 / +0.6 ps
 slew misses at SS                 13 / 5                  458 / 402
-static IR drop                    0.98 / 0.85%            1.24% / within 1%
+static IR drop                    0.98 / 0.85%            1.24 / 0.82%
 register-file setup slack, func   65.2 / 73.4 ps in       0.0 / 69.2 ps in
 SLVT share                        0 / 2.1%                0 / 1.1%
 ================================= ======================= =======================
@@ -73,6 +73,10 @@ The port partition's first run::
     FAIL  slack  pending/*: nothing fails under the pending row lsu_port:slack: remove the row
     FAIL  ir  pending/*: nothing fails under the pending row lsu_port:ir: remove the row
 
+and its second, with those rows removed::
+
+    SIGNOFF OPEN lsu_port (not signed off): 26 passed; open: electrical
+
 DRC, LVS, equivalence, gate-level simulation, crossings, routing, IR drop,
 bench and coverage pass at both levels.
 
@@ -80,7 +84,7 @@ Diagnosis
 ---------
 
 The port partition now meets setup and hold in every mode and corner, its
-IR drop is within 1%, and its register files keep 69 ps. Its slew misses
+IR drop is 0.82%, and its register files keep 69 ps. Its slew misses
 are the port buffers of ``quad_req_data`` inputs whose loads lie across the
 partition: a BUFx2 drives 45 fF of extracted wire on ``quad_req_data[417]``.
 Repair after global routing did not buffer them, and the ECO only swaps

@@ -54,7 +54,7 @@ run.
 | Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% of cells | 2.1% quad, 1.1% port (r07), 0.3% top (r08), 1.8% across the hierarchy | `scripts/check_vt_mix.py` on routed netlists |
 | Idle standard-cell power | at most 15% of full load | 12.3% (2.97 of 24.17 mW) on synthesized netlists without parasitics, an estimate; on the routed hierarchy of r08 the check stopped, because the netlist's idle window began at 513 ns and the RTL's at 514 ns, which it requires to match | `scripts/check_idle_power.py` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.85%, port within 1% (r07); top 2.64% on VDD and 4.47% on VSS (r08) | `signoff run` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.85%, port 0.82% (r07); top 2.64% on VDD and 4.47% on VSS (r08) | `signoff run` |
 | Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage; `make check-scan-shift` shifts every chain of the routed hierarchy of r08 (r05 partitions) and passes |
 | Functional SRAM paths | 50 ps setup slack in `func` | quad 73.4 ps in, 313.6 ps out; port 69.2 ps in, 180.2 ps out (r07, routed, extracted) | `scripts/macro_slack.tcl` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
