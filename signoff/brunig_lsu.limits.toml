@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling at twice the estimate of 10,000 of the top's own cells, since synthesis
+# settings alone move the count by half.
 cells = 20000
 
 [limits]

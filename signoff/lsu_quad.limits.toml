@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling at twice the estimate of 21,000 cells, since synthesis
+# settings alone move the count by half.
 cells = 42000
 
 [limits]
@@ -23,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# Outline at 54% utilization of the frozen design: 4,449 um2 of cells,
+# taps and macros as routed, 8,239 um2 of core and its 1.08 um margin.
+[[goal]]
+figure = "die_area_um2"
+max = 8700

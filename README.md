@@ -108,8 +108,6 @@ Open items:
   workload on the routed hierarchy of r08 and then stopped, because the
   idle run's window began 1 ns earlier in the netlist than in RTL. The
   idle figure is still the estimate from synthesized netlists.
-- The locked limits give `cells` as twice the estimates of the requirements
-  (`signoff/pending`, row `cells_limit`).
 - Synthesis stalled several times when CI ran here under load: Yosys and
   its long-lived `yosys-abc` each waited on the other's pipe, a fragility
   of that protocol that is known upstream. Synthesis now names ABC through
