@@ -1,7 +1,7 @@
 # Partition core sizing
 
-proc snap_up {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
+proc snap_nearest {value step} {
+    return [expr {round($value / $step) * $step}]
 }
 
 proc master_area {name} {
@@ -48,10 +48,12 @@ proc partition_die_size {} {
     set tap_fraction [expr {[master_area $tap_master] / ($tap_distance * 0.27)}]
     set core_area [expr {$final_area / ($target_utilisation - $tap_fraction)}]
 
-    # Shape it and snap the die to the placement grid
+    # Shape it and snap the die to the nearest grid step
+    # Snapping up added up to 7% to the quad's outline, so each side goes to
+    # the nearest step and the routed check holds the result within its band.
     set core_width [expr {sqrt($core_area / $core_aspect)}]
-    set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $die_step_x]
-    set die_height [snap_up [expr {$core_area / ($die_width - 2 * $core_margin) + 2 * $core_margin}] $die_step_y]
+    set die_width [snap_nearest [expr {$core_width + 2 * $core_margin}] $die_step_x]
+    set die_height [snap_nearest [expr {$core_area / ($die_width - 2 * $core_margin) + 2 * $core_margin}] $die_step_y]
 
     set report [open $level_dir/reports/sizing.txt w]
     foreach {key value} [list synth_cell_um2 $cell_area flops $flops scan_growth_um2 $scan_growth \

@@ -25,6 +25,7 @@ import tempfile
 # Targets of the specification
 UTILISATION = 0.54
 UTILISATION_TOLERANCE = 0.03
+ROUTED_TOLERANCE = 0.02
 MAX_CHANNEL_UM = 10.0
 MAX_CHAIN_FLOPS = 800
 PARTITION_CHAINS = 8
@@ -399,9 +400,10 @@ def check_routed(level, layout, report):
             report.rule("utilisation", False, "no core area in the layout")
         else:
             used = layout["used_um2"] / layout["core_um2"]
-            report.rule("utilisation", used <= UTILISATION,
+            report.rule("utilisation", abs(used - UTILISATION) <= ROUTED_TOLERANCE,
                         f"{100 * used:.1f}% ({layout['used_um2']:.0f} of {layout['core_um2']:.0f} um2, "
-                        f"taps {layout['tap_um2']:.0f} um2), limit {100 * UTILISATION:.0f}%")
+                        f"taps {layout['tap_um2']:.0f} um2), target {100 * UTILISATION:.0f} "
+                        f"+/- {100 * ROUTED_TOLERANCE:.0f}%")
     else:
         print("check_floorplan: the top has no utilisation target")
 

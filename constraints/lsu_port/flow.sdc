@@ -22,3 +22,13 @@ if {![info exists timing_model] || !$timing_model} {
 if {![info exists timing_model] || !$timing_model} {
     set_input_delay {*}$outside -max 580 [get_ports {l1_req_ready* l1_rsp_*}]
 }
+
+# Hold on inputs from the top
+# The top's OCV also takes 5% of the unshared trunk from the launch side and
+# 5% from the capture side of a hold check, some 10% of the trunk's
+# insertion, which the partition's own analysis never sees. The flow's repair
+# therefore closes these inputs' hold 30 ps early, so that the buffers sit
+# by the partition's own registers rather than in the top's edge strips.
+if {![info exists timing_model] || !$timing_model} {
+    set_input_delay {*}$outside -min -30 [get_ports {l1_req_ready* l1_rsp_* scan_in* ring_in_* rst_n wake}]
+}

@@ -22,3 +22,22 @@ if {![info exists timing_model] || !$timing_model} {
 if {![info exists timing_model] || !$timing_model} {
     set_input_delay {*}$outside -max 530 [get_ports {pe_in_valid* pe_in_data* pe_out_ready*}]
 }
+
+# Hold on inputs from the top
+# The top's OCV also takes 5% of the unshared trunk from the launch side and
+# 5% from the capture side of a hold check, some 10% of the trunk's
+# insertion, which the partition's own analysis never sees. The flow's repair
+# therefore closes these inputs' hold 30 ps early, so that the buffers sit
+# by the partition's own registers rather than in the top's edge strips.
+if {![info exists timing_model] || !$timing_model} {
+    set_input_delay {*}$outside -min -30 [get_ports {pe_in_valid* pe_in_data* pe_out_ready* scan_in* ring_in_* rst_n wake}]
+}
+
+# Links to the port partition and the tag FIFO
+# After extraction and the ECO of run r07 the output mem_req_data[84] missed
+# by 10.2 ps and tag_replay_valid[1] by 2.1 ps, both paths that passed at
+# global route. The flow's repair closes the links 20 ps early.
+if {![info exists timing_model] || !$timing_model} {
+    set_input_delay {*}$outside -max 570 $link_inputs
+    set_output_delay {*}$outside -max 840 $link_outputs
+}

@@ -6,14 +6,15 @@ set synth_black_boxes {}
 set partition_masters {}
 
 # Floorplan
-# The core is sized for 54% utilisation once the block is routed. The
-# synthesised cells grow by 16% in repair (the middle of the 8 to 24% seen
-# on ASAP7 blocks of this size) and 3% for the clock tree, every flop grows
-# to its SDFH twin, and each macro input gets two hold buffers. Taps are
-# counted from their pitch. The partition lies under the row of quads
-# between the top's corner regions, which fixes the 41 to 170 shape.
+# The core is sized for 54% utilisation once the block is routed. Every
+# flop grows to its SDFH twin, each macro input gets two hold buffers, the
+# clock tree adds 3% and repair the rest. Routed in run r07, the port
+# partition's cells grew 16% over its scan netlist, which a repair growth
+# of 10% gives. Taps are counted from their pitch. The partition lies under
+# the row of quads between the top's corner regions, which fixes the 41 to
+# 170 shape.
 set target_utilisation 0.54
-set repair_growth 0.16
+set repair_growth 0.10
 set clock_tree_growth 0.03
 set hold_buffers_per_macro_input 2
 set hold_buffer BUFx2_ASAP7_75t_R

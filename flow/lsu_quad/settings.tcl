@@ -6,14 +6,14 @@ set synth_black_boxes {}
 set partition_masters {}
 
 # Floorplan
-# The core is sized for 54% utilisation once the block is routed. The
-# synthesised cells grow by 16% in repair (the middle of the 8 to 24% seen
-# on ASAP7 blocks of this size) and 3% for the clock tree, every flop grows
-# to its SDFH twin, and each macro input gets two hold buffers. Taps are
-# counted from their pitch. The quads share the top's north edge, which
-# fixes the 74 to 92 shape.
+# The core is sized for 54% utilisation once the block is routed. Every
+# flop grows to its SDFH twin, each macro input gets two hold buffers, the
+# clock tree adds 3% and repair the rest. Routed in run r07, the quad's
+# cells grew 10% over its scan netlist, which a repair growth of 5% gives.
+# Taps are counted from their pitch. The quads share the top's north edge,
+# which fixes the 74 to 92 shape.
 set target_utilisation 0.54
-set repair_growth 0.16
+set repair_growth 0.05
 set clock_tree_growth 0.03
 set hold_buffers_per_macro_input 2
 set hold_buffer BUFx2_ASAP7_75t_R
