@@ -22,14 +22,14 @@ flow_corners := ss tt ff
 # Inputs of each stage beyond its own script
 # A settings file counts only its section for the stage (FILE#Section).
 flow_common := flow/common.tcl flow/platform.tcl
-flow_inputs_floorplan = flow/partition_size.tcl flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl\#Floorplan \
+flow_inputs_floorplan = flow/partition_size.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/arrangement.tcl) flow/$(1)/settings.tcl\#Floorplan \
 	$(if $(filter brunig_lsu,$(1)),$(foreach p,$(flow_partitions),$(FLOW_BUILD)/$(p)/stamps/abstract.key))
 flow_inputs_pins = flow/pin_rows.tcl flow/$(1)/pins.tcl flow/$(1)/settings.tcl\#Pins
-flow_inputs_macros = flow/macro_rows.tcl flow/$(1)/macros.tcl flow/$(1)/settings.tcl\#Macros
+flow_inputs_macros = flow/macro_rows.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/arrangement.tcl) flow/$(1)/settings.tcl\#Macros
 flow_inputs_taps = flow/$(1)/settings.tcl\#Taps
 flow_inputs_pdn = $(if $(filter brunig_lsu,$(1)),flow/macro_rows.tcl,flow/partition_pdn.tcl) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl\#Power\ grid
 flow_inputs_scan =
-flow_inputs_place = flow/$(1)/settings.tcl\#Placement $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_place = flow/$(1)/settings.tcl\#Placement $(wildcard flow/$(1)/regions.tcl) $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_stitch = flow/backend.tcl
 flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1)/*.sdc) \
 	$(if $(filter brunig_lsu,$(1)),flow/$(1)/settings.tcl\#Clock\ tree)

@@ -79,9 +79,10 @@ proc insert_delay {name driver_net sinks} {
 }
 
 # Feed the gates from a trunk and delay the top's own tree to match
-# The trunk runs from a buffer at the clock port to the die's centre,
-# and from there to one buffer between each pair of quads and one above
-# the port partition, so every gate sees about the same wire.
+# The trunk runs from a buffer at the clock port, on the south edge under
+# the port partition, up to the channel above it at the die's centre, and
+# from there to one buffer between each pair of quads and one at the port
+# partition's gate, so every gate sees about the same wire.
 proc after_clock_tree {} {
     global block partition_gates clock_balance_tolerance_ps
     set ::clock_tree_built 1
@@ -101,7 +102,10 @@ proc after_clock_tree {} {
     set die [$block getDieArea]
     set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
     set north_y [tcl::mathfunc::max {*}$gate_y]
-    set trunk [place_clock_buffer clock_trunk_port [expr {[$port xMax] + 2000}] [$port yMin] $clock_net]
+    set core [$block getCoreArea]
+    set port_x [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set port_y [expr {min(max(([$port yMin] + [$port yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    set trunk [place_clock_buffer clock_trunk_port $port_x $port_y $clock_net]
     set centre [place_clock_buffer clock_trunk_centre $centre_x $north_y $trunk]
     set branches {}
     foreach clock_pin $partition_gates x $gate_x y $gate_y {

@@ -50,7 +50,7 @@ if {[llength $stray]} {
 # Configuration, clock, reset, test and the top's own chains on the west edge
 set west [concat [port_bits cfg_in_valid] [port_bits cfg_in_ready] [port_bits cfg_in_data] \
     [port_bits cfg_out_valid] [port_bits cfg_out_ready] [port_bits cfg_out_data] \
-    [port_bits rst_n] [port_bits test_mode] [port_bits scan_en] [port_bits clk] \
+    [port_bits rst_n] [port_bits test_mode] [port_bits scan_en] \
     [port_bits scan_in 40 43] [port_bits scan_out 40 43]]
 # Keep them below the quad row, where the top's own logic sits, since the
 # strip between the die edge and quad 0 has no room for their wires.
@@ -64,3 +64,10 @@ foreach inst [$block getInsts] {
 }
 set west_centre [expr {([$die yMin] + $quad_bottom) / 2.0 / [$block getDbUnitsPerMicron]}]
 place_pin_row west $pin_layer_horizontal $west_centre $west $pin_step_tracks
+
+# Clock on the south edge at the die's centre line
+# From there the trunk crosses the port partition on M7 to the channel
+# above it, which holds every partition's root gate within 170 um. From
+# the west edge the trunk took some 470 ps at SS to the far quad (run r09).
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+place_pin_row south $pin_layer_vertical $centre [port_bits clk] $pin_step_tracks

@@ -17,6 +17,7 @@ set quad_channel 6.0
 set port_channel 8.0
 set placement_step 0.432
 set row_height 0.27
+set m4_pitch 0.048
 set core_margin 0.54
 
 # Pins

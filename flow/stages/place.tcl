@@ -76,6 +76,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $pinned] cells of link outputs held at their ports"
 
+# Level's own placement regions
+if {[file exists flow/$level/regions.tcl]} {
+    source flow/$level/regions.tcl
+}
+
 # Place globally
 global_placement -timing_driven -density $place_density
 foreach inst $pinned {

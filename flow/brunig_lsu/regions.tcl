@@ -1,0 +1,57 @@
+# Top level regions
+
+# Hold the named cells of a unit inside a box, in um
+proc hold_in_region {name box patterns} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {expr {round($value * $units)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} {
+        error "regions: no cell matches $patterns"
+    }
+    puts [format "regions: %d cells of %s held in %.2f %.2f %.2f %.2f" $count $name {*}$box]
+}
+
+# Measure the partitions
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set quad_bottom [expr {[$core yMax]}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq "lsu_quad"} {
+        set quad_bottom [expr {min($quad_bottom, [$box yMin])}]
+    } elseif {$master eq "lsu_port"} {
+        set port_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+lassign [lmap value $port_box {expr {double($value) / $units}}] port_west port_south port_east port_north
+set quad_bottom [expr {double($quad_bottom) / $units}]
+set core_west [expr {double([$core xMin]) / $units}]
+set core_south [expr {double([$core yMin]) / $units}]
+
+# Tag FIFO in the channel above the port partition
+# Its log and replay ports meet all four quads on their south edges, and
+# this channel is the free ground nearest the middle of the quad row.
+hold_in_region tag_fifo [list [expr {$port_west + 2.0}] [expr {$port_north + $macro_halo}] \
+    [expr {$port_east - 2.0}] [expr {$quad_bottom - $macro_halo}]] {u_tag_fifo.*}
+
+# Configuration decoder and BIST controller at the configuration pins
+# The pins sit on the west edge below the quad row, and the ring leaves
+# the decoder for quad 0's west edge.
+hold_in_region configuration [list $core_west $core_south [expr {$core_west + 45.0}] \
+    [expr {$quad_bottom - $macro_halo}]] {u_cfg_decoder.* u_bist_controller.*}
