@@ -15,20 +15,16 @@ if {![info exists timing_model] || !$timing_model} {
 }
 
 # Inputs from the top's ports
-# At the top these paths see 5% OCV on the whole clock trunk and on the
-# reference register's tree, with no common path credited, which takes some
-# 80 ps more than this level's own analysis does (runs r07 and r08). The
-# flow's repair and ECO therefore close them 80 ps early.
+# At the top these paths see 5% OCV on the whole clock path of their
+# reference register and of their capturing flop, less the trunk that the
+# two share. With the clock entering at the die's centre line, that is
+# some 10 ps more than this level's own analysis sees, and flat timing
+# finds 4 to 6 ps more than block timing. The flow's repair and ECO
+# therefore close these inputs 15 ps early for setup and for hold. An
+# 80 ps setup margin from the west-edge clock of runs r07 to r09, with a
+# 30 ps hold margin, broke setup by 88 ps at global route (run r10).
 if {![info exists timing_model] || !$timing_model} {
-    set_input_delay {*}$outside -max 580 [get_ports {l1_req_ready* l1_rsp_*}]
-}
-
-# Hold on inputs from the top
-# The top's OCV also takes 5% of the unshared trunk from the launch side and
-# 5% from the capture side of a hold check, some 10% of the trunk's
-# insertion, which the partition's own analysis never sees. The flow's repair
-# therefore closes these inputs' hold 30 ps early, so that the buffers sit
-# by the partition's own registers rather than in the top's edge strips.
-if {![info exists timing_model] || !$timing_model} {
-    set_input_delay {*}$outside -min -30 [get_ports {l1_req_ready* l1_rsp_* scan_in* ring_in_* rst_n wake}]
+    set top_inputs [get_ports {l1_req_ready* l1_rsp_* scan_in* ring_in_* rst_n wake}]
+    set_input_delay {*}$outside -max 515 [get_ports {l1_req_ready* l1_rsp_*}]
+    set_input_delay {*}$outside -min -15 $top_inputs
 }

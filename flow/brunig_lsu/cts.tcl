@@ -125,9 +125,12 @@ proc after_clock_tree {} {
         }
     }
 
-    # Delay the earlier branches until every partition's flops meet
-    # The quads and the port partition differ in internal insertion, and the
-    # branch that reaches the earlier ones gets delay buffers of its own.
+    # Delay the earliest branch while that narrows the partitions' spread
+    # A delay buffer takes some 30 ps at SS, three times the tolerance, and
+    # delaying every early branch each round overshot and chased itself for
+    # eight rounds, which put eleven delay buffers and some 130 ps into the
+    # trunk (scratch run on the r07 views). A buffer that widens the spread
+    # is taken out again, and the loop ends there.
     set gate_branch {}
     dict for {key gates} $branches {
         foreach gate $gates {
@@ -136,20 +139,44 @@ proc after_clock_tree {} {
     }
     for {set round 0} {$round < 8} {incr round} {
         lassign [clock_balance] top partitions
-        set latest [tcl::mathfunc::max {*}[dict values $partitions]]
-        set early {}
-        dict for {gate arrival} $partitions {
-            if {$arrival < $latest - $clock_balance_tolerance_ps} {
-                dict set early [dict get $gate_branch $gate] 1
-            }
-        }
-        if {![dict size $early]} {
+        set values [dict values $partitions]
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$spread <= $clock_balance_tolerance_ps} {
             break
         }
-        foreach key [dict keys $early] {
-            set branch_input [[$block findInst clock_trunk_$key] findITerm A]
-            insert_delay clock_branch_delay_${key}_$round [$branch_input getNet] [list $branch_input]
+        set earliest ""
+        dict for {gate arrival} $partitions {
+            if {$earliest eq "" || $arrival < [dict get $partitions $earliest]} {
+                set earliest $gate
+            }
         }
+        set key [dict get $gate_branch $earliest]
+        set branch_input [[$block findInst clock_trunk_$key] findITerm A]
+        set driver_net [$branch_input getNet]
+        set buffer [insert_delay clock_branch_delay_${key}_$round $driver_net [list $branch_input]]
+        lassign [clock_balance] top partitions
+        set values [dict values $partitions]
+        set new_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        puts [format "cts: delay on the %s branch, partition spread %.1f to %.1f ps" $key $spread $new_spread]
+        if {$new_spread >= $spread} {
+            set delayed_net [$branch_input getNet]
+            $branch_input disconnect
+            $branch_input connect $driver_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed_net
+            puts "cts: delay taken out again"
+            break
+        }
+    }
+
+    # Feed the top's own tree from the trunk's centre
+    # The top's registers and the partitions' flops then share the trunk up
+    # to the centre, which OCV does not charge to the paths between them.
+    set centre_net [[[$block findInst clock_trunk_centre] findITerm Y] getNet]
+    foreach root $root_buffers {
+        set input [$root findITerm A]
+        $input disconnect
+        $input connect $centre_net
     }
 
     # Delay the top's own tree until its flops meet the partitions' flops
@@ -164,7 +191,7 @@ proc after_clock_tree {} {
         foreach root $root_buffers {
             lappend sinks [$root findITerm A]
         }
-        set root_buffers [list [insert_delay clock_top_delay_$count $clock_net $sinks]]
+        set root_buffers [list [insert_delay clock_top_delay_$count $centre_net $sinks]]
         lassign [clock_balance] top partitions
         puts [format "cts: %d delay buffers, top flops at %.1f ps against %.1f ps" $count $top $target]
     }

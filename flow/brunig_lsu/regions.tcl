@@ -55,3 +55,17 @@ hold_in_region tag_fifo [list [expr {$port_west + 2.0}] [expr {$port_north + $ma
 # the decoder for quad 0's west edge.
 hold_in_region configuration [list $core_west $core_south [expr {$core_west + 45.0}] \
     [expr {$quad_bottom - $macro_halo}]] {u_cfg_decoder.* u_bist_controller.*}
+
+# Drop the regions once placed globally
+# The legaliser treats every region as a fence, and the cells that global
+# placement left in the channel outside the groups could not move the
+# 45 um out of it (DPL-0036). The units keep their places from here on.
+proc release_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}

@@ -76,6 +76,18 @@ detailed_placement
 global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt {*}$congestion_args
 check_placement -verbose
 
+# Repair slews on the new routes and route once more
+# Routed afresh, the long request nets of the port partition took detours
+# that put 58 pins over the slew limit again after the repair above (run
+# r10), so the repair runs once more on the routes it will be judged by.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+global_route -congestion_report_file $level_dir/reports/congestion_final.rpt {*}$congestion_args
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report

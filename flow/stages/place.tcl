@@ -83,6 +83,9 @@ if {[file exists flow/$level/regions.tcl]} {
 
 # Place globally
 global_placement -timing_driven -density $place_density
+if {[info procs release_regions] ne ""} {
+    release_regions
+}
 foreach inst $pinned {
     $inst setPlacementStatus PLACED
 }
