@@ -11,6 +11,7 @@ all: flow-all
 include flow/flow.mk
 include flow/checks_sim.mk
 include flow/checks_report.mk
+include flow/handoff.mk
 
 # testbench and mutants through the sign-off command
 bench:
@@ -40,23 +41,16 @@ clean:
 	rm -rf build/*
 
 # Hand-off views of every level
-# GDS, netlist, SPEF and SDC of each level, and each partition's LEF,
-# Liberty per corner and port budgets.
-handoff: flow-all
-	@for level in $(LEVELS); do \
-		mkdir -p build/handoff/$$level; \
-		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/handoff/$$level/; \
-		cp constraints/$$level/*.sdc build/handoff/$$level/; \
-	done
-	@for level in $(flow_partitions); do \
-		cp build/$$level/abstract/* build/handoff/$$level/; \
-		cp signoff/$$level.toml build/handoff/$$level/$$level.budgets.toml; \
-	done
-	@echo "handoff: views in build/handoff"
+# GDS, netlist, SPEF per corner and SDC per mode of each level, LEF and
+# Liberty per corner of the partitions and of the top, and each partition's
+# port budgets, in build/handoff/LEVEL. Routed levels that exist are taken
+# as they stand, so run make flow-all first to bring them up to date.
+handoff: $(handoff_views)
+	@echo "handoff: $(words $(handoff_views)) views of $(handoff_levels) in $(HANDOFF_DIR)"
 
 # Sign-off of every level from the routed databases, partitions first
 # A failing level does not stop the others; the verdicts are listed at the end.
-signoff-runs: handoff
+signoff-runs: flow-all handoff
 	@for level in $(LEVELS); do \
 		echo "signoff: $$level"; \
 		$(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level > build/signoff.$$level.log 2>&1; \
