@@ -75,7 +75,7 @@ flat-timing:
 	@echo "flat-timing: PASS"
 
 # Standard-cell power with the elements configured and idle, against the workload
-# The bad case runs first, so it is seen to fail even while the routed
+# The bad cases run first, so they are seen to fail even while the routed
 # levels are missing.
 check-idle-power:
 	@mkdir -p $(CHECKS_DIR)/idlepower
@@ -83,5 +83,9 @@ check-idle-power:
 	@! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_high \
 		> $(CHECKS_DIR)/idlepower/idle_power_high.log
 	@grep '^FAIL idle share' $(CHECKS_DIR)/idlepower/idle_power_high.log
+	@echo "check-idle-power: tests/cases/idle_window_length must fail on its idle window"
+	@! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_window_length \
+		> $(CHECKS_DIR)/idlepower/idle_window_length.log
+	@grep '^idle_power: FAIL idle: the netlist window lasts' $(CHECKS_DIR)/idlepower/idle_window_length.log
 	@$(PYTHON) scripts/check_idle_power.py
 	@echo "check-idle-power: PASS"

@@ -14,6 +14,10 @@ import cell_models  # noqa: E402
 
 MAX_IDLE_SHARE = 0.15
 MIN_ANNOTATED = 0.95
+# In a zero-delay netlist the clock tree can let a register take a bench
+# input one edge early, so the window may open a cycle away from the RTL's.
+# A larger shift means the two runs went different ways.
+MAX_SHIFT_CYCLES = 2
 TOP = "brunig_lsu"
 LEVELS = ("lsu_quad", "lsu_port", TOP)
 SCOPE = ("vcd_window", "bench", "dut")
@@ -60,6 +64,13 @@ def simulation_models(netlists):
     return [cells, cell_models.CLOCK_GATE_MODEL, *macros]
 
 
+def read(path):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    return path.read_text(errors="replace")
+
+
 def figure(text, name, run_name):
     match = re.search(rf"^FIGURE {name} (\d+)$", text, re.M)
     if not match:
@@ -89,20 +100,73 @@ def build(name, bench, bench_files, design_files, trace, jobs=4):
     recorded.write_text(" ".join(command[2:]))
 
 
-def simulate(name, plusargs, window=None):
+def simulate(name, log, plusargs, cycles=None):
     folder = OUT_DIR / name
     arguments = [str(folder / "obj" / "sim")] + plusargs
-    if window:
-        arguments += [f"+vcd={folder / 'raw.vcd'}", f"+vcd_from_ns={window[0]}", f"+vcd_to_ns={window[1]}"]
-    text = run(arguments, folder / "run.log", 3600)
+    if cycles:
+        arguments += [f"+vcd={folder / 'raw.vcd'}", f"+vcd_cycles={cycles}"]
+    text = run(arguments, log, 3600)
+    verdict(text, name.split("_")[0], str(log))
+    return text
+
+
+def verdict(text, name, label):
     for word in ("BENCH FAIL", "IDLE FAIL", "%Error"):
         if word in text:
-            raise Failure(f"{name}: the run printed {word}, see {folder / 'run.log'}")
-    if RUNS[name.split("_")[0]]["verdict"] not in text:
-        raise Failure(f"{name}: the run ended without a pass, see {folder / 'run.log'}")
-    if window and "vcd_window: window closed" not in text:
-        raise Failure(f"{name}: the run ended before its window closed")
-    return text
+            raise Failure(f"{name}: {label} says {word}")
+    if RUNS[name]["verdict"] not in text:
+        raise Failure(f"{name}: {label} ends without {RUNS[name]['verdict']}")
+
+
+# Windows by clock cycle
+# Every bench raises window_on for the cycles it measures, and vcd_window
+# reports that marker and its own dump in cycles counted from time zero.
+def marker(text, name, label):
+    cycles = []
+    for edge, key in zip(("rose", "fell"), RUNS[name]["window"]):
+        found = re.findall(rf"^vcd_window: window_on {edge} in cycle (\d+) at ({FLOAT}) ns$", text, re.M)
+        if len(found) != 1:
+            raise Failure(f"{name}: {label} has {len(found)} lines on window_on as it {edge}, not one")
+        cycle, moment = int(found[0][0]), float(found[0][1])
+
+        # Hold the marker to the window the bench prints, rounded to the nanosecond
+        printed = figure(text, key, f"{name}: {label}")
+        if abs(moment - printed) > 0.5:
+            raise Failure(f"{name}: window_on {edge} at {moment:.3f} ns in {label}, away from the bench's "
+                          f"{key} {printed}")
+        cycles.append(cycle)
+    return cycles
+
+
+def align(name, rtl_text, netlist_text, labels, cycles=None):
+    rtl_start, rtl_end = marker(rtl_text, name, labels[0])
+    start, end = marker(netlist_text, name, labels[1])
+    if end - start != rtl_end - rtl_start:
+        raise Failure(f"{name}: the netlist window lasts {end - start} cycles from window_on, "
+                      f"the RTL window {rtl_end - rtl_start}")
+    if abs(start - rtl_start) > MAX_SHIFT_CYCLES:
+        raise Failure(f"{name}: window_on rose in cycle {start} of the netlist run and {rtl_start} of the RTL run, "
+                      f"more than {MAX_SHIFT_CYCLES} apart")
+
+    # Dump of the netlist run
+    opened = re.findall(rf"^vcd_window: dumping (\S+) for (\d+) cycles from cycle (\d+) at ({FLOAT}) ns$",
+                        netlist_text, re.M)
+    closed = re.findall(rf"^vcd_window: window closed in cycle (\d+) at ({FLOAT}) ns$", netlist_text, re.M)
+    if len(opened) != 1 or len(closed) != 1:
+        raise Failure(f"{name}: {labels[1]} has {len(opened)} dump openings and {len(closed)} closings, not one each")
+    dumped, first = int(opened[0][1]), int(opened[0][2])
+    last = int(closed[0][0])
+    if first != start:
+        raise Failure(f"{name}: the dump opened in cycle {first}, window_on rose in cycle {start}")
+    if last - first != dumped or (cycles is not None and dumped != cycles):
+        raise Failure(f"{name}: the dump ran from cycle {first} to {last} when {cycles or dumped} cycles were asked")
+    if dumped > end - start:
+        raise Failure(f"{name}: the dump of {dumped} cycles runs past the window of {end - start}")
+    window = {"rtl_start": rtl_start, "start": start, "cycles": dumped, "length": end - start,
+              "start_ns": float(opened[0][3]), "end_ns": float(closed[0][1])}
+    print(f"idle_power: {name} window {dumped} of {end - start} cycles from window_on, in cycle {start} of the netlist "
+          f"run and {rtl_start} of the RTL run, {window['start_ns']:.3f} to {window['end_ns']:.3f} ns", flush=True)
+    return window
 
 
 # Structural netlist reader
@@ -477,8 +541,10 @@ def annotate(raw, annotated, netlists, window, clock):
 
 
 def power_figures(folder, run_name):
+    print(f"idle_power: {run_name} reads {folder}/{run_name}_power.txt, _macros.txt, _annotation.txt and "
+          f"_clock_pins.txt", flush=True)
     total = None
-    for line in (folder / f"{run_name}_power.txt").read_text().splitlines():
+    for line in read(folder / f"{run_name}_power.txt").splitlines():
         match = re.match(rf"^Total\s+({FLOAT})\s+({FLOAT})\s+({FLOAT})\s+({FLOAT})", line)
         if match:
             total = [float(value) for value in match.groups()]
@@ -486,7 +552,7 @@ def power_figures(folder, run_name):
         raise Failure(f"no Total line in {folder / f'{run_name}_power.txt'}")
     macro = [0.0] * 4
     rows = 0
-    for line in (folder / f"{run_name}_macros.txt").read_text().splitlines():
+    for line in read(folder / f"{run_name}_macros.txt").splitlines():
         match = re.match(rf"^\s*({FLOAT})\s+({FLOAT})\s+({FLOAT})\s+({FLOAT})\s+(\S+)\s*$", line)
         if match:
             values = [float(value) for value in match.groups()[:4]]
@@ -494,9 +560,9 @@ def power_figures(folder, run_name):
             rows += 1
     if rows != 24:
         raise Failure(f"{rows} register-file rows in {folder / f'{run_name}_macros.txt'}, expected 24")
-    annotation = (folder / f"{run_name}_annotation.txt").read_text()
+    annotation = read(folder / f"{run_name}_annotation.txt")
     clocks = re.search(r"^clock_pins (\d+) vcd (\d+) clock (\d+) other (\d+)$",
-                       (folder / f"{run_name}_clock_pins.txt").read_text(), re.M)
+                       read(folder / f"{run_name}_clock_pins.txt"), re.M)
     if not clocks:
         raise Failure(f"no clock pin count in {folder / f'{run_name}_clock_pins.txt'}")
     return total, macro, annotation, [int(count) for count in clocks.groups()]
@@ -510,8 +576,8 @@ def measure(args):
     missing = [path for path in needed if not pathlib.Path(path).is_file()]
     if missing:
         raise Failure(f"missing {', '.join(missing)}")
-    print(f"idle_power: {args.stage} netlists{' with extracted parasitics' if spefs else ', no parasitics'}",
-          flush=True)
+    print(f"idle_power: {args.stage} netlists {', '.join(netlists.values())}", flush=True)
+    print(f"idle_power: parasitics {', '.join(spefs.values()) if spefs else 'none'}", flush=True)
     (OUT_DIR / "stage.txt").unlink(missing_ok=True)
     design = json.loads(pathlib.Path("design.json").read_text())
     models = simulation_models(netlists.values())
@@ -520,41 +586,41 @@ def measure(args):
     rtl = design["files"] + models[1:]
     gates = ["rtl/lsu_pkg.sv"] + models + list(netlists.values())
 
-    # Windows from the RTL, which runs the same cycles as the netlist
-    windows = {}
-    figures = {}
+    # Windows of the RTL runs
+    rtl_texts = {}
+    cycles = {}
     for name, settings in RUNS.items():
-        print(f"idle_power: finding the {name} window in RTL", flush=True)
+        print(f"idle_power: {name} runs {settings['bench']} {' '.join(plusargs[name])} on RTL", flush=True)
         build(f"{name}_rtl", settings["bench"], benches[name], rtl, False)
-        text = simulate(f"{name}_rtl", plusargs[name])
-        start, end = figures[name] = tuple(figure(text, key, f"{name}_rtl") for key in settings["window"])
-        if name == "workload" and args.workload_ns:
-            end = min(end, start + args.workload_ns)
-        windows[name] = (start, end)
-        print(f"idle_power: {name} window {start} to {end} ns")
+        text = rtl_texts[name] = simulate(f"{name}_rtl", OUT_DIR / f"{name}_rtl.log", plusargs[name])
+        first, last = marker(text, name, f"{name}_rtl.log")
+        cycles[name] = last - first
+        if name == "workload" and args.workload_cycles:
+            cycles[name] = min(cycles[name], args.workload_cycles)
+        print(f"idle_power: {name} window in RTL from cycle {first} to {last}, dumping {cycles[name]} cycles "
+              f"of the netlist run", flush=True)
 
     # Build the netlist simulations side by side on four cores
     vcds = {name: OUT_DIR / f"{name}_{args.stage}.vcd" for name in RUNS}
-    pending = list(RUNS)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
         jobs = [pool.submit(build, f"{name}_{args.stage}", RUNS[name]["bench"], benches[name], gates, True,
-                            4 // len(pending)) for name in pending]
+                            4 // len(RUNS)) for name in RUNS]
         for job in jobs:
             job.result()
 
     # Activity of the netlist in each window
     results = {}
+    windows = {}
     for name, settings in RUNS.items():
         folder = OUT_DIR / f"{name}_{args.stage}"
         vcd = vcds[name]
-        if name in pending:
-            text = simulate(f"{name}_{args.stage}", plusargs[name], windows[name])
-            for key, expected in zip(settings["window"], figures[name]):
-                moment = figure(text, key, f"{name}_{args.stage}")
-                if moment != expected:
-                    raise Failure(f"{name}: the netlist printed {key} {moment}, the RTL {expected}")
-            annotate(folder / "raw.vcd", vcd, netlists, windows[name], design["clocks"][0])
-            (folder / "raw.vcd").unlink()
+        log = OUT_DIR / f"{name}_netlist.log"
+        print(f"idle_power: {name} runs {settings['bench']} {' '.join(plusargs[name])} on the {args.stage} "
+              f"netlists", flush=True)
+        text = simulate(f"{name}_{args.stage}", log, plusargs[name], cycles[name])
+        window = windows[name] = align(name, rtl_texts[name], text, (f"{name}_rtl.log", log.name), cycles[name])
+        annotate(folder / "raw.vcd", vcd, netlists, (window["start_ns"], window["end_ns"]), design["clocks"][0])
+        (folder / "raw.vcd").unlink()
 
         # Power at TT
         environment = {"OUT_DIR": str(OUT_DIR), "RUN": name, "VCD": str(vcd), "SCOPE": "/".join(SCOPE),
@@ -562,13 +628,14 @@ def measure(args):
                        **{f"SPEF_{level}": path for level, path in spefs.items()}}
         command = ["env", *[f"{key}={value}" for key, value in environment.items()],
                    "sta", "-no_init", "-no_splash", "-exit", "scripts/idle_power.tcl"]
+        print(f"idle_power: {name} power at TT from {vcd}", flush=True)
         text = run(command, OUT_DIR / f"{name}_sta.log", 3600)
         for line in text.splitlines():
             if line.startswith(("idle_power:", "Annotated")):
                 print(f"  {line}")
         if spefs:
             report = OUT_DIR / f"{name}_parasitics.txt"
-            text = report.read_text()
+            text = read(report)
             found = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
             loaded = re.search(r"^loaded_unannotated (\d+)$", text, re.M)
             if len(found) != 2 or not loaded:
@@ -579,10 +646,10 @@ def measure(args):
                 raise Failure(f"{name}: loaded drivers without extracted parasitics, see {report}")
         results[name] = power_figures(OUT_DIR, name)
     (OUT_DIR / "stage.txt").write_text(f"{args.stage}\n")
-    return results
+    return windows, results
 
 
-def judge(results):
+def judge(windows, results):
     # Standard-cell power of both runs
     print(f"  {'run':9} {'total mW':>10} {'macros mW':>10} {'cells mW':>10} {'leakage mW':>11}")
     cells = {}
@@ -606,7 +673,8 @@ def judge(results):
         raise Failure("no standard-cell power in the workload run")
     share = cells["idle"] / cells["workload"]
     print(f"{'PASS' if share <= MAX_IDLE_SHARE else 'FAIL'} idle share: {100 * share:.1f}% of the workload's "
-          f"standard-cell power, limit {100 * MAX_IDLE_SHARE:.0f}%")
+          f"standard-cell power ({1e3 * cells['idle']:.3f} of {1e3 * cells['workload']:.3f} mW, windows of "
+          f"{windows['idle']['cycles']} and {windows['workload']['cycles']} cycles), limit {100 * MAX_IDLE_SHARE:.0f}%")
     return share
 
 
@@ -614,22 +682,31 @@ def main():
     parser = argparse.ArgumentParser(description="Idle power against full load")
     parser.add_argument("--stage", default="final", choices=("final", "synth"),
                         help="synth tries the flow on the synthesized netlists, without parasitics, and fails")
-    parser.add_argument("--workload-ns", type=int, help="shorten the workload window")
+    parser.add_argument("--workload-cycles", type=int, help="shorten the workload window")
     parser.add_argument("--idle-cycles", type=int, default=1000)
-    parser.add_argument("--reports", help="judge earlier power reports in this folder; nothing is run")
+    parser.add_argument("--reports", help="judge earlier run logs and power reports in this folder; nothing is run")
     args = parser.parse_args()
     OUT_DIR.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
     try:
         if args.reports:
-            results = {name: power_figures(pathlib.Path(args.reports), name) for name in RUNS}
-            stage = pathlib.Path(args.reports) / "stage.txt"
+            folder = pathlib.Path(args.reports)
+            print(f"idle_power: judging the logs and reports in {folder}, nothing is run", flush=True)
+            windows = {}
+            for name in RUNS:
+                labels = (f"{name}_rtl.log", f"{name}_netlist.log")
+                texts = [read(folder / label) for label in labels]
+                for text, label in zip(texts, labels):
+                    verdict(text, name, label)
+                windows[name] = align(name, *texts, labels)
+            results = {name: power_figures(folder, name) for name in RUNS}
+            stage = folder / "stage.txt"
             if stage.is_file():
                 args.stage = stage.read_text().strip()
         else:
-            results = measure(args)
-        share = judge(results)
+            windows, results = measure(args)
+        share = judge(windows, results)
         if args.stage != "final":
             raise Failure(f"figures from the {args.stage} netlists without parasitics are a trial only")
         if share > MAX_IDLE_SHARE:

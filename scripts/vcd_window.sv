@@ -3,24 +3,34 @@
 
 module vcd_window;
   string path;
-  longint from_ns;
-  longint to_ns;
+  int cycles;
+  int cycle = 0;
 
   `VCD_BENCH bench ();
 
-  // Dump the design from the window's start and let the bench run to its verdict
+  // Count clock cycles from the start
+  always @(posedge bench.clk) cycle <= cycle + 1;
+
+  // Report the bench's window marker
+  initial begin
+    @(posedge bench.window_on);
+    $display("vcd_window: window_on rose in cycle %0d at %0.3f ns", cycle, $realtime);
+    @(negedge bench.window_on);
+    $display("vcd_window: window_on fell in cycle %0d at %0.3f ns", cycle, $realtime);
+  end
+
+  // Dump the design for a number of cycles from the marker
   // The dump stays on after the window closes because $dumpoff would write
   // every signal as unknown. The check cuts the file at the window's end.
   initial begin
-    if ($value$plusargs("vcd=%s", path) && $value$plusargs("vcd_from_ns=%d", from_ns)
-        && $value$plusargs("vcd_to_ns=%d", to_ns)) begin
-      #(from_ns * 1.0);
+    if ($value$plusargs("vcd=%s", path) && $value$plusargs("vcd_cycles=%d", cycles)) begin
+      @(posedge bench.window_on);
       $dumpfile(path);
       $dumpvars(0, bench.dut);
-      $display("vcd_window: dumping %s from %0d ns", path, from_ns);
-      #((to_ns - from_ns) * 1.0);
+      $display("vcd_window: dumping %s for %0d cycles from cycle %0d at %0.3f ns", path, cycles, cycle, $realtime);
+      repeat (cycles) @(posedge bench.clk);
       $dumpflush;
-      $display("vcd_window: window closed at %0d ns", to_ns);
+      $display("vcd_window: window closed in cycle %0d at %0.3f ns", cycle, $realtime);
     end
   end
 endmodule

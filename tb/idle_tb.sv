@@ -109,6 +109,9 @@ module idle_tb;
     if (watching && pe_out_valid != '0) fail($sformatf("pe_out_valid %h with no request sent", pe_out_valid));
   end
 
+  // Power window marker
+  logic window_on = 1'b0;
+
   initial begin
     logic [31:0] value;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
@@ -134,8 +137,15 @@ module idle_tb;
     repeat (64) @(posedge clk);
     cfg_read(STOP_TOP, TOP_AWAKE, value);
     $display("[%0d] TOP_AWAKE %h after 64 idle cycles", cycle, value[4:0]);
+
+    // Mark the power window on the rising edge
+    // The power check counts its window in cycles from window_on, because a
+    // netlist can reach this point a cycle earlier or later than the RTL.
+    @(posedge clk);
+    window_on = 1'b1;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     repeat (idle_cycles) @(posedge clk);
+    window_on = 1'b0;
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     repeat (16) @(posedge clk);
     if (pe_in_ready != '0) $display("[%0d] pe_in_ready %h while idle", cycle, pe_in_ready);
