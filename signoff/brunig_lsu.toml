@@ -47,14 +47,17 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
 # constant partition outputs
-# A quad's log entry names one of 64 slots, so tag_log_data[7:6] are tied
-# low, and the quad's timing view has no arc for a constant output.
+# A quad's log entry is its buffer index, zero-extended to the 8-bit entry.
+# At BUFFER_DEPTH 64 the index has 6 bits, so tag_log_data[7:6] are tied low
+# and the quad's timing view has no arc for them. At the other legal depths
+# the constant bits differ (only [7] at 128, [7:5] at 32), so this entry
+# holds for the depth of 64 that the design is built at.
 
 [[crossing]]
 scheme = "static"
-from = ["u_quad*.tag_log_data"]
-to = ["u_tag_fifo.log_data[*]_reg"]
-reason = "each quad ties tag_log_data[7:6] low; a log entry names one of 64 slots"
+from = ["u_quad*.tag_log_data[6]", "u_quad*.tag_log_data[7]"]
+to = ["u_tag_fifo.log_data[6]_reg", "u_tag_fifo.log_data[7]_reg"]
+reason = "at BUFFER_DEPTH 64 each quad ties tag_log_data[7:6] low, since a log entry names one of 64 buffer slots"
 
 # ports that the specification's limits leave open
 
