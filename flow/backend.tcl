@@ -43,3 +43,17 @@ proc corner_libs {corner {flavours ""}} {
     }
     return $files
 }
+
+# Hold budget of the inputs from the top, where setup allows
+# The level's flow SDC names the inputs and the budget. Buffers here never
+# take setup slack, so whatever of the budget is left shows in the reports.
+proc repair_hold_budget {} {
+    global hold_budget_inputs hold_budget_ps outside hold_margin_ps hold_max_buffer_percent
+    if {![info exists hold_budget_inputs]} {
+        return
+    }
+    set_input_delay {*}$outside -min [expr {-$hold_budget_ps}] $hold_budget_inputs
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
+    puts [format "flow: hold budget of %d ps on %d inputs, hold %.1f ps" $hold_budget_ps \
+        [llength $hold_budget_inputs] [sta::worst_slack -min]]
+}

@@ -20,13 +20,15 @@ if {![info exists timing_model] || !$timing_model} {
 # two share. With the clock entering at the die's centre line, that is
 # some 10 ps more than this level's own analysis sees, and flat timing
 # finds 4 to 6 ps more than block timing. The flow's repair and ECO
-# therefore close these inputs 15 ps early for setup and for hold. An
-# 80 ps setup margin from the west-edge clock of runs r07 to r09, with a
-# 30 ps hold margin, broke setup by 52 ps at global route (run r10).
+# therefore close these inputs 15 ps early for setup. The hold side goes in
+# after the flow's own hold repair, and only where setup allows, since hold
+# buffers at an input port delay every path from it. An 80 ps setup margin
+# with a 30 ps hold margin in this file broke setup by 52 ps at global
+# route (run r10).
 if {![info exists timing_model] || !$timing_model} {
-    set top_inputs [get_ports {pe_in_valid* pe_in_data* pe_out_ready* scan_in* ring_in_* rst_n wake}]
     set_input_delay {*}$outside -max 465 [get_ports {pe_in_valid* pe_in_data* pe_out_ready*}]
-    set_input_delay {*}$outside -min -15 $top_inputs
+    set hold_budget_inputs [get_ports {pe_in_valid* pe_in_data* pe_out_ready* scan_in* ring_in_* rst_n wake}]
+    set hold_budget_ps 15
 }
 
 # Link outputs to the port partition and the tag FIFO

@@ -58,14 +58,16 @@ puts "groute: before repair setup [format %.1f [sta::worst_slack -max]] ps, hold
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_max_buffer_percent
+repair_hold_budget
 
 # Repair slews again after timing repair
-# Setup repair unbuffers nets that repair_design had split. In run r07 this
-# left the port buffers of quad_req_data driving the whole port partition,
-# with 402 pins over the slew limit at sign-off.
+# Setup repair unbuffered nets that repair_design had split, and in run r07
+# this left the port buffers of quad_req_data driving the whole port
+# partition, with 402 pins over the slew limit at sign-off. Setup repair
+# now keeps those buffers, and hold repair can still load a net.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
@@ -80,10 +82,13 @@ check_placement -verbose
 # Routed afresh, the long request nets of the port partition took detours
 # that put 58 pins over the slew limit again after the repair above (run
 # r10), so the repair runs once more on the routes it will be judged by.
+# Its buffers cost setup on critical nets (-77.7 to -118.7 ps in run r11),
+# which a setup pass then wins back.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 detailed_placement
 global_route -congestion_report_file $level_dir/reports/congestion_final.rpt {*}$congestion_args
 check_placement -verbose

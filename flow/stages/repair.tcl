@@ -47,15 +47,17 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Setup, then hold with a margin for the extracted parasitics
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_max_buffer_percent
+repair_hold_budget
 
 # Repair slews again after timing repair
-# Setup repair unbuffers nets that repair_design had split. In run r07 this
-# left the port buffers of quad_req_data driving the whole port partition,
-# with 402 pins over the slew limit at sign-off.
+# Setup repair unbuffered nets that repair_design had split, and in run r07
+# this left the port buffers of quad_req_data driving the whole port
+# partition, with 402 pins over the slew limit at sign-off. Setup repair
+# now keeps those buffers, and hold repair can still load a net.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
