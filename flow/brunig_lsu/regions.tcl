@@ -44,11 +44,15 @@ set quad_bottom [expr {double($quad_bottom) / $units}]
 set core_west [expr {double([$core xMin]) / $units}]
 set core_south [expr {double([$core yMin]) / $units}]
 
-# Tag FIFO in the channel above the port partition
-# Its log and replay ports meet all four quads on their south edges, and
-# this channel is the free ground nearest the middle of the quad row.
-hold_in_region tag_fifo [list [expr {$port_west + 2.0}] [expr {$port_north + $macro_halo}] \
-    [expr {$port_east - 2.0}] [expr {$quad_bottom - $macro_halo}]] {u_tag_fifo.*}
+# Tag FIFO against the port partition's east edge, below the channel
+# Its log and replay ports meet all four quads on their south edges. The
+# channel above the port partition is nearer the middle of the quad row but
+# only 7.6 um high, and a FIFO drawn out along it missed setup by 131 ps in
+# its own 64-entry read (scratch run on the r07 views). A square beside the
+# channel keeps the read short, and every quad's port is a register on
+# both sides.
+hold_in_region tag_fifo [list [expr {$port_east + $macro_halo}] [expr {$quad_bottom - $macro_halo - 48.0}] \
+    [expr {$port_east + $macro_halo + 48.0}] [expr {$quad_bottom - $macro_halo}]] {u_tag_fifo.*}
 
 # Configuration decoder and BIST controller at the configuration pins
 # The pins sit on the west edge below the quad row, and the ring leaves

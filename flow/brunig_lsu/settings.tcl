@@ -33,18 +33,24 @@ set tap_distance 25
 
 # Power grid
 # M8 straps run over the partitions' M6 straps at the partitions' own 5.4 um
-# pitch, M9 carries the feed points on the 40 um bump grid.
+# pitch, and M9 carries the block's supply pins. The grid above M6 is sized
+# for the port partition's 62 mW, which sign-off draws from one point of the
+# partition (run r08: 2.64% on VDD and 4.47% on VSS against 2%). VSS dropped
+# more because its M9 straps lay 20 um either side of that point, while a
+# VDD strap ran right over it. With M9 straps of each net every 10 um and
+# twice the M7 straps, the same analysis on this floorplan reads 1.67% and
+# 1.85% (run r12 records the sizing).
 set strap_pitch 5.4
 set m7_strap_width 0.544
-set m7_strap_pitch 5.4
+set m7_strap_pitch 2.7
 # At a 2.0 um offset the first M7 strap overlapped quad 0's west edge,
 # where its configuration ring pins sit on M4, and the rails beside them
 # had no via stack (PDN-0179). At 1.0 um no strap comes within 0.3 um of
 # a partition's edge, and one lies in the west strip of rows.
 set m7_strap_offset 1.0
-set m8_strap_width 1.6
-set m9_strap_width 1.6
-set bump_pitch 40.0
+set m8_strap_width 2.0
+set m9_strap_width 2.4
+set m9_strap_pitch 10.0
 
 # Placement
 set place_density 0.60
