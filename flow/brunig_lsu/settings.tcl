@@ -63,11 +63,10 @@ set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_adjustments {M2-M7 0.25}
 set route_allow_congestion 0
-# Detailed routing left 41,244 violations after its first pass and 10,393
-# after its fourth, all within 1 um of the partitions' east and west edges,
-# where their side pins sit on every second M4 track. Each pass takes about
-# 20 minutes, so the top gets four, and sign-off reads the rest.
-set droute_end_iterations 4
+# With the partitions' side pins between two of the top's M4 tracks, four
+# passes left 10,218 to 10,393 violations there (runs r08 and r09). The
+# pins now lie on the top's tracks, and the router runs to the end.
+set droute_end_iterations 64
 
 # Clock tree
 # The trunk's branches and the top's own tree get delay buffers until
