@@ -14,6 +14,84 @@ proc before_clock_tree {} {
         }
     }
     puts "cts: [llength $partition_gates] partition root gates taken off the tree"
+
+    # Give each region of the top's registers a tree of its own
+    # One tree over the tag FIFO in the east, the configuration units in the
+    # west and the clock root in the middle spread the FIFO's own flops over
+    # 182 ps at SS, and hold repair then broke its setup by 327 ps (scratch
+    # run on the r07 views). Each region's flops hang on a root buffer at
+    # their centre, the tree builder clocks each region alone, and the roots
+    # are balanced after it.
+    global clock_tree_nets region_roots
+    set groups [dict create tag_fifo {u_tag_fifo.*} configuration {u_cfg_decoder.* u_bist_controller.*}]
+    set members {}
+    foreach iterm [[$block findNet clk] getITerms] {
+        set key other
+        dict for {name patterns} $groups {
+            foreach pattern $patterns {
+                if {[string match $pattern [[$iterm getInst] getName]]} {
+                    set key $name
+                }
+            }
+        }
+        dict lappend members $key $iterm
+    }
+    set clock_tree_nets {}
+    set region_roots {}
+    dict for {key iterms} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $iterms]
+        set net [place_clock_buffer clock_region_$key [expr {$sum_x / $count}] [expr {$sum_y / $count}] [$block findNet clk]]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend clock_tree_nets [$net getName]
+        dict set region_roots $key [$block findInst clock_region_$key]
+        puts "cts: $count clock pins of $key on a root of their own"
+    }
+}
+
+# Mean clock arrival at the flops behind one region root, in ps
+proc region_arrival {root} {
+    estimate_parasitics -placement
+    set values {}
+    set queue [list [[$root findITerm Y] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne ""} {
+                lappend values $arrival
+            }
+        }
+    }
+    if {![llength $values]} {
+        error "cts: no clock arrival behind [$root getName]"
+    }
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
 proc place_clock_buffer {name x y driver_net} {
@@ -87,10 +165,6 @@ proc after_clock_tree {} {
     global block partition_gates clock_balance_tolerance_ps
     set ::clock_tree_built 1
     set clock_net [$block findNet clk]
-    set root_buffers {}
-    foreach iterm [$clock_net getITerms] {
-        lappend root_buffers [$iterm getInst]
-    }
     set port [[$block findBTerm clk] getBBox]
     set gate_x {}
     set gate_y {}
@@ -123,6 +197,17 @@ proc after_clock_tree {} {
         foreach gate $gates {
             [lindex $gate 0] connect $net
         }
+    }
+
+    # Feed the regions' trees from the trunk's centre
+    # The top's registers and the partitions' flops then share the trunk up
+    # to the centre, which OCV does not charge to the paths between them.
+    global region_roots
+    set centre_net [[[$block findInst clock_trunk_centre] findITerm Y] getNet]
+    dict for {key root} $region_roots {
+        set input [$root findITerm A]
+        $input disconnect
+        $input connect $centre_net
     }
 
     # Delay the earliest branch while that narrows the partitions' spread
@@ -169,32 +254,35 @@ proc after_clock_tree {} {
         }
     }
 
-    # Feed the top's own tree from the trunk's centre
-    # The top's registers and the partitions' flops then share the trunk up
-    # to the centre, which OCV does not charge to the paths between them.
-    set centre_net [[[$block findInst clock_trunk_centre] findITerm Y] getNet]
-    foreach root $root_buffers {
-        set input [$root findITerm A]
-        $input disconnect
-        $input connect $centre_net
-    }
-
-    # Delay the top's own tree until its flops meet the partitions' flops
+    # Delay each region's root until its flops meet the partitions' flops
+    # A delay that would take a region past the target by more than the
+    # tolerance is taken out again.
     lassign [clock_balance] top partitions
     set values [dict values $partitions]
     set target [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-    puts [format "cts: top flops at %.1f ps, partition flops at %s ps" $top [join [lmap value $values {format %.1f $value}] " "]]
     set count 0
-    while {$top < $target - $clock_balance_tolerance_ps && $count < 16} {
-        incr count
-        set sinks {}
-        foreach root $root_buffers {
-            lappend sinks [$root findITerm A]
+    dict for {key root} $region_roots {
+        set arrival [region_arrival $root]
+        for {set step 0} {$step < 16 && $arrival < $target - $clock_balance_tolerance_ps} {incr step} {
+            set input [$root findITerm A]
+            set driver_net [$input getNet]
+            set buffer [insert_delay clock_top_delay_${key}_$step $driver_net [list $input]]
+            set before $arrival
+            set arrival [region_arrival $root]
+            if {$arrival > $target + $clock_balance_tolerance_ps && $target - $before < $arrival - $target} {
+                set delayed_net [$input getNet]
+                $input disconnect
+                $input connect $driver_net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $delayed_net
+                set arrival $before
+                break
+            }
+            incr count
         }
-        set root_buffers [list [insert_delay clock_top_delay_$count $centre_net $sinks]]
-        lassign [clock_balance] top partitions
-        puts [format "cts: %d delay buffers, top flops at %.1f ps against %.1f ps" $count $top $target]
+        puts [format "cts: %s flops at %.1f ps against %.1f ps" $key $arrival $target]
     }
+    lassign [clock_balance] top partitions
     set values [dict values $partitions]
     set report [open $::level_dir/reports/clock_balance.txt w]
     puts $report [format "top_flops_ps %.1f" $top]

@@ -35,8 +35,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Build the tree, on the level's own clock nets where it names them
+set tree_nets {}
+if {[info exists clock_tree_nets]} {
+    set tree_nets [list -clk_nets $clock_tree_nets]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$tree_nets
 
 # Give each register file a leaf buffer of its own
 # The new buffer sits at the macro's clock pins and is driven from the
