@@ -377,29 +377,65 @@ Floorplan
 
 ::
 
-      0                                                                   392 um
-  129 +------------------------------------------------------------------------+
+      0                                                                   439 um
+  146 +------------------------------------------------------------------------+
       |       PE ports in element order, quad scan ports (north edge)          |
       | +-------------+   +-------------+   +-------------+   +-------------+  |
       | | u_quad0     |   | u_quad1     |   | u_quad2     |   | u_quad3     |  |
-      | | 92 x 74     |   |             |   |             |   |             |  |
+      | | 104 x 83    |   |             |   |             |   |             |  |
       | +-------------+   +-------------+   +-------------+   +-------------+  |
-      |   channel 8 um: root clock gates, tag FIFO buses, wake, reset          |
-   44 | west corner        +-----------------------------+  east corner        |
-      | cfg_decoder        | u_port 170 x 41             |  tag_fifo           |
+      |   root gates      channel 9.7 um: clock_root, trunk centre  root gates |
+   58 | west corner        +-----------------------------+  tag_fifo  east    |
+      | cfg_decoder        | u_port 177 x 44             |  48 x 48   corner  |
       | bist_controller    | banks 0 to 3, west to east  |                     |
-      | clock_root         +-----------------------------+                     |
+      |                    +-----------------------------+                     |
     0 +------------------------------------------------------------------------+
-        clk, rst_n, cfg and test on the west edge    L1 ports on the south edge
+        rst_n, cfg and test on the west edge    clk and L1 ports on the south edge
 
-The die is about 392 x 129 um, with a 3 um strip inside every edge for the
-top's port buffers. The quads sit in a row along the north edge with 6 um
-channels between them (4 x 92 + 3 x 6 + 2 x 3 = 392 um). The port partition is
-centred to the south under an 8 um channel (74 + 8 + 41 + 2 x 3 = 129 um). Every
-channel between partitions is at most 10 um wide. The corner regions west and
-east of the port partition hold the top's logic, and the buses of quads 0 and 3
-pass through them to the port partition's west and east edges. Quads 1 and 2
-drop straight into its north edge.
+The die is about 439 x 146 um, with a strip of 3.0 to 4.3 um inside every
+edge for the top's port buffers. The quads sit in a row along the north edge
+with 6 um channels between them. The port partition is centred to the south
+under a channel of at most 10 um. Every channel between partitions is at most
+10 um wide. The corner regions west and east of the port partition hold the
+top's logic, and the buses of quads 0 and 3 pass through them to the port
+partition's west and east edges. Quads 1 and 2 drop straight into its north
+edge.
+
+The partitions' origins lie on the top's M4 tracks (a multiple of 48 nm),
+so that their side pins, which sit on the partitions' own M4 tracks, also
+sit on the top's. The port partition's origin therefore steps by 2.16 um
+(the row height and the M4 pitch) and the quad row by 10.8 um above it (the
+strap pitch and the M4 pitch). In runs r08 and r09 the origins were half a
+pitch off, and the router left over 10,000 violations at the side pins.
+
+The top's own units are placed in regions chosen from their connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Region
+     - Reason
+   * - ``cfg_decoder``, ``bist_controller``
+     - west corner, 45 um wide
+     - The configuration pins sit on the west edge, and the ring leaves the
+       decoder for quad 0's west edge.
+   * - ``tag_fifo``
+     - 48 x 48 um square against the port partition's east edge, up to the
+       channel
+     - Its ports meet all four quads on their south edges. The channel above
+       the port partition is nearer the middle but only 9.7 um high, and a
+       FIFO drawn out along it missed setup by 131 ps in its own 64-entry
+       read.
+   * - ``clock_root``
+     - 30 um of the channel above the port partition's gate
+     - Its registers drive every root gate's enable and sample every quad's
+       PE valids, and the trunk's centre buffer sits there.
+
+The regions steer global placement only. The legaliser takes every region
+as a fence, so they are released before it, and the units keep their
+places from there on.
 
 Inside a quad, the four macros lie in a band across the middle. Pair 0 takes
 the west half and pair 1 the east half. In each pair the even element's macro
@@ -469,8 +505,34 @@ utilization of the planned core, 8% and 24%     53% and 59%  54% and 59%
 The planned cores of about 6,800 and 7,000 um2 hold 54% only at the low end
 of the allowance. The floorplan step therefore sizes every core from its own
 synthesized netlist with the allowances in the partition's settings, and the
-arrangement above stays when the sizes change. If the partitions grow, the
-die grows with them and the channels keep their widths.
+arrangement above stays when the sizes change.
+
+The first routed partitions (run r07) were sized with a 16% allowance for
+repair and 3% for the clock tree, and came out at 49.9% (quad) and 51.8%
+(port partition). Their cells grew 10% and 16% from the scan netlist to the
+routed block. The allowance for repair is now taken from that growth, and
+each side of the die snaps to the nearest grid step, not the next one up.
+
+================================= ============== ==============
+Item                              ``lsu_quad``   ``lsu_port``
+================================= ============== ==============
+synthesized cells                 2,909 um2      2,428 um2
+scan growth                       236 um2        272 um2
+hold buffers at macro inputs      83 um2         121 um2
+repair allowance                  5%             10%
+clock tree allowance              3%             3%
+macros                            936 um2        817 um2
+core at 54%                       8,239 um2      7,413 um2
+die                               103.68 x 83.16 177.12 x 44.28
+die area (goal)                   8,622 um2      7,843 um2
+                                  (8,700)        (8,000)
+================================= ============== ==============
+
+The die steps are 4.32 um across and 1.08 um up. The next port partition
+outline up from 7,843 um2 is 8,034 um2, over its goal, so the port partition
+cannot come closer to 54% from above than its grid allows. The routed check
+(``make check-routed-floorplan``) holds each partition's routed utilization
+to 54% within 2%.
 
 The locked limits state ``cells`` as 42,000 for ``lsu_quad``, 40,000 for
 ``lsu_port`` and 20,000 for ``brunig_lsu``. The limits call this a ceiling at
@@ -636,13 +698,53 @@ above the nearest leaf. Hung directly on a leaf, the macros were clocked about
 100 ps after the flops around them. A partition's flops see about 230 ps
 (quad) and 190 ps (port partition) of internal insertion at SS.
 
-At the top, the tree builder clocks the top's own flops, and the root clock
-gates are fed from a trunk of their own: a buffer at the clock port, one at
-the die's centre, and one branch buffer between each pair of quads and one
-above the port partition. The branches that reach partitions with less
-internal insertion get delay buffers, and the top's own tree gets delay
-buffers at its root, until every partition's flops and the top's flops lie
-within 10 ps of each other at SS.
+At the top, the clock enters on the south edge at the die's centre line. A
+buffer at the port drives a trunk that crosses the port partition on M7 to
+a buffer at the die's centre in the channel above it. From there one branch
+buffer between each pair of quads and one at the port partition's gate feed
+the five root gates, which sit at the partitions' clock pins. The top's own
+registers hang on three trees, one for each placement region (tag FIFO,
+configuration units, clock root). Each tree's root is fed from the nearest
+branch buffer, so the top's registers share the trunk with the nearest
+partitions' flops as far as that buffer. The branch to the partitions with
+the least internal insertion, and each region's root, get delay buffers one
+at a time while that brings them closer to the latest partition's flops.
+
+The insertion that this gives at SS, from the clock port, in a scratch build
+of this trunk on the r07 views (placement parasitics):
+
+============================================= =============
+Point on the path                             Arrival at SS
+============================================= =============
+port buffer output                            53 ps
+centre buffer output                          120 ps
+west and east branch buffer outputs           220 ps
+partitions' clock pins, behind the root gates 282 to 301 ps
+partitions' flops (own trees of 239, 254 ps)  510 to 523 ps
+top's registers, by region                    503 to 515 ps
+============================================= =============
+
+With the west-edge clock of runs r08 and r09 the trunk alone took some
+470 ps, and a balance loop that delayed every early branch each round put
+eleven delay buffers on it. One tree over all of the top's registers spread
+the FIFO's own flops over 182 ps, and its hold repair then broke setup by
+327 ps. With a tree for each region the FIFO's flops lie within 18 ps.
+
+Interface margins
+~~~~~~~~~~~~~~~~~
+
+A path between a top register and a partition's flop is charged 5% OCV on
+both of its clock paths, less the part they share. The partition's own
+analysis charges the same 5% on its own tree (about 240 ps on each side),
+and the top adds the trunk past the point the two paths share. Where the
+two sit on one branch, that is about 50 ps on each side, and 5 ps in all.
+Where they sit on different branches, the paths share only the 120 ps to
+the centre, and about 150 ps on each side add 15 ps. Flat timing also finds
+4 to 6 ps more inside a block than block timing does. Each partition
+therefore closes the inputs that come from the top's ports 15 ps early for
+setup (in its flow SDC) and for hold (applied after the flow's own hold
+repair, and only where setup allows). The top's own inputs get their
+margins in the top's own repair.
 
 Link outputs
 ~~~~~~~~~~~~
@@ -680,9 +782,8 @@ quad's cells and 1.1% of the port partition's to SLVT, against the 35%
 that the requirements allow.
 
 In the partitions the flow's mode also closes the inputs that come from the
-top's ports (PE inputs of the quad, L1 inputs of the port partition) 80 ps
-early. At the top these paths see 5% OCV on the whole trunk and on the
-reference register's tree, which the partitions' own analysis does not.
+top's ports (PE inputs of the quad, L1 inputs of the port partition) 15 ps
+early, as the interface margins above derive.
 
 RTL freeze
 ~~~~~~~~~~

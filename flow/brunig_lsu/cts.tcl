@@ -156,7 +156,7 @@ proc insert_delay {name driver_net sinks} {
     return $buffer
 }
 
-# Feed the gates from a trunk and delay the top's own tree to match
+# Feed the gates and the top's regions from a trunk and balance them
 # The trunk runs from a buffer at the clock port, on the south edge under
 # the port partition, up to the channel above it at the die's centre, and
 # from there to one buffer between each pair of quads and one at the port
@@ -199,15 +199,28 @@ proc after_clock_tree {} {
         }
     }
 
-    # Feed the regions' trees from the trunk's centre
-    # The top's registers and the partitions' flops then share the trunk up
-    # to the centre, which OCV does not charge to the paths between them.
+    # Feed each region's tree from the nearest branch of the trunk
+    # The top's registers then share the trunk with the nearest partitions'
+    # flops as far as the branch buffer, which OCV does not charge to the
+    # paths between them. Fed from the centre, the three roots loaded the
+    # centre buffer with some 300 um more wire, and the root gates saw the
+    # clock 350 ps after the port.
     global region_roots
-    set centre_net [[[$block findInst clock_trunk_centre] findITerm Y] getNet]
     dict for {key root} $region_roots {
+        lassign [$root getLocation] root_x root_y
+        set nearest ""
+        foreach branch [dict keys $branches] {
+            lassign [[$block findInst clock_trunk_$branch] getLocation] x y
+            set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $branch
+                set nearest_distance $distance
+            }
+        }
         set input [$root findITerm A]
         $input disconnect
-        $input connect $centre_net
+        $input connect [[[$block findInst clock_trunk_$nearest] findITerm Y] getNet]
+        puts "cts: $key tree fed from the $nearest branch"
     }
 
     # Delay the earliest branch while that narrows the partitions' spread
