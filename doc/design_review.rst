@@ -6,8 +6,9 @@ working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Rows R1 to R10 come from that
 review, rows S1 to S5 from a second review worked the same way, rows I1 to I3
-from the first routed implementation and rows I4 and I5 from the first
-routed top. Each row gives the failing case, its
+from the first routed implementation, rows I4 and I5 from the first
+routed top, and rows C1 to C13 from a reading of the records, pending list,
+scripts and pictures of runs r07 to r09. Each row gives the failing case, its
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
 by their plusarg. A status of "passed" means that every named bench run passed
@@ -352,3 +353,141 @@ passed yet.
        changes both partitions' pins.
      - run r08 (``routing`` fails at the top)
      - open
+   * - C1
+     - Routed utilization was 49.9% in the quad and 51.8% in the port
+       partition against 54%, so each quad was about 7% larger than planned.
+       The routed check held utilization only to at most 54%, so any larger
+       outline passed.
+     - medium
+     - The repair allowance is taken from r07's routed growth (5% quad, 10%
+       port partition), the die snaps to the nearest step (103.68 x 83.16
+       and 177.12 x 44.28 um, under the goals of 8,700 and 8,000 um2), and the
+       routed check holds 54% within 2%, failing on r07's quad outline
+       (``tests/cases/routed_bad_utilisation.json``).
+     - ``make check-routed-floorplan`` on run r12
+     - see the README
+   * - C2
+     - The top's detailed routing stopped after four passes with over
+       10,000 violations within 1 um of the partitions' east and west edges.
+     - high
+     - The cause was not the pin step: the partitions' origins lay half an
+       M4 pitch off the top's M4 tracks (3.240 and 57.240 um against a 48 nm
+       grid from 12 nm), so every side pin sat between two of the top's
+       tracks. The arrangement now puts every partition's origin on the
+       top's M4 grid, and the top's router runs to the end (row I5).
+     - run r13 (scratch top on the r07 views) and the top of run r14
+     - see the README
+   * - C3
+     - The partitions' flops saw the clock about 800 ps after the port at
+       SS, 470 ps of it in the trunk from the west edge, and the top's tree
+       was padded with eleven delay buffers. The top's registers spread from
+       653 to 811 ps.
+     - high
+     - The clock port is on the south edge at the die's centre line. The
+       balance loop delays one branch at a time and takes out a delay that
+       widens the spread, which had put eleven delays on the trunk. The
+       top's registers sit in three regions, each with a tree of its own fed
+       from the nearest branch. "Brunig-LSU plan", Clock tree, derives the
+       insertion.
+     - ``cts:`` lines of runs r13 and r14, ``make check-clock-balance``
+     - see the README
+   * - C4
+     - The setup side of the top's OCV was budgeted into the partitions, the
+       hold side was not, and sign-off of r08 missed hold by 30.6 ps at SS on
+       ``scan_in[42]``.
+     - high
+     - Both margins are derived from the new trunk (15 ps). The partitions
+       close their top-facing inputs 15 ps early for setup, and for hold
+       after their own hold repair where setup allows. A 30 ps hold margin
+       in the SDC broke setup by up to 88 ps (runs r10 and r11).
+     - runs r12 and r14, sign-off ``slack``
+     - see the README
+   * - C5
+     - All of the top's logic was placed freely in the west, 90 um from the
+       PE pins, and the worst flat path ran from the tag FIFO across the die.
+     - medium
+     - The FIFO, the configuration units and the clock root are placed in
+       regions chosen from their connections ("Brunig-LSU plan",
+       Floorplan). A FIFO along the channel missed by 131 ps in its own
+       read, so it takes a square beside the channel.
+     - run r13 (placement and clock tree) and run r14
+     - see the README
+   * - C6
+     - The top's static drop was 2.64% on VDD and 4.47% on VSS against 2%,
+       over the port partition.
+     - high
+     - Sign-off draws the port partition's 62 mW from one point of it. A VDD
+       M9 strap ran right over that point, and the VSS straps lay 20 um to
+       either side. M9 straps of each net every 10 um (2.4 um wide), M7
+       straps every 2.7 um and 2.0 um M8 read 1.67% and 1.85% in the same
+       analysis on the r13 floorplan.
+     - sign-off ``ir`` of run r14
+     - see the README
+   * - C7
+     - The wider V6 cut pitch for r08's 28,993 V6 spacing markers had not
+       been through DRC.
+     - medium
+     - None beyond the cut pitch. Sign-off's ``drc`` of the routed top runs
+       it.
+     - sign-off ``drc`` of run r14
+     - see the README
+   * - C8
+     - The static crossing entry for the quads' constant
+       ``tag_log_data[7:6]`` had not run, and its reason holds only at the
+       buffer depth of 64.
+     - low
+     - The entry names bits 6 and 7 only and states the depth. At depth 128
+       bit 6 carries data and at 32 bit 5 is constant, so the entry's names
+       would then match nothing or leave a crossing unlisted, and
+       ``crossings`` would fail until the entry follows the depth.
+     - ``signoff run --only crossings`` on the r08 netlist passes
+     - passed
+   * - C9
+     - 402 pins in the port partition were over the slew limit at SS behind
+       the port buffers of ``quad_req_data``, and its hold margin was 0.6 ps.
+     - high
+     - Setup repair removed the buffers that ``repair_design`` had placed
+       (34 in the port's global-route stage), and routed afresh the request
+       nets took detours. Setup repair now keeps those buffers, and slew
+       repair runs again on the final global routes with a setup pass after
+       it.
+     - sign-off ``electrical`` of run r12
+     - see the README
+   * - C10
+     - The quad missed setup by 2.1 ps (``tag_replay_valid[1]`` into a replay
+       slot) and by 10.2 ps on the link output ``mem_req_data[84]``.
+     - medium
+     - The output's register sits at its pin and clocks 15 ps after the
+       reference register, with an inverter and two buffers to the pin, so
+       the flow closes the link outputs 10 ps early. The input path carries
+       a hold buffer of 31 ps at the port; it is left to the ECO.
+     - sign-off ``slack`` of the quad in run r12
+     - see the README
+   * - C11
+     - The idle-power check stopped on a one-cycle shift of the idle window
+       between netlist and RTL (513 against 514 ns).
+     - medium
+     - The windows are aligned by clock cycles from the bench's
+       ``window_on`` marker, and the check fails on windows of different
+       length or a shift over two cycles
+       (``tests/cases/idle_window_length``). The netlist reaches the end of
+       configuration one cycle before RTL, which is not yet explained.
+     - ``make check-idle-power`` on the r08 hierarchy: 5.1% of full load
+     - passed on r08
+   * - C12
+     - The top's one slew miss (``place1971/Y``) and the ports that meet
+       only partition pins, which r09 left unbuffered and which no
+       ``signoff run`` had judged.
+     - medium
+     - Sign-off's ``electrical`` on the top of run r14 decides whether a
+       partition's input buffer serves as the port's buffer.
+     - sign-off ``electrical`` of run r14
+     - see the README
+   * - C13
+     - The top's ``levels`` check needs each partition's own run to say PASS
+       on the same GDS and RTL.
+     - high
+     - The partitions are closed first and the top is rebuilt on their
+       views.
+     - sign-off ``levels`` of run r14
+     - see the README

@@ -65,9 +65,11 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 
 # Scan enable
 # It changes only in shift, whose 10 ns period leaves its tree most of the
-# cycle. The flow's own mode times it at 1 ns, so there it starts at the
-# clock edge, which still leaves the partitions' scan enable trees their share.
-set scan_enable_delay [expr {$mode eq "flow" ? 0 : 550}]
+# cycle, and sign-off holds it constant in every mode. The flow's own mode
+# times it at 1 ns, where its tree across the die to the five partitions'
+# scan enable trees took some 700 ps, and repair chased it to -199 ps
+# (scratch run on the r07 views). There it is set a whole cycle ahead.
+set scan_enable_delay [expr {$mode eq "flow" ? -1000 : 550}]
 set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
