@@ -86,6 +86,55 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     }
 }
 
+# Swap the drivers of nets over the slew limit to a faster flavour
+# Global routing's parasitics read some long nets of the port partition far
+# lighter than extraction does, and 103 pins behind its input buffers were
+# over the limit at sign-off in run r12 though none was at global route.
+# Swaps made here are kept through the hold step below.
+proc slew_violators {} {
+    tee -variable report -quiet {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[string match {*(VIOLATED)*} $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+set slew_swapped {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set count 0
+    foreach pin_name [slew_violators] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+            set pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            if {$pin eq ""} {
+                continue
+            }
+        }
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set twin [faster_twin $inst]
+        if {$twin eq "" || [on_clock_tree $inst]} {
+            continue
+        }
+        if {![dict exists $original $name]} {
+            dict set original $name [get_property $inst ref_name]
+        }
+        dict set slew_swapped $name 1
+        replace_cell $inst $twin
+        incr count
+    }
+    puts [format "eco: slew pass %d swapped %d drivers, %d pins over the limit left" $pass $count [llength [slew_violators]]]
+    if {!$count} {
+        break
+    }
+}
+
 # Return swapped cells near a hold miss to their first flavour
 # Flat timing of a hierarchy reads hold inside a block a few ps worse than
 # the block alone, so swaps keep a margin.
@@ -100,7 +149,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
                 continue
             }
             set name [get_full_name $inst]
-            if {[dict exists $original $name]} {
+            if {[dict exists $original $name] && ![dict exists $slew_swapped $name]} {
                 replace_cell $inst [lindex [get_lib_cells */[dict get $original $name]] 0]
                 dict unset original $name
                 incr count
@@ -112,6 +161,46 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         break
     }
 }
+
+# Move cells on paths that still miss hold one flavour slower
+# Only cells that no step above has swapped, and only where setup keeps
+# its margin afterwards; a swap that breaks it is taken back.
+proc slower_twin {inst} {
+    set master [get_property $inst ref_name]
+    if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] &&
+        ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+        return ""
+    }
+    set cells [get_lib_cells -quiet */$twin]
+    if {![llength $cells]} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+
+set slowed 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [get_full_name $inst]
+        set twin [slower_twin $inst]
+        if {[dict exists $original $name] || $twin eq "" || [on_clock_tree $inst]} {
+            continue
+        }
+        set first [get_property $inst ref_name]
+        replace_cell $inst $twin
+        if {[sta::worst_slack -max] < 0} {
+            replace_cell $inst [lindex [get_lib_cells */$first] 0]
+            continue
+        }
+        dict set original $name $first
+        incr slowed
+    }
+}
+puts [format "eco: %d cells moved slower for hold; hold %.1f ps" $slowed [sta::worst_slack -min]]
 
 # Count the flavours
 set flavours {}
