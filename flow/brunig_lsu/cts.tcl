@@ -24,9 +24,14 @@ proc before_clock_tree {} {
     # are balanced after it.
     global clock_tree_nets region_roots
     set groups [dict create tag_fifo {u_tag_fifo.*} configuration {u_cfg_decoder.* u_bist_controller.*}]
+    # Split the rest, mostly the clock root's slices by their gates, in thirds
+    # across the die, so that each third's tree stays near one branch.
+    set die [$block getDieArea]
+    set third [expr {([$die xMax] - [$die xMin]) / 3}]
     set members {}
     foreach iterm [[$block findNet clk] getITerms] {
-        set key other
+        lassign [[$iterm getInst] getLocation] x y
+        set key [lindex {other_west other_centre other_east} [expr {min(2, max(0, ($x - [$die xMin]) / $third))}]]
         dict for {name patterns} $groups {
             foreach pattern $patterns {
                 if {[string match $pattern [[$iterm getInst] getName]]} {
@@ -56,6 +61,32 @@ proc before_clock_tree {} {
         dict set region_roots $key [$block findInst clock_region_$key]
         puts "cts: $count clock pins of $key on a root of their own"
     }
+}
+
+# Remove buffers below a net that no longer drive anything
+proc remove_dangling_buffers {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            incr removed [remove_dangling_buffers $output]
+        }
+        if {$output eq "NULL" || [llength [$output getITerms]] <= 1} {
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        }
+    }
+    return $removed
 }
 
 # Mean clock arrival at the flops behind one region root, in ps
@@ -162,9 +193,19 @@ proc insert_delay {name driver_net sinks} {
 # from there to one buffer between each pair of quads and one at the port
 # partition's gate, so every gate sees about the same wire.
 proc after_clock_tree {} {
-    global block partition_gates clock_balance_tolerance_ps
+    global block partition_gates clock_balance_tolerance_ps region_roots
     set ::clock_tree_built 1
     set clock_net [$block findNet clk]
+
+    # Take the regions' roots off the clock net and drop what fed them
+    # The tree builder buffers the clock net out to the roots, which lie
+    # across the die. Those buffers would hang on the port with nothing to
+    # drive once the roots move to the trunk, and added 46 fF and 381 ps of
+    # slew at the clock port.
+    dict for {key root} $region_roots {
+        [$root findITerm A] disconnect
+    }
+    remove_dangling_buffers $clock_net
     set port [[$block findBTerm clk] getBBox]
     set gate_x {}
     set gate_y {}

@@ -54,15 +54,6 @@ set core_south [expr {double([$core yMin]) / $units}]
 hold_in_region tag_fifo [list [expr {$port_east + $macro_halo}] [expr {$quad_bottom - $macro_halo - 48.0}] \
     [expr {$port_east + $macro_halo + 48.0}] [expr {$quad_bottom - $macro_halo}]] {u_tag_fifo.*}
 
-# Clock root in the channel above the port partition's gate
-# Its wake and idle registers drive every root gate's enable and sample the
-# PE valids of every quad, so they sit at the trunk's centre, where the
-# root gates' enables are shortest on average. Spread over the five gates,
-# they made the top's tree span the die.
-set centre [expr {($port_west + $port_east) / 2}]
-hold_in_region clock_root [list [expr {$centre - 15.0}] [expr {$port_north + $macro_halo}] \
-    [expr {$centre + 15.0}] [expr {$quad_bottom - $macro_halo}]] {u_clock_root.*_reg}
-
 # Configuration decoder and BIST controller at the configuration pins
 # The pins sit on the west edge below the quad row, and the ring leaves
 # the decoder for quad 0's west edge.
