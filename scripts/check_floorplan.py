@@ -194,9 +194,9 @@ def expected_side(level, name):
         return None
     if bus.startswith("pe_"):
         return "north"
-    if bus.startswith("l1_"):
+    if bus.startswith("l1_") or bus == "clk":
         return "south"
-    if bus.startswith("cfg_") or bus in ("clk", "rst_n", "test_mode", "scan_en"):
+    if bus.startswith("cfg_") or bus in ("rst_n", "test_mode", "scan_en"):
         return "west"
     if bus in ("scan_in", "scan_out"):
         return "north" if index < 32 else "south" if index < 40 else "west"
