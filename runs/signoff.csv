@@ -35,18 +35,18 @@ lsu_port,bench_returns_per_cycle,4
 lsu_port,bench_store_accesses_per_cycle,1
 lsu_port,bench_window_end_ns,1553
 lsu_port,bench_window_start_ns,553
-lsu_port,cell_area_um2,3139.82
-lsu_port,core_area_um2,7744.9
-lsu_port,die_area_um2,8230.12
+lsu_port,cell_area_um2,3274.95
+lsu_port,core_area_um2,7369.32
+lsu_port,die_area_um2,7842.87
 lsu_port,excepted_endpoints,0
 lsu_port,exceptions,2
-lsu_port,hold_slack_ns,0.000644
+lsu_port,hold_slack_ns,-0.0006
 lsu_port,period_ns,1
-lsu_port,power_mw,61.7589
-lsu_port,setup_slack_ns,0.001416
+lsu_port,power_mw,62.0003
+lsu_port,setup_slack_ns,-0.000961
 lsu_port,synth_cells,18478
 lsu_port,timed_endpoints,26382
-lsu_port,wire_length_um,248129
+lsu_port,wire_length_um,253427
 lsu_quad,bench_bist_cycles,659
 lsu_quad,bench_chain_accesses_per_cycle,1
 lsu_quad,bench_element_accesses_per_cycle,1
@@ -59,15 +59,15 @@ lsu_quad,bench_returns_per_cycle,4
 lsu_quad,bench_store_accesses_per_cycle,1
 lsu_quad,bench_window_end_ns,1553
 lsu_quad,bench_window_start_ns,553
-lsu_quad,cell_area_um2,3457.68
-lsu_quad,core_area_um2,8915.96
-lsu_quad,die_area_um2,9331.2
+lsu_quad,cell_area_um2,3519.96
+lsu_quad,core_area_um2,8223.12
+lsu_quad,die_area_um2,8622.03
 lsu_quad,excepted_endpoints,0
 lsu_quad,exceptions,2
-lsu_quad,hold_slack_ns,0.006308
+lsu_quad,hold_slack_ns,0.004637
 lsu_quad,period_ns,1
-lsu_quad,power_mw,35.6016
-lsu_quad,setup_slack_ns,-0.010201
+lsu_quad,power_mw,35.6714
+lsu_quad,setup_slack_ns,0.000618
 lsu_quad,synth_cells,25226
 lsu_quad,timed_endpoints,21728
-lsu_quad,wire_length_um,197247
+lsu_quad,wire_length_um,201730
