@@ -1,6 +1,6 @@
 # Top level regions
 
-# Hold the named cells of a unit inside a box, in um
+# Hold the cells whose names match a unit's patterns inside a box, in um
 proc hold_in_region {name box patterns} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -12,7 +12,7 @@ proc hold_in_region {name box patterns} {
     set count 0
     foreach inst [$block getInsts] {
         foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
+            if {[regexp $pattern [$inst getName]]} {
                 $group addInst $inst
                 incr count
                 break
@@ -52,13 +52,13 @@ set core_south [expr {double([$core yMin]) / $units}]
 # channel keeps the read short, and every quad's port is a register on
 # both sides.
 hold_in_region tag_fifo [list [expr {$port_east + $macro_halo}] [expr {$quad_bottom - $macro_halo - 48.0}] \
-    [expr {$port_east + $macro_halo + 48.0}] [expr {$quad_bottom - $macro_halo}]] {u_tag_fifo.*}
+    [expr {$port_east + $macro_halo + 48.0}] [expr {$quad_bottom - $macro_halo}]] {{^u_tag_fifo\.}}
 
 # Configuration decoder and BIST controller at the configuration pins
 # The pins sit on the west edge below the quad row, and the ring leaves
 # the decoder for quad 0's west edge.
 hold_in_region configuration [list $core_west $core_south [expr {$core_west + 45.0}] \
-    [expr {$quad_bottom - $macro_halo}]] {u_cfg_decoder.* u_bist_controller.*}
+    [expr {$quad_bottom - $macro_halo}]] {{^u_cfg_decoder\.} {^u_bist_controller\.}}
 
 # Drop the regions once placed globally
 # The legaliser treats every region as a fence, and the cells that global
@@ -71,5 +71,24 @@ proc release_regions {} {
     }
     foreach region [$block getRegions] {
         odb::dbRegion_destroy $region
+    }
+}
+
+# Clock root slices at their partitions' root gates
+# Each slice's wake and idle registers sample its partition's PE valids and
+# drive its gate's enable. Left to the placer, quad 0's slice went to the
+# east third, where its PE valid input missed setup by 95 ps (run r14).
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_root\.gen_partition\\?\[(\d)\\?\]\.u_gate} [$inst getName] -> slice]} {
+        lassign [$inst getLocation] x y
+        set x [expr {double($x) / $units}]
+        set y [expr {double($y) / $units}]
+        if {$y < $port_north + 2.0} {
+            set box [list [expr {$x - 12.0}] $y [expr {$x + 12.0}] [expr {$y + 7.0}]]
+        } else {
+            set box [list [expr {$x - 12.0}] [expr {$y - 8.0}] [expr {$x + 12.0}] [expr {$y + 0.27}]]
+        }
+        hold_in_region clock_root_$slice $box \
+            [list "^u_clock_root\\.(awake|idle_count|wake)\\\\?\\\[$slice\\\\?\\\]"]
     }
 }
