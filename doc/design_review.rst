@@ -345,13 +345,13 @@ passed yet.
      - open
    * - I5
      - The partitions' side pins sit on every second M4 track along their
-       east and west edges. A via down to one of them breaks end-of-line
-       and cut-spacing rules against its neighbours, which left 10,393
-       violations after four passes of the top's detailed routing.
+       east and west edges. Detailed routing of the top left 10,393
+       violations there after four passes.
      - high
-     - None yet. The side pins need a wider step or a second layer, which
-       changes both partitions' pins.
-     - run r08 (``routing`` fails at the top)
+     - The pins were on the partitions' own tracks, half a pitch off the
+       top's, because the partitions' origins were not whole numbers of
+       the M4 pitch. The origins now are (row C2).
+     - runs r08 and r14
      - open
    * - C1
      - Routed utilization was 49.9% in the quad and 51.8% in the port
@@ -365,7 +365,7 @@ passed yet.
        routed check holds 54% within 2%, failing on r07's quad outline
        (``tests/cases/routed_bad_utilisation.json``).
      - ``make check-routed-floorplan`` on run r12
-     - see the README
+     - open: quad 54.9% passes, port 56.2%
    * - C2
      - The top's detailed routing stopped after four passes with over
        10,000 violations within 1 um of the partitions' east and west edges.
@@ -375,8 +375,10 @@ passed yet.
        grid from 12 nm), so every side pin sat between two of the top's
        tracks. The arrangement now puts every partition's origin on the
        top's M4 grid, and the top's router runs to the end (row I5).
-     - run r13 (scratch top on the r07 views) and the top of run r14
-     - see the README
+     - run r14: 6,591 violations after the
+       first pass and 1,647 after the second
+       (r09: 41,749 after the first)
+     - open: not yet routed to the end
    * - C3
      - The partitions' flops saw the clock about 800 ps after the port at
        SS, 470 ps of it in the trunk from the west edge, and the top's tree
@@ -389,8 +391,10 @@ passed yet.
        top's registers sit in three regions, each with a tree of its own fed
        from the nearest branch. "Brunig-LSU plan", Clock tree, derives the
        insertion.
-     - ``cts:`` lines of runs r13 and r14, ``make check-clock-balance``
-     - see the README
+     - run r14 ``cts:`` lines: partitions' flops
+       489.4 to 507.7 ps, the top's regions
+       485.2 to 511.7 ps at SS
+     - passed at the clock tree
    * - C4
      - The setup side of the top's OCV was budgeted into the partitions, the
        hold side was not, and sign-off of r08 missed hold by 30.6 ps at SS on
@@ -400,8 +404,10 @@ passed yet.
        close their top-facing inputs 15 ps early for setup, and for hold
        after their own hold repair where setup allows. A 30 ps hold margin
        in the SDC broke setup by up to 88 ps (runs r10 and r11).
-     - runs r12 and r14, sign-off ``slack``
-     - see the README
+     - run r12 (quad PASS, port hold -0.6 ps
+       at FF on an input from a quad); the
+       top has had no sign-off on them
+     - partitions passed, top open
    * - C5
      - All of the top's logic was placed freely in the west, 90 um from the
        PE pins, and the worst flat path ran from the tag FIFO across the die.
@@ -410,8 +416,10 @@ passed yet.
        regions chosen from their connections ("Brunig-LSU plan",
        Floorplan). A FIFO along the channel missed by 131 ps in its own
        read, so it takes a square beside the channel.
-     - run r13 (placement and clock tree) and run r14
-     - see the README
+     - runs r14 and r15 at global route: -95.1
+       and -66.2 ps between the clock root's
+       slices and their far ends
+     - open
    * - C6
      - The top's static drop was 2.64% on VDD and 4.47% on VSS against 2%,
        over the port partition.
@@ -421,8 +429,9 @@ passed yet.
        either side. M9 straps of each net every 10 um (2.4 um wide), M7
        straps every 2.7 um and 2.0 um M8 read 1.67% and 1.85% in the same
        analysis on the r13 floorplan.
-     - sign-off ``ir`` of run r14
-     - see the README
+     - run r13 (the analysis of sign-off on
+       this floorplan: 1.67% and 1.85%)
+     - open: no sign-off yet
    * - C7
      - The wider V6 cut pitch for r08's 28,993 V6 spacing markers had not
        been through DRC.
@@ -430,7 +439,7 @@ passed yet.
      - None beyond the cut pitch. Sign-off's ``drc`` of the routed top runs
        it.
      - sign-off ``drc`` of run r14
-     - see the README
+     - open: not yet run
    * - C8
      - The static crossing entry for the quads' constant
        ``tag_log_data[7:6]`` had not run, and its reason holds only at the
@@ -451,8 +460,9 @@ passed yet.
        nets took detours. Setup repair now keeps those buffers, and slew
        repair runs again on the final global routes with a setup pass after
        it.
-     - sign-off ``electrical`` of run r12
-     - see the README
+     - run r12 sign-off ``electrical`` (103
+       pins after routing, 4 after the ECO)
+     - open: 4 pins at 0.332 ns
    * - C10
      - The quad missed setup by 2.1 ps (``tag_replay_valid[1]`` into a replay
        slot) and by 10.2 ps on the link output ``mem_req_data[84]``.
@@ -461,8 +471,8 @@ passed yet.
        reference register, with an inverter and two buffers to the pin, so
        the flow closes the link outputs 10 ps early. The input path carries
        a hold buffer of 31 ps at the port; it is left to the ECO.
-     - sign-off ``slack`` of the quad in run r12
-     - see the README
+     - run r12: ``lsu_quad`` SIGNOFF PASS
+     - passed
    * - C11
      - The idle-power check stopped on a one-cycle shift of the idle window
        between netlist and RTL (513 against 514 ns).
@@ -482,12 +492,13 @@ passed yet.
      - Sign-off's ``electrical`` on the top of run r14 decides whether a
        partition's input buffer serves as the port's buffer.
      - sign-off ``electrical`` of run r14
-     - see the README
+     - open: not yet run
    * - C13
      - The top's ``levels`` check needs each partition's own run to say PASS
        on the same GDS and RTL.
      - high
      - The partitions are closed first and the top is rebuilt on their
        views.
-     - sign-off ``levels`` of run r14
-     - see the README
+     - ``lsu_port`` is OPEN in run r12, and
+       the top has had no sign-off on it
+     - open

@@ -590,14 +590,26 @@ nets each) and the sleep, reset and gate controls, about 160 nets by estimate.
 The load must stay under 60% of its 291 M4 and M6 tracks (174 nets), which the
 first global route of the top checks.
 
+The side pins keep their step of two M4 tracks. The top's router reaches
+each pin along its own track, so the step needs only that the partitions'
+tracks are the top's (see Floorplan). Where quad 0's and quad 3's buses turn
+from the corner regions onto the port partition's side edges, 210 nets each
+need 210 of the corner's horizontal M4 tracks over the 20 um that the pins
+span (417 tracks) and the same number of vertical M5 tracks in the corner
+(over 2,000 across its width), so the pins' step is not what limits routing
+there. The north and south pins, on the same step of M5, routed clean in
+every run.
+
 Power
 -----
 
 The top's M8 straps lie over the partitions' M6 straps, so every partition's
 M6 strap pitch and offset must line up with the top's M8 wherever the
 partition is placed. The quads share one row, so one offset serves all four,
-and the port partition's offset is set for its own row. The top is fed at M9
-points on a 40 um grid, which stand for the tile's bumps.
+and the port partition's offset is set for its own row. The top's supply pins are
+its M9 straps, 2.4 um wide, one of each net every 10 um. Sign-off feeds each
+strap over its length, and draws each partition's power from one point of
+it, so the port partition's 62 mW sets the grid above M6 (run r13).
 
 The static IR drop of 3% per rail is split into 1% for each partition and 2%
 for the top, because their drops add. Each 64x64 macro is counted at 1.5 mW

@@ -10,36 +10,54 @@ March C- BIST, scan, and per-partition root clock gates for idle power. It is
 built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
+The design is **not signed off**. `lsu_quad` signs off (SIGNOFF PASS, run
+r12). `lsu_port` ends SIGNOFF OPEN on sub-picosecond timing misses and four
+slew pins (run r12). The top has not been signed off on these partitions:
+its last sign-off (run r08, on older partitions) failed, and the top built on
+the r12 partitions (run r14) reached detailed routing in this pass.
+
 ![Routed top](runs/pictures/brunig_lsu_routed.png)
 
-The picture shows the routed top of run r08 (456.2 x 146.9 um, north up):
-the four quads in a row along the north edge, the port partition centred
-under them, and the top's own cells (configuration decoder, tag FIFO, BIST
-controller and clock roots) in the south-west. `runs/pictures/` also holds
-the routed quad of run r05 and the placed levels of run r02.
+The picture shows the routed top of run r08 (456.2 x 146.9 um, north up),
+the last top routed to GDS: the four quads in a row along the north edge,
+the port partition centred under them, and the top's own cells, which that
+run left in the south-west. `runs/pictures/` also holds the routed quad of
+run r05 and the placed levels of run r02.
 
 ## Status
 
-The design is **not signed off**. Every level is routed to GDS and has had
-a full `signoff run`. Both partitions (run r07) end in SIGNOFF OPEN, every
-open item listed in `signoff/pending`: the quad misses setup by 2.1 ps and
-its link outputs by 10.2 ps, and both have slew misses. The port partition
-meets setup and hold in every mode and corner, its IR drop limit and the
-register-file margin. The top (run r08, built on the partitions of r05)
-ends in SIGNOFF FAIL on its interface timing, its port registers' clock
-skew, its IR drop, 10,393 routing violations and the LVS shorts they cause
-at the partitions' side pins, and a constant partition output that its
-crossing list lacked. Flat timing of the routed hierarchy fails on the same
-interface paths. The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL
-freeze" below).
+The partitions of run r12 are sized from their routed growth to the die-area
+goals, and the quad meets every check of its `signoff run` (commit 2191083).
+The port partition misses output setup by 0.96 ps and hold by 0.6 ps, and
+four pins are at 0.332 ns of slew against 0.32 ns (ECO of 78fd897). Both
+misses are listed in `signoff/pending` with their causes and the attempts
+made.
 
-Runs r07 to r09 were made during one working session while the flow
-changed. r07's partitions were placed and routed with the flow of commit
-a060fe9 and ECO'd, filled and viewed with that of 91db3b5. r08's top was
-placed with the flow of e4a3659 and routed, ECO'd and filled with that of
-91db3b5. r09's top, on the views of r07, used the flow of 25db6c0
-throughout. The records in `runs/` give the details and each figure's
-run.
+The top was rebuilt on the r12 partitions with a new floorplan and clock
+(runs r13 to r15, "Brunig-LSU plan", Floorplan and Clock tree):
+
+- The partitions' origins now lie on the top's M4 tracks. In runs r08 and
+  r09 they lay half a pitch off, which put every side pin between two of the
+  top's tracks, and the router left over 10,000 violations there.
+- The clock enters on the south edge at the die's centre line. The trunk
+  reaches the partitions' clock pins 282 to 301 ps after the port at SS
+  (470 ps and eleven delay buffers from the west edge in r09), and the
+  partitions' flops and the top's regions meet within 30 ps at SS.
+- The tag FIFO, the configuration units and the clock root's slices sit in
+  regions chosen from their connections, each on a clock tree of its own.
+- The grid above M6 is sized for the port partition's draw. The same
+  analysis as sign-off's reads 1.67% and 1.85% on this floorplan, against
+  2.64% and 4.47% in r08.
+
+Run r14 reached global route with no overflow and -95.1 ps of setup, all on
+one clock root slice that the placer had put in the wrong third of the die,
+and its detailed routing was still converging when this pass ended. Run r15,
+with every slice held at its gate, reached global route at -66.2 ps, on
+paths from the east slices to the configuration decoder in the west.
+
+Figures of the earlier tops (r08 signed off, r09 flat-timed) are kept below
+where r14 has none yet. The RTL is frozen at the RTL of commit 8a93ca5 (see
+"RTL freeze" below).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -48,71 +66,49 @@ run.
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
 | BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy of r08 (r05 partitions) | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad -2.1 ps, link outputs -10.2 ps; port +1.4 ps in every mode (r07); top -58.5 ps (r08); flat -48.1 ps in `func`, -74.0 ps in `bist` (r08 on r05 partitions), -13.0 ps (r09 on r07 partitions) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +6.3 ps, port +0.6 ps (r07); top -30.6 ps at SS (r08); flat -62.3 ps (r08), -69.6 ps (r09) at SS | `signoff run`, `make flat-timing` |
-| Utilization per partition | 54% | 49.9% quad, 51.8% port (routed, r07) | `signoff run` |
-| Top channels | at most 10 um | 6.0 um between quads, 8.6 um above the port partition | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | 2.1% quad, 1.1% port (r07), 0.3% top (r08), 1.8% across the hierarchy | `scripts/check_vt_mix.py` on routed netlists |
-| Idle standard-cell power | at most 15% of full load | 12.3% (2.97 of 24.17 mW) on synthesized netlists without parasitics, an estimate; on the routed hierarchy of r08 the check stopped, because the netlist's idle window began at 513 ns and the RTL's at 514 ns, which it requires to match | `scripts/check_idle_power.py` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.85%, port 0.82% (r07); top 2.64% on VDD and 4.47% on VSS (r08) | `signoff run` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +0.6 ps, port -0.96 ps (output, 12 endpoints) (r12); top -58.5 ps (r08), -95.1 ps at global route (r14); flat -48.1 ps (r08) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +4.6 ps, port -0.6 ps at FF (r12); top -30.6 ps at SS (r08); flat -62.3 ps (r08) | `signoff run`, `make flat-timing` |
+| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r12) | `signoff run` |
+| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r12) | `scripts/check_floorplan.py --routed` |
+| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r14) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | quad 2.3% (644 of 28,528 cells), port 0.7% (168 of 23,771), from the ECO (r12, counted in the routed netlists); top 0.3% (r08) | routed netlists; `scripts/check_vt_mix.py` has not run on r12 |
+| Idle standard-cell power | at most 15% of full load | 5.1% (2.98 of 58.93 mW) on the routed, extracted hierarchy of r08 (r05 partitions) | `make check-idle-power` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.85%, port 0.75% (r12); top 2.64% on VDD and 4.47% on VSS (r08), 1.67% and 1.85% in the same analysis of r14's grid (r13) | `signoff run` |
 | Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage; `make check-scan-shift` shifts every chain of the routed hierarchy of r08 (r05 partitions) and passes |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 73.4 ps in, 313.6 ps out; port 69.2 ps in, 180.2 ps out (r07, routed, extracted) | `scripts/macro_slack.tcl` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 109.9 ps in, 333.9 ps out; port 118.6 ps in, 195.6 ps out (r12, routed, extracted) | `make check-macro-slack` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
-| Registers of different partitions (plan) | within 30 ps | 28.1 ps at SS, 32.2 ps at FF (r08 on r05 partitions) | `make check-clock-balance` |
+| Registers of different partitions (plan) | within 30 ps | 28.1 ps at SS, 32.2 ps at FF (r08 on r05 partitions); 18.3 ps at SS at the clock tree (r14) | `make check-clock-balance`, `cts:` lines |
 | No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r08 on r05 partitions) | `make check-reset-x` |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, the bars met at `lsu_port`
 (26 of 30, 17 of 20) and 27 of 30 at the top. Coverage: 99.6% of lines and
 99.4% of branches at the top, 99.6% and 99.6% at `lsu_quad`, 97.9% and 98.0%
 at `lsu_port`, with no exclusion. The Murphi models of the message protocol
-and of the pair's pick pass (`make model`).
+and of the pair's pick pass (`make model`). The local run of `.ci/run` at
+6be5b31 gave 9 passed, 0 failed, in 2,663 s beside the flow's runs.
 
 Open items:
 
-- Top interface timing (review row I4): the top's input delays count from a
-  register at the mean clock arrival, about 720 ps after the clock port,
-  and 5% OCV on both clock paths with no common path credited costs some
-  70 ps that the partitions' budgets do not hold. The L1, PE and
-  configuration inputs miss setup by 24 to 95 ps at the top, and the PE
-  inputs need some 1,700 hold buffers along the north edge. The partitions'
-  flow now closes their PE and L1 inputs 80 ps early (r07). Built on those
-  views (r09), the top's misses into the partitions fell to 5.3 ps at most
-  at global route, and the ECO closed the top's own configuration paths.
-  Flat timing of that routed hierarchy misses setup by 13.0 ps (a quad's
-  replay slot, behind the tag FIFO) and hold by 69.6 ps at SS on the top's
-  scan and PE inputs. That top has had no `signoff run`.
-- Top routing (review row I5): 10,393 violations after four passes of
-  detailed routing, all within 1 um of the partitions' east and west edges,
-  where the side pins sit on every second M4 track.
-- Top IR drop: 2.64% on VDD and 4.47% on VSS against 2%, over the port
-  partition, fed from bumps on a 40 um grid at M9.
-- Top crossings: the quads tie `tag_log_data[7:6]` low and their views give
-  those outputs no arc. The top's configuration now lists them as a static
-  crossing, which has not yet run.
-- Top hold: `scan_in[42]` into the configuration decoder misses by 30.6 ps
-  at SS, and flat timing reads up to 62.3 ps on the scan and configuration
-  inputs.
-- Top clocks: the top's own tree spreads its registers from 653 to 811 ps
-  at SS, so its port registers lie up to 120 ps from the mean arrival (50
-  ps asked), and `make check-clock-balance` finds the partitions' mean
-  arrivals 32.2 ps apart at FF (30 ps asked; 28.1 ps at SS).
-- Partitions (r07): the quad's credit path (-2.1 ps) and two link outputs
-  (-10.2 ps); slew misses on one OR5x1 net in the quad (5 pins) and on the
-  port buffers of `quad_req_data` inputs in the port partition (402 pins);
-  the port partition's hold margin is 0.6 ps on a scan path.
-- The top built on the r07 partitions (r09) is routed to GDS with 10,218
-  router violations and has had flat timing only. The top's sign-off, the
-  checks of the routed hierarchy and the table above read the r05
-  partitions under the top of r08.
-- Idle power on the routed netlists: `make check-idle-power` ran the
-  workload on the routed hierarchy of r08 and then stopped, because the
-  idle run's window began 1 ns earlier in the netlist than in RTL. The
-  idle figure is still the estimate from synthesized netlists.
-- Synthesis stalled several times when CI ran here under load: Yosys and
-  its long-lived `yosys-abc` each waited on the other's pipe, a fragility
-  of that protocol that is known upstream. Synthesis now names ABC through
-  `flow/abc.sh`, so that Yosys starts ABC afresh for each run with a script
-  file.
+- The top on the r12 partitions: detailed routing, ECO, sign-off, flat
+  timing and the project's checks of the routed hierarchy (scan shift,
+  four-state reset, BIST, clock balance, idle power, Vt mix) have not run on
+  it. The figures above for those checks come from the hierarchy of r08.
+- Top timing at global route (r14, r15): the clock root's slices and the
+  configuration decoder sit at opposite ends of the die, and either the PE
+  valid inputs of a slice or the slices' paths to the decoder miss, by
+  66 to 95 ps.
+- Top routing: r14's detailed routing went from 6,591 violations after its
+  first pass to 2,647 during its second (r09: 41,749 after its first); it
+  had not finished when this pass ended.
+- The port partition: output setup -0.96 ps, hold -0.6 ps at FF and four
+  pins at 0.332 ns of slew (r12), and routed utilization 56.2% against the
+  band's 56%. The next outline up on the die grid is over its die-area goal.
+- The hand-off views of `make handoff` and `make check-handoff` have run on
+  the hierarchy of r08 only. The release run (`make signoff` from a clean
+  checkout and `signoff run --release` on every level) has not been made.
+- The idle-power check's netlist reaches the end of configuration one cycle
+  before RTL does; the check allows that shift, and its cause is not yet
+  known.
 
 ## RTL freeze
 
