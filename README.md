@@ -131,7 +131,8 @@ with a line `N passed, N failed`.
 | `make mutants` | mutant runs of the sign-off command |
 | `make gds-lsu_quad` (`lsu_port`, `brunig_lsu`) | one level from synthesis to routed GDS |
 | `make abstract-lsu_quad` (`lsu_port`) | LEF and Liberty per corner of a routed partition |
-| `make handoff` | GDS, netlist, SPEF and SDC of every level and the partitions' views and budgets, in `build/handoff` |
+| `make handoff` | GDS, netlist, SPEF per corner and SDC per mode of every level, LEF and Liberty at SS, TT and FF of both partitions and of the top, and each partition's budget, in `build/handoff`; it takes the routed levels as they stand, so run `make flow-all` first |
+| `make check-handoff` | checks that every hand-off view is there and reads in OpenROAD, with the top's LEF and Liberty linked into an empty design |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's checks (hours, outside CI) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels, with the check's own bad inputs |
 | `make check-reports` | routed utilisation and channels, SLVT share, register-file slack, clock balance, flat timing and idle power |
@@ -159,7 +160,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and, for `make model`, `rumur`
 | `constraints/` | SDC per level and mode, and the flow's own mode |
 | `flow/` | Yosys and OpenROAD scripts per stage, settings per level, `flow.mk` and the checks' make files |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | plan, interface specification and design review |
+| `doc/` | plan, interface specification, integration notes and design review |
 | `runs/` | run table, run records and pictures |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | bad inputs that each check must reject |
