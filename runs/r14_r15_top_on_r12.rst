@@ -49,8 +49,15 @@ The configuration decoder (-7.3 ps on ``cfg_in_data[30]``) and the tag FIFO
 close at global route in both runs.
 
 Detailed routing of r14 went from 6,591 violations after its first pass to
-1,643 during its third, against 41,749 after the first pass in r09. The
-violations now fall with every pass.
+1,647 after its second, against 41,749 after the first pass in r09, and then
+stayed near 1,630 in its third. After the second pass they lay mostly on M3
+(886 shorts and 182 spacing violations), with 183 end-of-line keep-outs on
+M2 and 54 on M4, so the side pins are no longer the cause. Where they lie
+was not read in this pass. The picture of r14 at global route
+(``pictures/brunig_lsu_r14_groute.png``) shows the configuration units
+packed into a narrow column along the east edge of their region at
+x = 45 um, the tag FIFO's square, and the hold and port buffers in the strip
+along the north edge, which are the places to look first.
 
 Not checked
 -----------

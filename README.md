@@ -21,7 +21,8 @@ the r12 partitions (run r14) reached detailed routing in this pass.
 The picture shows the routed top of run r08 (456.2 x 146.9 um, north up),
 the last top routed to GDS: the four quads in a row along the north edge,
 the port partition centred under them, and the top's own cells, which that
-run left in the south-west. `runs/pictures/` also holds the routed quad of
+run left in the south-west. `runs/pictures/` also holds the top of run r14
+at global route, with its cells in their new regions, the routed quad of
 run r05 and the placed levels of run r02.
 
 ## Status
