@@ -199,12 +199,12 @@ TT       459.4 to 603.1 ps           487.6 ps   30.3 ps          487.6 ps       
 FF       351.5 to 479.8 ps           380.3 ps   32.2 ps          376.2 ps             r08
 ======== =========================== ========== ================ ==================== =====
 
-The latest registers are the top's own, at the far end of its tree, and its
-port registers lie up to 120 ps from the mean at SS (run r08). In run r09 the
-partitions' flops and the top's flops reached the clock about 100 ps later
-than in r08 (797.2 to 811.3 ps and 826.8 ps at SS, from the clock tree
-stage), and the clock port's move to the south edge will change these
-figures again.
+These figures come from run r08, whose clock entered on the west edge. The
+clock of run r14 enters on the south edge at the centre line. At its clock
+tree stage, on placement parasitics, the partitions' flops see the clock
+489.4 to 507.7 ps after ``clk`` at SS and the top's registers, by region,
+485.2 to 511.7 ps (run r14). No routed top with this clock has been
+extracted yet, so the table above still holds the last extracted figures.
 
 Your clock must deliver the following at ``clk``:
 
