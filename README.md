@@ -57,7 +57,10 @@ with every slice held at its gate, reached global route at -66.2 ps, on
 paths from the east slices to the configuration decoder in the west.
 
 Figures of the earlier tops (r08 signed off, r09 flat-timed) are kept below
-where r14 has none yet. The RTL is frozen at the RTL of commit 8a93ca5 (see
+where r14 has none yet. The commits that gave each run: r08 91db3b5 (placed
+with e4a3659), r09 25db6c0, r12 2191083 (the port partition's second ECO and
+views with 78fd897), r13 a2f37e4 to 98415fa, r14 9eaf265, r15 e22b531;
+`runs/runs.rst` lists them all. The RTL is frozen at the RTL of commit 8a93ca5 (see
 "RTL freeze" below).
 
 | Target (requirements) | Limit | Measured | Run |
