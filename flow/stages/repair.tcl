@@ -10,38 +10,13 @@ set_parasitics
 set_dont_use_cells
 estimate_parasitics -placement
 
-# Leave ports that meet only partition pins unbuffered
-# At the top the pins of a port and its partition line up across the edge
-# strip, which held 3,900 cells with a buffer on each of the PE ports.
-set block [ord::get_db_block]
-set feedthrough {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} {
-        continue
-    }
-    set blocks_only 1
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            set blocks_only 0
-        }
-    }
-    if {$blocks_only} {
-        lappend feedthrough $net
-    }
-}
-foreach net $feedthrough {
-    $net setDoNotTouch 1
-}
-
 # Buffer the ports and repair slew, capacitance and fanout
 # Both skip a net held by case analysis, so test_mode is freed for them.
+# Every port gets a buffer of its own, also where it meets only partition
+# pins: sign-off's electrical check takes no partition pin as that buffer,
+# and found 2,075 such ports without one in run r14.
 unset_case_analysis [get_ports test_mode]
 buffer_ports
-foreach net $feedthrough {
-    $net setDoNotTouch 0
-}
-puts "repair: [llength $feedthrough] ports that meet only partition pins left unbuffered"
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
