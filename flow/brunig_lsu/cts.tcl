@@ -28,14 +28,23 @@ proc before_clock_tree {} {
     # across the die, so that each third's tree stays near one branch.
     set die [$block getDieArea]
     set third [expr {([$die xMax] - [$die xMin]) / 3}]
+    # Each clock root slice, held at its partition's gate, gets a root of its
+    # own: in the centre third the slices of quads 1 and 2 and of the port
+    # partition lay some 110 um apart on one tree, and sign-off of run r14
+    # found quad 1's awake register 78 ps from the mean arrival of the port
+    # registers, where it allows 30.
     set members {}
     foreach iterm [[$block findNet clk] getITerms] {
         lassign [[$iterm getInst] getLocation] x y
+        set name [[$iterm getInst] getName]
         set key [lindex {other_west other_centre other_east} [expr {min(2, max(0, ($x - [$die xMin]) / $third))}]]
-        dict for {name patterns} $groups {
+        if {[regexp {^u_clock_root\.(awake|idle_count|wake)\\?\[(\d)\\?\]} $name -> unit slice]} {
+            set key slice_$slice
+        }
+        dict for {group patterns} $groups {
             foreach pattern $patterns {
-                if {[string match $pattern [[$iterm getInst] getName]]} {
-                    set key $name
+                if {[string match $pattern $name]} {
+                    set key $group
                 }
             }
         }
