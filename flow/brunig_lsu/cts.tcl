@@ -146,6 +146,58 @@ proc place_clock_buffer {name x y driver_net} {
     return $net
 }
 
+# Give every load of a clock net that lies further than span_um from the
+# driver a repeater halfway to it, and repeat below the repeater. A point
+# that falls inside a partition is left without one, since the top routes
+# over the partitions on M7 only and places no cell there.
+proc repeat_long_loads {net span_um} {
+    global block
+    set units [$block getDbUnitsPerMicron]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "cts: no driver on [$net getName]"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set added 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $units}]
+        if {$distance <= $span_um} {
+            continue
+        }
+        set mid_x [expr {($x + $driver_x) / 2}]
+        set mid_y [expr {($y + $driver_y) / 2}]
+        set blocked 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                if {$mid_x >= [$box xMin] && $mid_x <= [$box xMax] && $mid_y >= [$box yMin] && $mid_y <= [$box yMax]} {
+                    set blocked 1
+                }
+            }
+        }
+        if {$blocked} {
+            puts [format "cts: %.1f um from %s to %s, halfway inside a partition" $distance [$driver getName] [[$iterm getInst] getName]]
+            continue
+        }
+        set name clock_repeater_[incr ::clock_repeater_count]
+        set new_net [place_clock_buffer $name $mid_x $mid_y $net]
+        $iterm disconnect
+        $iterm connect $new_net
+        incr added
+        incr added [repeat_long_loads $new_net $span_um]
+    }
+    return $added
+}
+
 # Internal insertion delay of a partition, from its slow timing view
 proc partition_insertion {master} {
     set handle [open build/$master/abstract/${master}_ss.lib]
@@ -249,13 +301,18 @@ proc after_clock_tree {} {
         }
     }
 
-    # Feed each region's tree from the nearest branch of the trunk
+    # Feed each region's tree from the nearest branch point of the trunk
     # The top's registers then share the trunk with the nearest partitions'
-    # flops as far as the branch buffer, which OCV does not charge to the
-    # paths between them. Fed from the centre, the three roots loaded the
-    # centre buffer with some 300 um more wire, and the root gates saw the
-    # clock 350 ps after the port.
+    # flops as far as the centre, which OCV does not charge to the paths
+    # between them. Fed from the centre itself, the roots loaded the centre
+    # buffer with some 300 um more wire, and the root gates saw the clock
+    # 350 ps after the port. Each branch point has a feed buffer beside its
+    # branch buffer, so that the branch drives only its root gates: on one
+    # net with the roots, quad 0's gate saw 67 ps of slew at TT at the clock
+    # tree against sign-off's 60 ps at registers' clock pins, and run r14's
+    # sign-off read up to 175 ps on seven clock pins.
     global region_roots
+    set feeds {}
     dict for {key root} $region_roots {
         lassign [$root getLocation] root_x root_y
         set nearest ""
@@ -267,11 +324,25 @@ proc after_clock_tree {} {
                 set nearest_distance $distance
             }
         }
+        if {![dict exists $feeds $nearest]} {
+            lassign [[$block findInst clock_trunk_$nearest] getLocation] x y
+            dict set feeds $nearest [place_clock_buffer clock_feed_$nearest $x $y $centre]
+        }
         set input [$root findITerm A]
         $input disconnect
-        $input connect [[[$block findInst clock_trunk_$nearest] findITerm Y] getNet]
-        puts "cts: $key tree fed from the $nearest branch"
+        $input connect [dict get $feeds $nearest]
+        puts "cts: $key tree fed from the $nearest branch point"
     }
+
+    # Repeat the trunk's long wires
+    # A load more than clock_trunk_span_um from its driver gets a repeater
+    # halfway, until every wire of the trunk is within the span.
+    set repeaters 0
+    foreach net_name [concat clock_trunk_centre_net [lmap key [dict keys $branches] {string cat clock_trunk_${key}_net}] \
+            [lmap key [dict keys $feeds] {string cat clock_feed_${key}_net}]] {
+        incr repeaters [repeat_long_loads [$block findNet $net_name] $::clock_trunk_span_um]
+    }
+    puts "cts: $repeaters repeaters on the trunk"
 
     # Delay the earliest branch while that narrows the partitions' spread
     # A delay buffer takes some 30 ps at SS, three times the tolerance, and

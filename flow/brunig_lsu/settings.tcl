@@ -72,3 +72,9 @@ set droute_end_iterations 64
 # The trunk's branches and the top's own tree get delay buffers until
 # their flops lie within this much of each other.
 set clock_balance_tolerance_ps 10
+# No wire of the trunk spans more than this from its driver to a load: at
+# 112 um from the centre to a branch, the branch's input saw 78 ps of slew
+# at TT with placement parasitics, against 60 ps allowed at registers'
+# clock pins.
+set clock_trunk_span_um 45
+set clock_repeater_count 0
