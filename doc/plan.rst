@@ -715,12 +715,26 @@ buffer at the port drives a trunk that crosses the port partition on M7 to
 a buffer at the die's centre in the channel above it. From there one branch
 buffer between each pair of quads and one at the port partition's gate feed
 the five root gates, which sit at the partitions' clock pins. The top's own
-registers hang on three trees, one for each placement region (tag FIFO,
-configuration units, clock root). Each tree's root is fed from the nearest
-branch buffer, so the top's registers share the trunk with the nearest
-partitions' flops as far as that buffer. The branch to the partitions with
-the least internal insertion, and each region's root, get delay buffers one
-at a time while that brings them closer to the latest partition's flops.
+registers hang on trees of their own: one for the tag FIFO, one for the
+configuration units, one for each clock root slice at its gate, and one for
+each third of the die for what is left. Each tree's root is fed from a feed
+buffer beside the nearest branch buffer, so the top's registers share the
+trunk with the nearest partitions' flops as far as the centre, and each
+branch buffer drives only its root gates. No trunk wire spans more than
+45 um: a load further from its driver gets a repeater halfway, except where
+that point lies inside a partition (the port buffer to the centre, 54 um
+over the port partition on M7). The branch to the partitions with the least
+internal insertion, and each region's root, get delay buffers one at a time
+while that brings them closer to the latest partition's flops.
+
+Sign-off holds the clock's slew at registers' clock pins to 60 ps at TT.
+With one net from the west branch buffer to quad 0's and quad 1's gates and
+to the west roots, quad 0's gate saw 67 ps at TT with placement parasitics,
+and the centre buffer's 112 um wires to the branch buffers 78 ps; the
+routed top of run r14 read up to 175 ps on seven clock pins. With feed
+buffers and 45 um wires every trunk pin reads under 41 ps at the clock tree
+(scratch build of the top on views written from the r16 partitions at global route), for
+some 50 ps more insertion (17 repeaters).
 
 The insertion that this gives at SS, from the clock port, in a scratch build
 of this trunk on the r07 views (placement parasitics):
