@@ -404,6 +404,12 @@ Bits    ``TOP_BIST_RESULT``
 ``QUAD_BIST`` in each quad and ``PORT_BIST`` in the port partition keep the
 fail bits of their own macros until the next BIST start.
 
+``make check-bist`` runs the RTL with bit 17 of word 5 stuck at 1 in the
+buffer of element 2 in quad 2 (macro 10, instance
+``u_quad2.g_pair[1].u_pair.g_buffer[0].u_buffer.u_macro``) and requires BIST
+to flag that macro alone. Both BIST runs of the testbench reply
+``0x00040003``, ``QUAD_BIST`` of quad 2 reads 4, and the other 23 macros pass.
+
 Scan
 ----
 

@@ -43,8 +43,16 @@ check-reset-x:
 	@echo "check-reset-x: PASS"
 
 # Memory BIST in RTL, synthesized and routed netlists
+bist_stuck_macro = u_quad2.g_pair[1].u_pair.g_buffer[0].u_buffer.u_macro
+
 check-bist:
 	@mkdir -p $(checks_dir)
+	@echo "check-bist: a stuck bit in $(bist_stuck_macro) alone must fail that macro and no other"
+	@$(PYTHON) scripts/bist.py --views rtl --macro-model fakeregfile_64x64=tests/cases/fakeregfile_64x64_stuck.sv \
+		--stuck-macro '$(bist_stuck_macro)' --expect-fail '$(bist_stuck_macro)' \
+		--work $(checks_dir)/bist_one > $(checks_dir)/bist_one.log
+	@grep -F 'bist: rtl: run 1: macro 10 fails, $(bist_stuck_macro)' $(checks_dir)/bist_one.log
+	@grep -F 'bist: rtl: run 2: reports exactly the expected $(bist_stuck_macro)' $(checks_dir)/bist_one.log
 	@echo "check-bist: tests/cases/fakeregfile_64x64_stuck.sv must fail all 16 buffers"
 	@! $(PYTHON) scripts/bist.py --views rtl --macro-model fakeregfile_64x64=tests/cases/fakeregfile_64x64_stuck.sv \
 		--work $(checks_dir)/bist_stuck > $(checks_dir)/bist_stuck.log

@@ -16,7 +16,13 @@ PARTITIONS = ("lsu_quad", "lsu_port")
 PACKAGE = "rtl/lsu_pkg.sv"
 MAX_BIST_CYCLES = 5000
 MACROS = 24
+BENCH_TOP = "brunig_lsu_tb.dut"
 THREADS = os.environ.get("THREADS", "4")
+
+# register addresses as the bench prints them, {stop, offset}
+TOP_BIST_RESULT = 0x203
+QUAD_BIST = 0x011
+PORT_BIST = 0x101
 
 failures = []
 
@@ -31,6 +37,40 @@ def macro_name(number):
         return f"quad {number // 4} element {number % 4} buffer"
     bank, half = divmod(number - 16, 2)
     return f"bank {bank} staging macro {half}"
+
+
+def macro_instance(number):
+    if number < 16:
+        quad, element = divmod(number, 4)
+        pair, side = divmod(element, 2)
+        return f"u_quad{quad}.g_pair[{pair}].u_pair.g_buffer[{side}].u_buffer.u_macro"
+    bank, half = divmod(number - 16, 2)
+    return f"u_port.g_bank[{bank}].u_staging.g_macro[{half}].u_sram.u_macro"
+
+
+def macro_number(instance):
+    for number in range(MACROS):
+        if macro_instance(number) == instance:
+            return number
+    raise RuntimeError(f"no macro instance {instance}, "
+                       f"the names run from {macro_instance(0)} to {macro_instance(MACROS - 1)}")
+
+
+def stuck_consequences(expected, accepted):
+    """Starts of the bench errors that a stuck bit in the expected macros explains."""
+    allowed = []
+    for reply in accepted:
+        allowed.append(f"BIST reply {reply:08x}, the model expects")
+        allowed.append(f"register {TOP_BIST_RESULT:03x} reads {reply:08x},")
+    for quad in range(4):
+        bits = sum(1 << number % 4 for number in expected if number // 4 == quad)
+        if bits:
+            allowed.append(f"register {QUAD_BIST + 64 * quad:03x} reads {bits:08x},")
+    bits = sum(1 << number - 16 for number in expected if number >= 16)
+    if bits:
+        allowed.append(f"register {PORT_BIST:03x} reads {bits:08x},")
+    allowed += [f"element {number} " for number in expected if number < 16]
+    return tuple(allowed)
 
 
 def sources_for(view, build, models, macro_models):
@@ -48,7 +88,7 @@ def sources_for(view, build, models, macro_models):
     return [PACKAGE, models, *support, *netlists, *bench]
 
 
-def simulate(view, sources, work):
+def simulate(view, sources, work, plusargs, expected):
     work.mkdir(parents=True, exist_ok=True)
     # A gate-level build takes minutes at -O1 and the run only seconds, so
     # the C++ is compiled without optimisation.
@@ -66,7 +106,8 @@ def simulate(view, sources, work):
     # random start, as after power-up
     log = work / "bench.log"
     seconds = cell_models.run(
-        [str(work / "obj" / "bench"), "+verilator+rand+reset+2", "+verilator+seed+7", "+test=bist", "+period_ns=1"],
+        [str(work / "obj" / "bench"), "+verilator+rand+reset+2", "+verilator+seed+7", "+test=bist", "+period_ns=1",
+         *plusargs],
         log, 1800)
     print(f"bist: {view}: ran +test=bist in {seconds:.0f} s", flush=True)
     text = log.read_text(errors="replace")
@@ -76,6 +117,7 @@ def simulate(view, sources, work):
     starts = len(re.findall(r"BIST start", text))
     if starts == 0:
         fail(f"{view}: the bench started no BIST, see {log}")
+    accepted = []
     for run, (reply, count) in enumerate(zip(replies, cycles), 1):
         failed = [number for number in range(MACROS) if reply >> (8 + number) & 1]
         state = "done" if reply & 1 else "not done"
@@ -85,8 +127,17 @@ def simulate(view, sources, work):
         if not reply & 1:
             fail(f"{view}: BIST run {run} replied without its done bit ({reply:08x})")
         for number in failed:
-            print(f"bist: {view}: run {run}: macro {number} fails ({macro_name(number)})", flush=True)
-        if reply & 2 or failed:
+            print(f"bist: {view}: run {run}: macro {number} fails, {macro_instance(number)} ({macro_name(number)})",
+                  flush=True)
+        if expected is not None:
+            reported = ", ".join(macro_instance(number) for number in failed) or "no macro"
+            wanted = ", ".join(macro_instance(number) for number in expected)
+            if failed == expected and reply & 2:
+                accepted.append(reply)
+                print(f"bist: {view}: run {run}: reports exactly the expected {wanted}", flush=True)
+            else:
+                fail(f"{view}: BIST run {run} reports {reported} ({reply:08x}), expected exactly {wanted}")
+        elif reply & 2 or failed:
             numbers = ", ".join(str(number) for number in failed) or "none named"
             fail(f"{view}: BIST run {run} reports a failure ({reply:08x}) of {len(failed)} macros: {numbers}")
         if count > MAX_BIST_CYCLES or count < 0:
@@ -94,7 +145,20 @@ def simulate(view, sources, work):
     if len(replies) != starts or len(cycles) != starts:
         fail(f"{view}: {starts} BIST runs, {len(replies)} readable replies and {len(cycles)} cycle counts, see {log}")
     errors = re.findall(r"^ERROR .*$", text, re.M)
-    if "BENCH PASS" not in text:
+
+    # The bench expects a clean BIST, so with a stuck macro it also flags the
+    # reply, the fail registers and the traffic through that macro. Only
+    # errors that the expected macros explain are let through.
+    if expected is not None:
+        allowed = stuck_consequences(expected, accepted)
+        others = [line for line in errors if not re.sub(r"^ERROR cycle \d+: ", "", line).startswith(allowed)]
+        print(f"bist: {view}: {len(errors) - len(others)} of {len(errors)} bench errors come from the expected macros",
+              flush=True)
+        if "BENCH PASS" not in text and "BENCH FAIL" not in text:
+            fail(f"{view}: the bench did not finish, see {log}")
+        elif others:
+            fail(f"{view}: the bench failed with {len(others)} other errors, first: {others[0]}")
+    elif "BENCH PASS" not in text:
         first = errors[0] if errors else "no BENCH PASS line"
         fail(f"{view}: the bench failed with {len(errors)} errors, first: {first}")
 
@@ -103,9 +167,16 @@ def main():
     parser = argparse.ArgumentParser(description="Memory BIST in RTL and netlist simulation")
     parser.add_argument("--views", nargs="+", default=["rtl", "synth", "final"], choices=["rtl", "synth", "final"])
     parser.add_argument("--macro-model", action="append", default=[], metavar="NAME=FILE")
+    parser.add_argument("--stuck-macro", metavar="INSTANCE",
+                        help="macro instance under the top that gets the stuck bit, for example "
+                             "u_quad2.g_pair[1].u_pair.g_buffer[0].u_buffer.u_macro")
+    parser.add_argument("--expect-fail", action="append", metavar="INSTANCE",
+                        help="pass only if every BIST run reports exactly these macro instances")
     parser.add_argument("--build", default="build")
     parser.add_argument("--work", default="build/checks/sim/bist")
     args = parser.parse_args()
+    if args.stuck_macro and args.views != ["rtl"]:
+        parser.error("--stuck-macro names RTL instances, so it needs --views rtl")
     start = time.time()
     work_root = pathlib.Path(args.work)
     try:
@@ -117,12 +188,24 @@ def main():
                 raise RuntimeError(f"no macro model named {name}")
             macro_models[macro_models.index(matches[0])] = path
             print(f"bist: {path} stands in for the {name} model", flush=True)
+
+        plusargs = []
+        if args.stuck_macro:
+            macro_number(args.stuck_macro)
+            plusargs.append(f"+stuck_macro={BENCH_TOP}.{args.stuck_macro}")
+            print(f"bist: stuck bit in {args.stuck_macro} only", flush=True)
+        expected = None
+        if args.expect_fail:
+            expected = sorted({macro_number(instance) for instance in args.expect_fail})
+            print(f"bist: every BIST run must report exactly {', '.join(args.expect_fail)}", flush=True)
+
         models = None
         if set(args.views) - {"rtl"}:
             models = cell_models.build(pathlib.Path(args.build) / "checks/sim/cells")
         for view in args.views:
             try:
-                simulate(view, sources_for(view, pathlib.Path(args.build), models, macro_models), work_root / view)
+                simulate(view, sources_for(view, pathlib.Path(args.build), models, macro_models), work_root / view,
+                         plusargs, expected)
             except RuntimeError as error:
                 fail(f"{view}: {error}")
     except Exception as error:

@@ -16,11 +16,21 @@ module fakeregfile_64x64 (
   localparam logic [63:0] STUCK_BIT = 64'h0000_0000_0002_0000;
 
   logic [63:0] memory [64];
+  logic        stuck;
+  string       target;
+
+  // stick the bit in the instance named by +stuck_macro, or in every instance
+  initial begin
+    stuck = 1'b1;
+    if ($value$plusargs("stuck_macro=%s", target)) begin
+      stuck = target == $sformatf("%m");
+    end
+  end
 
   // read port, the stuck bit reads 1
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= raddr_in == STUCK_WORD ? memory[raddr_in] | STUCK_BIT : memory[raddr_in];
+      rdata_out <= stuck && raddr_in == STUCK_WORD ? memory[raddr_in] | STUCK_BIT : memory[raddr_in];
     end
   end
 
