@@ -15,7 +15,7 @@ design_json_brunig_lsu ?= design.json
 flow_backend := stitch cts repair groute droute eco final
 flow_stages_lsu_quad := floorplan pins macros taps pdn scan place $(flow_backend)
 flow_stages_lsu_port := floorplan pins macros taps pdn scan place $(flow_backend)
-flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(flow_backend)
+flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(filter-out final,$(flow_backend)) patch final
 flow_partitions := lsu_quad lsu_port
 flow_corners := ss tt ff
 
@@ -37,6 +37,7 @@ flow_inputs_repair = flow/backend.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Routing
 flow_inputs_droute = flow/$(1)/settings.tcl\#Routing
 flow_inputs_eco = flow/stages/eco_apply.tcl $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_patch = flow/stages/patch_apply.tcl $(wildcard constraints/$(1)/*.sdc) flow/$(1)/settings.tcl\#Patch flow/$(1)/settings.tcl\#Routing
 flow_inputs_final = flow/backend.tcl
 
 flow_rtl = $(if $(wildcard $(design_json_$(1))),$(shell $(PYTHON) flow/design_files.py $(design_json_$(1)) files))
@@ -125,7 +126,7 @@ $(foreach level,$(flow_partitions),$(eval $(call flow_abstract_rules,$(level))))
 
 # GDS of each routed level; the top merges its partitions' GDS
 define flow_gds_rules
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/15_final.odb flow/gds.sh $(2)
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/$(call flow_position,$(1),final)_final.odb flow/gds.sh $(2)
 	@echo "flow: $(1) GDS"
 	@bash flow/gds.sh $(1) $(FLOW_BUILD)/$(1) $(2) > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) GDS FAILED"; exit 1; }

@@ -14,7 +14,7 @@ handoff_modes := func bist shift flow
 # takes it back through the flow's stamps. A missing one is built by the
 # flow target given as the second argument.
 handoff_input = $(if $(wildcard $(1)),$(abspath $(1)),$(2))
-handoff_final = $(call handoff_input,$(FLOW_BUILD)/$(1)/$(2),$(FLOW_BUILD)/$(1)/15_final.odb)
+handoff_final = $(call handoff_input,$(FLOW_BUILD)/$(1)/$(2),$(FLOW_BUILD)/$(1)/$(call flow_position,$(1),final)_final.odb)
 
 # GDS, netlist, SPEF and SDC of one level
 # ASAP7 has one extraction model and its corners differ only in Liberty, so
@@ -78,7 +78,7 @@ $(foreach level,$(flow_partitions),$(foreach corner,$(flow_corners),$(eval $(cal
 handoff_top_dir := $(HANDOFF_DIR)/brunig_lsu
 handoff_top_views := $(handoff_top_dir)/brunig_lsu.lef $(foreach corner,$(flow_corners),$(handoff_top_dir)/brunig_lsu_$(corner).lib)
 $(handoff_top_views) &: flow/stages/handoff_views.tcl flow/backend.tcl $(flow_common) $(wildcard constraints/brunig_lsu/*.sdc) \
-		$(call handoff_final,brunig_lsu,15_final.odb) $(call handoff_final,brunig_lsu,final.spef) \
+		$(call handoff_final,brunig_lsu,final.odb) $(call handoff_final,brunig_lsu,final.spef) \
 		$(foreach p,$(flow_partitions),$(foreach corner,$(flow_corners),\
 			$(call handoff_input,$(FLOW_BUILD)/$(p)/abstract/$(p)_$(corner).lib,$(FLOW_BUILD)/$(p)/abstract/$(p).lef)))
 	@mkdir -p $(handoff_top_dir) $(HANDOFF_DIR)/logs

@@ -68,6 +68,12 @@ set route_allow_congestion 0
 # pins now lie on the top's tracks, and the router runs to the end.
 set droute_end_iterations 64
 
+# Patch
+# A net over the slew limit after routing gets a buffer for each group of
+# at most this many of its loads.
+set patch_group_loads 16
+set patch_buffer_cell BUFx4_ASAP7_75t_R
+
 # Clock tree
 # The trunk's branches and the top's own tree get delay buffers until
 # their flops lie within this much of each other.

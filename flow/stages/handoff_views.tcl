@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
-open_checkpoint 15_final
+open_checkpoint final
 
 # Read one corner only
 # With several corners loaded, every view gets the slow clock-to-output.

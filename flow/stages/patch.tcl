@@ -1,0 +1,87 @@
+# Slew patch on the routed database
+
+source flow/common.tcl
+source flow/backend.tcl
+open_checkpoint $previous_stage
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$eco_vt] eq "NULL"} {
+    read_lef -library $eco_lef
+}
+read_libraries {ss}
+set ::clock_tree_built 1
+read_constraints flow
+set_dont_use_cells
+
+# Extract the routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/patch.spef
+read_spef $level_dir/patch.spef
+
+# Collect the nets over the slew limit
+# Global routing reads long and high-fanout nets lighter than extraction,
+# so repair before detailed routing can leave them over the limit (20 pins
+# of one 72-load net in the tag FIFO of run r18), and a faster flavour of
+# the driver does not bring them back.
+tee -variable report -quiet {report_check_types -max_slew -violators}
+set nets {}
+foreach line [split $report "\n"] {
+    if {![string match {*(VIOLATED)*} $line]} {
+        continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] 1
+}
+puts "patch: [dict size $nets] nets over the slew limit"
+
+# Split each net's loads into groups near each other
+# Each group of at most patch_group_loads loads gets a buffer at its centre,
+# found by halving the group along its longer side.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set edits $level_dir/patch_edits.tcl
+set handle [open $edits w]
+set buffers 0
+foreach net_name [dict keys $nets] {
+    set loads {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+    set groups [split_loads $loads $patch_group_loads]
+    foreach group $groups {
+        set xs [lmap load $group {lindex $load 1}]
+        set ys [lmap load $group {lindex $load 2}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        incr buffers
+        puts $handle [list patch_buffer $net_name [lmap load $group {lindex $load 0}] $x $y patch_buffer_$buffers patch_net_$buffers]
+    }
+    puts "patch: $net_name, [llength $loads] loads in [llength $groups] groups"
+}
+close $handle
+
+# Apply the edits to the routed database in a session of its own
+# Extraction drops the router's patches from the database in memory.
+exec openroad -exit -no_init -threads $::env(THREADS) flow/stages/patch_apply.tcl >@ stdout 2>@ stderr
