@@ -27,6 +27,21 @@ set site_step [expr {round($site_width * $units)}]
 set row_step [expr {round(0.27 * $units)}]
 set halo_step [expr {round($macro_halo * $units)}]
 set core_box [$block getCoreArea]
+
+# Keep cells off the row just below each quad's halo
+# The VSS rail on top of that row lies on the edge of the quads' grid
+# halo, where pdngen drops the rails' via stacks, so it reaches the grid
+# only in the channels between quads, 108 um apart. Run r18's cells there
+# saw 14.6 mV of drop on VSS, 2.09% against 2%. The quads' root gates
+# therefore sit one row lower, and the row is blocked.
+proc blocked_row_below {inst} {
+    global block halo_step row_step
+    set box [$inst getBBox]
+    set top [expr {[$box yMin] - $halo_step}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_step}] [expr {$top - $row_step}] \
+        [expr {[$box xMax] + $halo_step}] $top
+}
+
 foreach name $names {
     set inst [$block findInst $name]
     set gate ""
@@ -43,8 +58,9 @@ foreach name $names {
     set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$gate getMaster] getWidth] / 2}]
     set x [expr {[$core_box xMin] + (($x - [$core_box xMin]) / $site_step) * $site_step}]
     if {[$pin yMin] <= [[$inst getBBox] yMin]} {
-        set y [expr {[[$inst getBBox] yMin] - $halo_step - $height}]
+        set y [expr {[[$inst getBBox] yMin] - $halo_step - $height - $row_step}]
         set y [expr {[$core_box yMin] + (($y - [$core_box yMin]) / $row_step) * $row_step}]
+        blocked_row_below $inst
     } else {
         set y [expr {[[$inst getBBox] yMax] + $halo_step}]
         set y [expr {[$core_box yMin] + (($y - [$core_box yMin] + $row_step - 1) / $row_step) * $row_step}]

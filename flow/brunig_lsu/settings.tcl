@@ -51,6 +51,8 @@ set m7_strap_offset 1.0
 set m8_strap_width 2.0
 set m9_strap_width 2.4
 set m9_strap_pitch 10.0
+set port_strap_width 0.288
+set port_strap_pitch 100.0
 
 # Placement
 set place_density 0.60
