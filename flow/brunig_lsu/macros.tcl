@@ -28,18 +28,41 @@ set row_step [expr {round(0.27 * $units)}]
 set halo_step [expr {round($macro_halo * $units)}]
 set core_box [$block getCoreArea]
 
-# Keep cells off the row just below each quad's halo
+# Cut the row just below each quad's halo
 # The VSS rail on top of that row lies on the edge of the quads' grid
 # halo, where pdngen drops the rails' via stacks, so it reaches the grid
 # only in the channels between quads, 108 um apart. Run r18's cells there
-# saw 14.6 mV of drop on VSS, 2.09% against 2%. The quads' root gates
-# therefore sit one row lower, and the row is blocked.
-proc blocked_row_below {inst} {
+# saw 14.6 mV of drop on VSS, 2.09% against 2%. The row is cut like the
+# rows inside the halo, and the quads' root gates sit one row lower.
+proc cut_row_below {inst} {
     global block halo_step row_step
     set box [$inst getBBox]
-    set top [expr {[$box yMin] - $halo_step}]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_step}] [expr {$top - $row_step}] \
-        [expr {[$box xMax] + $halo_step}] $top
+    set cut_min [expr {[$box xMin] - $halo_step}]
+    set cut_max [expr {[$box xMax] + $halo_step}]
+    set y [expr {[$box yMin] - $halo_step - $row_step}]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x row_y
+        set row_box [$row getBBox]
+        if {$row_y != $y || [$row_box xMax] <= $cut_min || [$row_box xMin] >= $cut_max} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_min [$row_box xMin]
+        set row_max [$row_box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($cut_min - $row_min) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_min $y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_start [expr {$row_min + (($cut_max - $row_min + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {($row_max - $east_start) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
 }
 
 foreach name $names {
@@ -60,7 +83,7 @@ foreach name $names {
     if {[$pin yMin] <= [[$inst getBBox] yMin]} {
         set y [expr {[[$inst getBBox] yMin] - $halo_step - $height - $row_step}]
         set y [expr {[$core_box yMin] + (($y - [$core_box yMin]) / $row_step) * $row_step}]
-        blocked_row_below $inst
+        cut_row_below $inst
     } else {
         set y [expr {[[$inst getBBox] yMax] + $halo_step}]
         set y [expr {[$core_box yMin] + (($y - [$core_box yMin] + $row_step - 1) / $row_step) * $row_step}]
