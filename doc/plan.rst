@@ -611,6 +611,18 @@ its M9 straps, 2.4 um wide, one of each net every 10 um. Sign-off feeds each
 strap over its length, and draws each partition's power from one point of
 it, so the port partition's 62 mW sets the grid above M6 (run r13).
 
+That point is the partition's centre, on each of its M6 straps, and the
+current then runs along the thin M6 strap to the nearest top M7 strap of its
+net. With the regular M7 pairs every 2.7 um, the nearest VSS strap lay
+0.78 um east of the port partition's centre and VSS read 2.42% against
+1.38% on VDD (run r18). A narrow VSS M7 strap (0.288 um) in the gap of the
+pair above that centre takes the current straight up (1.81% on the grid
+alone). The rails of the top's rows reach M7 through via stacks, which
+pdngen leaves out within a partition's halo. The row just below each quad has
+its VSS rail on the edge of that halo, so it had stacks only in the channels,
+108 um apart, and its cells saw 14.6 mV. That row is cut like the rows inside
+the halo, and each quad's root gate sits one row lower.
+
 The static IR drop of 3% per rail is split into 1% for each partition and 2%
 for the top, because their drops add. Each 64x64 macro is counted at 1.5 mW
 (6 mW per quad) and each 32x46 macro at 1 mW (8 mW in the port partition), so
@@ -806,6 +818,15 @@ memory, so the swaps are written out and applied to the routed database in
 a fresh session. Only the ECO may use SLVT. In run r07 it moved 2.1% of the
 quad's cells and 1.1% of the port partition's to SLVT, against the 35%
 that the requirements allow.
+
+The top's ECO is followed by a patch stage. Global routing reads long,
+high-fanout nets lighter than extraction does, so a net can pass repair and
+still be over the slew limit once routed, where a faster flavour of its
+driver is not enough (20 pins of the tag FIFO's 72-load read index in run
+r18). The patch stage extracts the routed top, splits the loads of every net
+over the limit into groups of at most 16 by halving along the longer side,
+and gives each group a buffer at its centre. Only the new buffers are
+legalised, and the changed nets are routed again on the routed database.
 
 In the partitions the flow's mode also closes the inputs that come from the
 top's ports (PE inputs of the quad, L1 inputs of the port partition) 15 ps
