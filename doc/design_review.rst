@@ -311,10 +311,12 @@ passed yet.
      - The root gates hang on a trunk of their own, the earlier branches
        and the top's own tree get delay buffers, and the partitions' flops
        and the top's flops meet within 10 ps at SS.
-     - runs r06 and r08 (``cts:`` lines: partitions' flops 701.9 to
-       706.5 ps, the top's 718.5 ps at SS); ``make check-clock-balance`` on
-       the routed hierarchy of r08 finds the mean arrivals 28.1 ps apart at
-       SS and 32.2 ps at FF, against 30 ps
+     - run r19: cts lines put the partitions' flops at 546.2 to 550.7 ps
+       and the top's regions at 532.8 to 563.0 ps at SS on placement
+       parasitics; make check-clock-balance on the routed hierarchy
+       finds the top's registers and quad 2's flops 67.1 ps apart at SS
+       and 30.4 ps at FF, against 30 ps, because the routed trunk to the
+       quads' gates is slower than the placement estimate
      - open
    * - I3
      - The abstracts' obstructions were bloated over every occupied layer,
@@ -341,8 +343,12 @@ passed yet.
        On those views the top's misses into the partitions fell to 5.3 ps
        at global route. The top's own configuration and wake paths and the
        hold side are not yet budgeted.
-     - runs r08 (sign-off setup -58.5 ps, flat timing -48.1 ps) and r09
-     - open
+     - sign-off of r19 (slack met in every mode and corner, each
+       partition by its Liberty view); make flat-timing on the r19
+       hierarchy misses setup by 12.6 ps at SS on L1 ready inputs into
+       the port partition, whose flops see the clock 21 ps before the
+       quads'
+     - open: flat timing
    * - I5
      - The partitions' side pins sit on every second M4 track along their
        east and west edges. Detailed routing of the top left 10,393
@@ -351,8 +357,9 @@ passed yet.
      - The pins were on the partitions' own tracks, half a pitch off the
        top's, because the partitions' origins were not whole numbers of
        the M4 pitch. The origins now are (row C2).
-     - runs r08 and r14
-     - open
+     - runs r18 and r19: no router violation, and sign-off drc and lvs
+       of r18 pass
+     - passed
    * - C1
      - Routed utilization was 49.9% in the quad and 51.8% in the port
        partition against 54%, so each quad was about 7% larger than planned.
@@ -364,8 +371,9 @@ passed yet.
        and 177.12 x 44.28 um, under the goals of 8,700 and 8,000 um2), and the
        routed check holds 54% within 2%, failing on r07's quad outline
        (``tests/cases/routed_bad_utilisation.json``).
-     - ``make check-routed-floorplan`` on run r12
-     - open: quad 54.9% passes, port 56.2%
+     - make check-routed-floorplan on runs r16 and r19
+     - open: quad 54.9% passes, port 56.2% (its next outline is over the
+       goal)
    * - C2
      - The top's detailed routing stopped after four passes with over
        10,000 violations within 1 um of the partitions' east and west edges.
@@ -375,10 +383,9 @@ passed yet.
        grid from 12 nm), so every side pin sat between two of the top's
        tracks. The arrangement now puts every partition's origin on the
        top's M4 grid, and the top's router runs to the end (row I5).
-     - run r14: 6,591 violations after the
-       first pass and 1,647 after the second
-       (r09: 41,749 after the first)
-     - open: not yet routed to the end
+     - runs r18 and r19: no router violation after 38 and 15 passes;
+       sign-off drc and lvs of r18 and r19
+     - passed (r18, r19)
    * - C3
      - The partitions' flops saw the clock about 800 ps after the port at
        SS, 470 ps of it in the trunk from the west edge, and the top's tree
@@ -386,15 +393,14 @@ passed yet.
        653 to 811 ps.
      - high
      - The clock port is on the south edge at the die's centre line. The
-       balance loop delays one branch at a time and takes out a delay that
-       widens the spread, which had put eleven delays on the trunk. The
-       top's registers sit in three regions, each with a tree of its own fed
-       from the nearest branch. "Brunig-LSU plan", Clock tree, derives the
-       insertion.
-     - run r14 ``cts:`` lines: partitions' flops
-       489.4 to 507.7 ps, the top's regions
-       485.2 to 511.7 ps at SS
-     - passed at the clock tree
+       balance loop delays one branch at a time and takes out a delay
+       that widens the spread. The tag FIFO, the configuration units and
+       each clock root slice have trees of their own, fed from feed
+       buffers beside the branch buffers, and no trunk wire spans more
+       than 45 um. "Brunig-LSU plan", Clock tree, derives the insertion.
+     - sign-off clocks of runs r18 and r19 (every port register within
+       its window, clock slew at TT within 60 ps)
+     - passed (r18, r19)
    * - C4
      - The setup side of the top's OCV was budgeted into the partitions, the
        hold side was not, and sign-off of r08 missed hold by 30.6 ps at SS on
@@ -404,10 +410,9 @@ passed yet.
        close their top-facing inputs 15 ps early for setup, and for hold
        after their own hold repair where setup allows. A 30 ps hold margin
        in the SDC broke setup by up to 88 ps (runs r10 and r11).
-     - run r12 (quad PASS, port hold -0.6 ps
-       at FF on an input from a quad); the
-       top has had no sign-off on them
-     - partitions passed, top open
+     - sign-off of r16 (quad hold +5.4 ps, port -0.6 ps at FF) and of
+       the top, r18 +3.0 ps and r19 +2.8 ps
+     - top and quad passed, port open
    * - C5
      - All of the top's logic was placed freely in the west, 90 um from the
        PE pins, and the worst flat path ran from the tag FIFO across the die.
@@ -416,30 +421,29 @@ passed yet.
        regions chosen from their connections ("Brunig-LSU plan",
        Floorplan). A FIFO along the channel missed by 131 ps in its own
        read, so it takes a square beside the channel.
-     - runs r14 and r15 at global route: -95.1
-       and -66.2 ps between the clock root's
-       slices and their far ends
-     - open
+     - sign-off slack of r18 (+9.3 ps) and r19 (+6.4 ps)
+     - passed (r18, r19)
    * - C6
      - The top's static drop was 2.64% on VDD and 4.47% on VSS against 2%,
        over the port partition.
      - high
-     - Sign-off draws the port partition's 62 mW from one point of it. A VDD
-       M9 strap ran right over that point, and the VSS straps lay 20 um to
-       either side. M9 straps of each net every 10 um (2.4 um wide), M7
-       straps every 2.7 um and 2.0 um M8 read 1.67% and 1.85% in the same
-       analysis on the r13 floorplan.
-     - run r13 (the analysis of sign-off on
-       this floorplan: 1.67% and 1.85%)
-     - open: no sign-off yet
+     - The M9 and M7 straps were sized for the port partition's draw (M9
+       of each net every 10 um, M7 every 2.7 um, M8 2.0 um). In r18 VSS
+       still read 2.42% against VDD's 1.38%. Sign-off draws the port
+       partition's current at its centre on each M6 strap, and the
+       nearest VSS M7 strap lay 0.78 um from it, so a narrow VSS M7
+       strap now sits above that centre. The row below each quad, whose
+       VSS rail had via stacks only in the channels, is cut.
+     - sign-off ir of runs r18 (2.42% on VSS) and r19 (1.38% and 1.81%)
+     - passed (r19)
    * - C7
      - The wider V6 cut pitch for r08's 28,993 V6 spacing markers had not
        been through DRC.
      - medium
      - None beyond the cut pitch. Sign-off's ``drc`` of the routed top runs
        it.
-     - sign-off ``drc`` of run r14
-     - open: not yet run
+     - sign-off drc of runs r18 and r19
+     - passed (r18, r19)
    * - C8
      - The static crossing entry for the quads' constant
        ``tag_log_data[7:6]`` had not run, and its reason holds only at the
@@ -449,7 +453,8 @@ passed yet.
        bit 6 carries data and at 32 bit 5 is constant, so the entry's names
        would then match nothing or leave a crossing unlisted, and
        ``crossings`` would fail until the entry follows the depth.
-     - ``signoff run --only crossings`` on the r08 netlist passes
+     - signoff run --only crossings on the r08 netlist, and sign-off
+       crossings of r18 and r19
      - passed
    * - C9
      - 402 pins in the port partition were over the slew limit at SS behind
@@ -460,8 +465,9 @@ passed yet.
        nets took detours. Setup repair now keeps those buffers, and slew
        repair runs again on the final global routes with a setup pass after
        it.
-     - run r12 sign-off ``electrical`` (103
-       pins after routing, 4 after the ECO)
+     - run r16 sign-off electrical (4 pins at 0.332 ns), run r17 (a 280
+       ps slew target in the flow's mode left hold at -8.3 ps and was
+       stopped)
      - open: 4 pins at 0.332 ns
    * - C10
      - The quad missed setup by 2.1 ps (``tag_replay_valid[1]`` into a replay
@@ -471,7 +477,7 @@ passed yet.
        reference register, with an inverter and two buffers to the pin, so
        the flow closes the link outputs 10 ps early. The input path carries
        a hold buffer of 31 ps at the port; it is left to the ECO.
-     - run r12: ``lsu_quad`` SIGNOFF PASS
+     - runs r12 and r16: lsu_quad SIGNOFF PASS
      - passed
    * - C11
      - The idle-power check stopped on a one-cycle shift of the idle window
@@ -482,23 +488,27 @@ passed yet.
        length or a shift over two cycles
        (``tests/cases/idle_window_length``). The netlist reaches the end of
        configuration one cycle before RTL, which is not yet explained.
-     - ``make check-idle-power`` on the r08 hierarchy: 5.1% of full load
-     - passed on r08
+     - make check-idle-power on the r19 hierarchy: 5.2% of full load
+       (3.08 of 59.57 mW)
+     - passed (r19); the one-cycle shift between netlist and RTL is not
+       yet explained
    * - C12
      - The top's one slew miss (``place1971/Y``) and the ports that meet
        only partition pins, which r09 left unbuffered and which no
        ``signoff run`` had judged.
      - medium
-     - Sign-off's ``electrical`` on the top of run r14 decides whether a
-       partition's input buffer serves as the port's buffer.
-     - sign-off ``electrical`` of run r14
-     - open: not yet run
+     - Every top port gets a buffer again: sign-off's electrical check
+       takes no partition pin as a port's buffer (2,075 ports in r14).
+       The one net over the slew limit in r18, the tag FIFO's 72-load
+       read index, is split by the patch stage after the ECO.
+     - sign-off electrical of runs r18 (ports pass, 20 slew pins) and
+       r19 (ports and slews pass)
+     - passed (r19)
    * - C13
      - The top's ``levels`` check needs each partition's own run to say PASS
        on the same GDS and RTL.
      - high
      - The partitions are closed first and the top is rebuilt on their
        views.
-     - ``lsu_port`` is OPEN in run r12, and
-       the top has had no sign-off on it
+     - sign-off levels of run r19, which reads r16's lsu_port OPEN
      - open

@@ -12,9 +12,10 @@ one ``lsu_port`` partition is centred under them, with the top's own logic in
 the corners beside it. What the ports and registers do is specified in
 "Brunig-LSU interface".
 
-Every figure in this note names the run that it comes from: r12 for the
-partitions and r14 for the top built on them, with the earlier tops r08 and
-r09 where r14 has no figure yet. The block is not signed off; the README
+Every figure in this note names the run that it comes from: r16 for the
+partitions (the same databases as r12 for ``lsu_port``) and r19 for the
+top built on them, with the earlier tops r08 and r14 where r19 has no
+figure. The block is not signed off; the README
 lists what is open. The LEF and Liberty that ``make handoff`` writes are the
 reference for positions and timing, and the tables below hold the figures
 of the named runs.
@@ -29,22 +30,22 @@ origin is the south-west corner of the outline.
 =============================== ======================== =====
 Item                            Size                     Run
 =============================== ======================== =====
-block outline                   438.912 x 145.800 um     r14
-``lsu_quad`` outline, four      103.680 x 83.160 um      r12
-``lsu_port`` outline            177.120 x 44.280 um      r12
-channel between quads           6.048 um                 r14
-channel above ``lsu_port``      9.720 um                 r14
-strip inside each edge          3.024 to 4.320 um        r14
+block outline                   438.912 x 145.800 um     r19
+``lsu_quad`` outline, four      103.680 x 83.160 um      r16
+``lsu_port`` outline            177.120 x 44.280 um      r16
+channel between quads           6.048 um                 r19
+channel above ``lsu_port``      9.720 um                 r19
+strip inside each edge          3.024 to 4.320 um        r19
 =============================== ======================== =====
 
 =========== ===================== =====
 Instance    Origin (um)           Run
 =========== ===================== =====
-``u_quad0`` (3.024, 58.320)       r14
-``u_quad1`` (112.752, 58.320)     r14
-``u_quad2`` (222.480, 58.320)     r14
-``u_quad3`` (332.208, 58.320)     r14
-``u_port``  (130.896, 4.320)      r14
+``u_quad0`` (3.024, 58.320)       r19
+``u_quad1`` (112.752, 58.320)     r19
+``u_quad2`` (222.480, 58.320)     r19
+``u_quad3`` (332.208, 58.320)     r19
+``u_port``  (130.896, 4.320)      r19
 =========== ===================== =====
 
 The top routes signals on M2 to M7 and carries power on M8 and M9. The LEF
@@ -119,7 +120,7 @@ The pin counts in run r08 are 2,176 on the north edge, 844 on the south edge
 and 80 on the west edge, 3,100 in all.
 
 The clock port sits on the south edge on the die's vertical centre line, at
-x = 219.456 um on M5 (run r14), between the pins of banks 1 and 2. From there
+x = 219.456 um on M5 (run r19), between the pins of banks 1 and 2. From there
 the clock trunk reaches every partition's root gate within about 170 um. In
 runs r08 and r09 ``clk`` sat in the west row, and the trunk took some 470 ps
 at SS to the far quad (run r09).
@@ -135,8 +136,8 @@ analysis feeds each strap over its whole length as an ideal source.
 ======== ======= ===================================== ======================= =====
 Pin      Straps  Strap centres (x, um)                 Extent (y, um)          Run
 ======== ======= ===================================== ======================= =====
-``VDD``  43      15.54, 25.54, ... 435.54 (10 um step) 0.531 to 145.269        r14
-``VSS``  43      10.54, 20.54, ... 430.54 (10 um step) 0.531 to 145.269        r14
+``VDD``  43      15.54, 25.54, ... 435.54 (10 um step) 0.531 to 145.269        r19
+``VSS``  43      10.54, 20.54, ... 430.54 (10 um step) 0.531 to 145.269        r19
 ======== ======= ===================================== ======================= =====
 
 The power below comes from the sign-off power analysis of the testbench's
@@ -147,8 +148,8 @@ run. The current is the same on ``VDD`` and ``VSS``.
 ====================================== ========= ========== =====
 Part                                   Power     Current    Run
 ====================================== ========= ========== =====
-``lsu_quad``, each of four             35.7 mW   51.0 mA    r12
-``lsu_port``                           62.0 mW   88.6 mA    r12
+``lsu_quad``, each of four             35.7 mW   51.0 mA    r16
+``lsu_port``                           62.0 mW   88.6 mA    r16
 top's own cells                        3.3 mW    4.7 mA     r08
 block                                  208.1 mW  297.3 mA   r12, r08
 mean per ``VDD`` strap (43)                      6.9 mA     r14
@@ -167,14 +168,14 @@ drop in your grid up to those pins adds to it.
 ============== ====== =============================== =====
 Level          Share  Measured                        Run
 ============== ====== =============================== =====
-``lsu_quad``   1%     0.85%                           r12
-``lsu_port``   1%     0.75%                           r12
-top grid       2%     2.64% on VDD, 4.47% on VSS      r08
+``lsu_quad``   1%     0.86%                           r16
+``lsu_port``   1%     0.75%                           r16
+top grid       2%     1.38% on VDD, 1.81% on VSS      r19
 ============== ====== =============================== =====
 
-The top's drop in run r08 is worst over the port partition, at
-(228.2, 19.8) um on ``VDD`` and (228.1, 24.6) um on ``VSS``, and misses its
-share.
+The top's drop is worst over the port partition, whose current the analysis
+draws at its centre (219.456 um) on each of its M6 straps. A narrow VSS M7
+strap sits right over that point. Without it, run r18 read 2.42% on VSS.
 
 Clock
 -----
@@ -194,17 +195,16 @@ arrival at the top's own registers, which is the last column.
 Corner   Every register, min to max  Mean       Partitions'      Top's own registers, Run
                                                 means apart      mean
 ======== =========================== ========== ================ ==================== =====
-SS       642.8 to 810.7 ps           668.1 ps   28.1 ps          679.7 ps             r08
-TT       459.4 to 603.1 ps           487.6 ps   30.3 ps          487.6 ps             r08
-FF       351.5 to 479.8 ps           380.3 ps   32.2 ps          376.2 ps             r08
+SS       579.2 to 674.2 ps           650.1 ps   22.5 ps          592.7 ps             r19
+FF       338.3 to 388.1 ps           371.1 ps   23.2 ps          347.8 ps             r19
 ======== =========================== ========== ================ ==================== =====
 
-These figures come from run r08, whose clock entered on the west edge. The
-clock of run r14 enters on the south edge at the centre line. At its clock
-tree stage, on placement parasitics, the partitions' flops see the clock
-489.4 to 507.7 ps after ``clk`` at SS and the top's registers, by region,
-485.2 to 511.7 ps (run r14). No routed top with this clock has been
-extracted yet, so the table above still holds the last extracted figures.
+``make check-clock-balance`` measures SS and FF only. The partitions' flops
+see the clock some 65 ps after the top's own registers at SS and 30 ps at
+FF, more than the 30 ps that the plan allows between levels, because the
+clock tree balanced them on placement parasitics. The mean is weighted by
+register count. Run r08, whose clock entered on the west edge, read 642.8 to
+810.7 ps at SS.
 
 Your clock must deliver the following at ``clk``:
 

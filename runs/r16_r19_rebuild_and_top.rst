@@ -80,3 +80,88 @@ groups of 16 loads on the routed database. r19 (commit 0476f8d) adds a
 narrow VSS M7 strap over the port partition's centre, which took VSS from
 2.42% to 1.81% in the same analysis of the grid alone, and blocks the row
 below each quad, with the quads' root gates one row lower.
+
+r19
+---
+
+::
+
+   cts: top flops at 506.7 ps, partition flops from 546.2 to 550.7 ps
+   groute: setup -19.9 ps, total -189.1 ps; hold 0.1 ps
+   droute: 0 violations after detailed routing
+   eco: before setup -3.8 ps, total -6.6 ps; hold 9.4 ps
+   eco: 29 cells swapped (L 28 SL 1), 0 returned for hold; setup 6.4 ps, total 0.0 ps; hold 9.4 ps
+   patch: 0 nets over the slew limit
+
+Detailed routing went from 7,397 violations after its first pass to 162
+after its fourth and to none after 15. The stages up to detailed routing ran
+at 6 threads and the ECO, patch and final stages at 14. The patch stage
+found no net over the limit. Run on r18's routed database, it had split the
+read-index net into 8 groups and routed them again in 27 minutes, after
+which no pin was over the limit and the flow's setup and hold were
+unchanged (+2.0 and -0.3 ps).
+
+================================ ================= ================= =================
+Figure                           r14               r18               r19
+================================ ================= ================= =================
+setup at global route            -95.1 ps          -29.4 ps          -19.9 ps
+router passes to no violation    23                38                15
+setup and hold after the ECO     +0.3, -1.8 ps     +2.0, -0.3 ps     +6.4, +9.4 ps
+slew pins over 0.32 ns at SS                       20                0
+sign-off setup, hold                               +9.3, +3.0 ps     +6.4, +2.8 ps
+static drop, VDD and VSS                           1.38%, 2.42%      1.38%, 1.81%
+sign-off verdict                                   FAIL (see above)  OPEN (levels)
+================================ ================= ================= =================
+
+Checks of the routed hierarchy (r16 partitions, r19 top):
+
+================================ =========================================================
+Check                            Result
+================================ =========================================================
+``make check-scan-shift``        PASS, 44 chains shifted through the routed netlists
+``make check-reset-x``           PASS
+``make check-bist``              PASS, 659 cycles in RTL, synthesized and routed netlists
+``make check-vt-mix``            PASS, 1.8% SLVT over the hierarchy
+``make check-macro-slack``       PASS, 117.3 ps and 118.6 ps into the register files
+``make check-routed-floorplan``  FAIL, ``lsu_port`` at 56.2%
+``make check-clock-balance``     FAIL, 67.1 ps at SS and 30.4 ps at FF
+``make flat-timing``             FAIL, setup -12.6 ps at SS, hold +2.8 ps
+``make check-idle-power``        PASS, 5.2% of full load (3.08 of 59.57 mW)
+================================ =========================================================
+
+Flat timing (``make flat-timing``, reports in ``build/checks/flat``):
+
+::
+
+   func ss setup: WNS -12.6 ps, TNS -293.3 ps     func ss hold: WNS 23.9 ps
+   func ff setup: WNS 185.6 ps                    func ff hold: WNS 5.4 ps
+   bist ss setup: WNS -12.6 ps, TNS -288.3 ps     bist ss hold: WNS 23.9 ps
+   bist ff setup: WNS 185.6 ps                    bist ff hold: WNS 5.4 ps
+   shift ss setup: WNS 9006.4 ps                  shift ss hold: WNS 23.3 ps
+   shift ff setup: WNS 9201.0 ps                  shift ff hold: WNS 2.8 ps
+
+   Startpoint: l1_req_ready[0] (input port clocked by clk)
+   Endpoint: u_port/u_request_crossbar.g_bank[0].u_queue.credit_n[3]_reg
+                                -12.6   slack (VIOLATED)
+   Startpoint: l1_req_ready[2] (input port clocked by clk)
+   Endpoint: u_port/u_request_crossbar.g_bank[2].u_queue.l1_req_data[89]_reg
+                                -11.3   slack (VIOLATED)
+
+Flat timing reads both levels' routed netlists with their extracted
+parasitics. Its worst paths run from ``l1_req_ready[0]`` and
+``l1_req_ready[2]`` into the port partition's bank queues, which the port
+partition closes in its own analysis with 15 ps to spare against an input
+budget counted from its own mean clock arrival. In the hierarchy the budget
+counts from the mean arrival over all registers, which the quads' flops set,
+and the port partition's flops see the clock 21 ps before the quads' at SS.
+The clock tree balanced the branches on placement parasitics to 4.5 ps.
+Once routed, the trunk to the quads' root gates is about 20 ps slower than
+to the port partition's and about 65 ps slower than to the top's regions.
+
+Not checked
+-----------
+
+The partitions were not rebuilt with the top's patch stage, which would
+buffer the port partition's slew net and could carry a hold buffer; doing
+so changes their views and needs the top to be built again. The clock
+balance was not redone on routed parasitics. The release run was not made.

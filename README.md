@@ -11,57 +11,63 @@ built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
 The design is **not signed off**. `lsu_quad` signs off (SIGNOFF PASS, run
-r12). `lsu_port` ends SIGNOFF OPEN on sub-picosecond timing misses and four
-slew pins (run r12). The top has not been signed off on these partitions:
-its last sign-off (run r08, on older partitions) failed, and the top built on
-the r12 partitions (run r14) reached detailed routing in this pass.
+r16). `lsu_port` ends SIGNOFF OPEN on sub-picosecond timing misses and four
+slew pins after four attempts (run r16, which repeats r12). The top of run
+r19, built on those partitions, meets every check of its `signoff run` but
+`levels`, which stays open while `lsu_port` is open (SIGNOFF OPEN).
+Flat timing of the routed hierarchy misses setup by 12.6 ps, and the
+clock arrivals of the top's registers and the partitions' flops lie
+67.1 ps apart at SS against the plan's 30 ps.
 
 ![Routed top](runs/pictures/brunig_lsu_routed.png)
 
-The picture shows the routed top of run r08 (456.2 x 146.9 um, north up),
-the last top routed to GDS: the four quads in a row along the north edge,
-the port partition centred under them, and the top's own cells, which that
-run left in the south-west. `runs/pictures/` also holds the top of run r14
-at global route, with its cells in their new regions, the routed quad of
-run r05 and the placed levels of run r02.
+The picture shows the routed top of run r19 (438.9 x 145.8 um, north up):
+the four quads in a row along the north edge, the port partition centred
+under them, the tag FIFO beside the port partition's east edge and the
+configuration units in the south-west corner. `runs/pictures/` also holds
+the top of run r14 at global route, the routed quad of run r05 and the
+placed levels of run r02.
 
 ## Status
 
-The partitions of run r12 are sized from their routed growth to the die-area
-goals, and the quad meets every check of its `signoff run` (commit 2191083).
-The port partition misses output setup by 0.96 ps and hold by 0.6 ps, and
-four pins are at 0.332 ns of slew against 0.32 ns (ECO of 78fd897). Both
-misses are listed in `signoff/pending` with their causes and the attempts
-made.
+All figures below come from the build of this pass, which started from an
+empty build folder. The partitions were built at commit 97f1e41 (run r16)
+and the top at commit 444075d (run r19), whose partition inputs are those
+of 97f1e41. Sign-off ran on the same databases; `runs/signoff.csv` holds
+the `--record` figures of each level. `runs/runs.rst` lists every run with
+its commit, and `runs/r16_r19_rebuild_and_top.rst` records this pass.
 
-The top was rebuilt on the r12 partitions with a new floorplan and clock
-(runs r13 to r15, "Brunig-LSU plan", Floorplan and Clock tree):
+- `lsu_quad` meets every check (setup +0.37 ps, hold +5.4 ps, IR drop
+  0.86%, 54.9% routed utilisation).
+- `lsu_port` misses output setup by 0.96 ps on 12 `quad_req_credit`
+  outputs and hold by 0.6 ps at FF on one `quad_req_data` input, and four
+  pins are at 0.332 ns of slew against 0.32 ns. Run r17 closed its quad
+  outputs 10 ps early and repaired to a 280 ps slew target, which left hold
+  at -8.3 ps and was stopped. Its routed utilisation is 56.2% against the
+  band's 56%, and the next outline up is over its die-area goal.
+- The top's clock enters on the south edge at the centre line. Each clock
+  root slice and each region of the top's own registers has a tree of its
+  own, fed from a feed buffer beside a branch buffer, and no trunk wire
+  spans more than 45 um, so every clock pin is within sign-off's slew limit
+  at TT and every port register within its window of the mean arrival.
+- The top's detailed routing ends with no violation (r18 after 38 passes,
+  r19 after 15). Sign-off setup is +6.4 ps and hold +2.8 ps (r19).
+- A patch stage after the top's ECO buffers nets that are over the slew
+  limit once extracted. In r18 it split the tag FIFO's 72-load read index
+  (20 pins at up to 350 ps); r19 had no such net.
+- The top's static drop is 1.38% on VDD and 1.81% on VSS against 2% (r19).
+  r18 read 2.42% on VSS, from the port partition's current running along
+  its M6 straps to a VSS M7 strap 0.78 um away, and from a row under the
+  quads whose VSS rail had via stacks only in the channels. A narrow VSS
+  strap over the port partition's centre and a cut row fixed both.
+- Flat timing of the routed hierarchy (both levels with their extracted
+  parasitics) meets hold in every mode and misses setup in func and bist at
+  SS by 12.6 ps, on L1 ready inputs into the port partition's bank queues.
+  The clock tree balances the levels on placement parasitics, and once
+  routed the port partition's flops see the clock 21 ps before the quads'
+  and the top's registers 65 ps before them (`make check-clock-balance`).
 
-- The partitions' origins now lie on the top's M4 tracks. In runs r08 and
-  r09 they lay half a pitch off, which put every side pin between two of the
-  top's tracks, and the router left over 10,000 violations there.
-- The clock enters on the south edge at the die's centre line. The trunk
-  reaches the partitions' clock pins 282 to 301 ps after the port at SS
-  (470 ps and eleven delay buffers from the west edge in r09), and the
-  partitions' flops and the top's regions meet within 30 ps at SS.
-- The tag FIFO, the configuration units and the clock root's slices sit in
-  regions chosen from their connections, each on a clock tree of its own.
-- The grid above M6 is sized for the port partition's draw. The same
-  analysis as sign-off's reads 1.67% and 1.85% on this floorplan, against
-  2.64% and 4.47% in r08.
-
-Run r14 reached global route with no overflow and -95.1 ps of setup, all on
-one clock root slice that the placer had put in the wrong third of the die,
-and its detailed routing was still converging when this pass ended. Run r15,
-with every slice held at its gate, reached global route at -66.2 ps, on
-paths from the east slices to the configuration decoder in the west.
-
-Figures of the earlier tops (r08 signed off, r09 flat-timed) are kept below
-where r14 has none yet. The commits that gave each run: r08 91db3b5 (placed
-with e4a3659), r09 25db6c0, r12 2191083 (the port partition's second ECO and
-views with 78fd897), r13 a2f37e4 to 98415fa, r14 9eaf265, r15 e22b531;
-`runs/runs.rst` lists them all. The RTL is frozen at the RTL of commit 8a93ca5 (see
-"RTL freeze" below).
+The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -69,47 +75,43 @@ views with 78fd897), r13 a2f37e4 to 98415fa, r14 9eaf265, r15 e22b531;
 | One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy of r08 (r05 partitions) | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +0.6 ps, port -0.96 ps (output, 12 endpoints) (r12); top -58.5 ps (r08), -95.1 ps at global route (r14); flat -48.1 ps (r08) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +4.6 ps, port -0.6 ps at FF (r12); top -30.6 ps at SS (r08); flat -62.3 ps (r08) | `signoff run`, `make flat-timing` |
-| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r12) | `signoff run` |
-| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r12) | `scripts/check_floorplan.py --routed` |
-| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r14) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | quad 2.3% (644 of 28,528 cells), port 0.7% (168 of 23,771), from the ECO (r12, counted in the routed netlists); top 0.3% (r08) | routed netlists; `scripts/check_vt_mix.py` has not run on r12 |
-| Idle standard-cell power | at most 15% of full load | 5.1% (2.98 of 58.93 mW) on the routed, extracted hierarchy of r08 (r05 partitions) | `make check-idle-power` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.85%, port 0.75% (r12); top 2.64% on VDD and 4.47% on VSS (r08), 1.67% and 1.85% in the same analysis of r14's grid (r13) | `signoff run` |
-| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top | stitch stage; `make check-scan-shift` shifts every chain of the routed hierarchy of r08 (r05 partitions) and passes |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 109.9 ps in, 333.9 ps out; port 118.6 ps in, 195.6 ps out (r12, routed, extracted) | `make check-macro-slack` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r16, r19); a stuck bit in one buffer fails that macro alone | `make check-bist` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +0.37 ps, port -0.96 ps (output, 12 endpoints) (r16); top +6.4 ps (r19); flat -12.6 ps (r19) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +5.4 ps, port -0.6 ps at FF (r16); top +2.8 ps (r19); flat +2.8 ps (r19) | `signoff run`, `make flat-timing` |
+| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r16) | `signoff run` |
+| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r16) | `make check-routed-floorplan` |
+| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r19) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | quad 2.2% (634 of 28,526 cells), port 0.7% (168 of 23,771), top 0.0% (1 of 14,979), hierarchy 1.8% (r16, r19) | `make check-vt-mix` |
+| Idle standard-cell power | at most 15% of full load | 5.2% (3.08 of 59.57 mW) on the routed, extracted hierarchy (r16, r19) | `make check-idle-power` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.75% (r16); top 1.38% on VDD, 1.81% on VSS (r19) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; every chain of the routed hierarchy shifts (r16, r19) | stitch stage; `make check-scan-shift` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.3 ps in, 333.3 ps out; port 118.6 ps in, 195.6 ps out (r16, routed, extracted) | `make check-macro-slack` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
-| Registers of different partitions (plan) | within 30 ps | 28.1 ps at SS, 32.2 ps at FF (r08 on r05 partitions); 18.3 ps at SS at the clock tree (r14) | `make check-clock-balance`, `cts:` lines |
-| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r08 on r05 partitions) | `make check-reset-x` |
+| Registers of different partitions (plan) | within 30 ps | 67.1 ps at SS, 30.4 ps at FF between the top's registers and quad 2's flops; 21 ps between the port partition and the quads at SS (r19) | `make check-clock-balance` |
+| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r16, r19) | `make check-reset-x` |
 
-Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, the bars met at `lsu_port`
-(26 of 30, 17 of 20) and 27 of 30 at the top. Coverage: 99.6% of lines and
-99.4% of branches at the top, 99.6% and 99.6% at `lsu_quad`, 97.9% and 98.0%
-at `lsu_port`, with no exclusion. The Murphi models of the message protocol
-and of the pair's pick pass (`make model`). The local run of `.ci/run` at
-6be5b31 gave 9 passed, 0 failed, in 2,663 s beside the flow's runs.
+Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
+`lsu_port`, and 27 of 30 and 18 of 20 at the top (r16, r19). Coverage: 99.6%
+of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
+97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
+of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
+local run of `.ci/run` at 444075d gave 9 passed, 0 failed, in 1,196 s
+beside the flow's runs.
 
-Open items:
+Open items, each also in `signoff/pending`:
 
-- The top on the r12 partitions: detailed routing, ECO, sign-off, flat
-  timing and the project's checks of the routed hierarchy (scan shift,
-  four-state reset, BIST, clock balance, idle power, Vt mix) have not run on
-  it. The figures above for those checks come from the hierarchy of r08.
-- Top timing at global route (r14, r15): the clock root's slices and the
-  configuration decoder sit at opposite ends of the die, and either the PE
-  valid inputs of a slice or the slices' paths to the decoder miss, by
-  66 to 95 ps.
-- Top routing: r14's detailed routing went from 6,591 violations after its
-  first pass to 2,647 during its second (r09: 41,749 after its first); it
-  had not finished when this pass ended.
-- The port partition: output setup -0.96 ps, hold -0.6 ps at FF and four
-  pins at 0.332 ns of slew (r12), and routed utilization 56.2% against the
-  band's 56%. The next outline up on the die grid is over its die-area goal.
-- The hand-off views of `make handoff` and `make check-handoff` have run on
-  the hierarchy of r08 only. The release run (`make signoff` from a clean
-  checkout and `signoff run --release` on every level) has not been made.
+- `lsu_port` (run r16): output setup -0.96 ps, hold -0.6 ps at FF and four
+  pins at 0.332 ns of slew, after attempts r05, r07, r12 and r17. The ECO
+  can swap flavours but not add a buffer, which the hold path and the slew
+  net need.
+- The top's `levels`, open while `lsu_port` is.
+- Routed utilisation of `lsu_port`, 56.2% against 54 +/- 2%.
+- Clock balance between levels (67.1 ps at SS against 30 ps) and flat
+  timing (-12.6 ps at SS). The next step is to balance the trunk and the
+  regions' roots on routed or global-route parasitics.
+- The release run (`make signoff` from a clean checkout and `signoff run
+  --release` on every level) has not been made, because the design is not
+  signed off.
 - The idle-power check's netlist reaches the end of configuration one cycle
   before RTL does; the check allows that shift, and its cause is not yet
   known.
