@@ -150,10 +150,10 @@ Part                                   Power     Current    Run
 ====================================== ========= ========== =====
 ``lsu_quad``, each of four             35.7 mW   51.0 mA    r16
 ``lsu_port``                           62.0 mW   88.6 mA    r16
-top's own cells                        3.3 mW    4.7 mA     r08
-block                                  208.1 mW  297.3 mA   r12, r08
-mean per ``VDD`` strap (43)                      6.9 mA     r14
-mean per ``VSS`` strap (43)                      6.9 mA     r14
+top's own cells                        3.3 mW    4.7 mA     r19
+block                                  208.0 mW  297.1 mA   r16, r19
+mean per ``VDD`` strap (43)                      6.9 mA     r19
+mean per ``VSS`` strap (43)                      6.9 mA     r19
 ====================================== ========= ========== =====
 
 The port partition draws most of its power in its staging macros, so the

@@ -158,6 +158,13 @@ The clock tree balanced the branches on placement parasitics to 4.5 ps.
 Once routed, the trunk to the quads' root gates is about 20 ps slower than
 to the port partition's and about 65 ps slower than to the top's regions.
 
+The sign-off figures of r19 come from ``signoff run --record`` on the
+routed hierarchy: SIGNOFF OPEN with 28 checks passed and ``levels`` open on
+``lsu_port`` alone, 207.99 mW for the block and 117,708 cells over all
+levels. A first run of it overlapped a repeat of the quad's own sign-off,
+so it found no report of the quad and counted neither its ``levels`` item
+nor its power; it was run again after the quad's had ended.
+
 Not checked
 -----------
 

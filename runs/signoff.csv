@@ -11,18 +11,18 @@ brunig_lsu,bench_returns_per_cycle,4
 brunig_lsu,bench_store_accesses_per_cycle,1
 brunig_lsu,bench_window_end_ns,1553
 brunig_lsu,bench_window_start_ns,553
-brunig_lsu,cell_area_um2,1691.67
-brunig_lsu,core_area_um2,66355.3
-brunig_lsu,die_area_um2,67005.5
+brunig_lsu,cell_area_um2,1679.67
+brunig_lsu,core_area_um2,63363
+brunig_lsu,die_area_um2,63993.4
 brunig_lsu,excepted_endpoints,0
 brunig_lsu,exceptions,2
-brunig_lsu,hold_slack_ns,-0.030601
+brunig_lsu,hold_slack_ns,0.002752
 brunig_lsu,period_ns,1
-brunig_lsu,power_mw,207.498
-brunig_lsu,setup_slack_ns,-0.058546
+brunig_lsu,power_mw,207.986
+brunig_lsu,setup_slack_ns,0.006351
 brunig_lsu,synth_cells,10161
 brunig_lsu,timed_endpoints,19194
-brunig_lsu,wire_length_um,167443
+brunig_lsu,wire_length_um,210770
 lsu_port,bench_bist_cycles,659
 lsu_port,bench_chain_accesses_per_cycle,1
 lsu_port,bench_element_accesses_per_cycle,1
@@ -59,15 +59,15 @@ lsu_quad,bench_returns_per_cycle,4
 lsu_quad,bench_store_accesses_per_cycle,1
 lsu_quad,bench_window_end_ns,1553
 lsu_quad,bench_window_start_ns,553
-lsu_quad,cell_area_um2,3519.96
+lsu_quad,cell_area_um2,3519.82
 lsu_quad,core_area_um2,8223.12
 lsu_quad,die_area_um2,8622.03
 lsu_quad,excepted_endpoints,0
 lsu_quad,exceptions,2
-lsu_quad,hold_slack_ns,0.004637
+lsu_quad,hold_slack_ns,0.005366
 lsu_quad,period_ns,1
-lsu_quad,power_mw,35.6714
-lsu_quad,setup_slack_ns,0.000618
+lsu_quad,power_mw,35.6735
+lsu_quad,setup_slack_ns,0.000368
 lsu_quad,synth_cells,25226
 lsu_quad,timed_endpoints,21728
-lsu_quad,wire_length_um,201730
+lsu_quad,wire_length_um,201765

@@ -35,7 +35,9 @@ empty build folder. The partitions were built at commit 97f1e41 (run r16)
 and the top at commit 444075d (run r19), whose partition inputs are those
 of 97f1e41. Sign-off ran on the same databases; `runs/signoff.csv` holds
 the `--record` figures of each level. `runs/runs.rst` lists every run with
-its commit, and `runs/r16_r19_rebuild_and_top.rst` records this pass.
+its commit, and `runs/r16_r19_rebuild_and_top.rst` records this pass. The
+hierarchy holds 117,708 cells over all levels and draws 208.0 mW in the
+sustained workload (sign-off of r19).
 
 - `lsu_quad` meets every check (setup +0.37 ps, hold +5.4 ps, IR drop
   0.86%, 54.9% routed utilisation).
@@ -56,10 +58,11 @@ its commit, and `runs/r16_r19_rebuild_and_top.rst` records this pass.
   limit once extracted. In r18 it split the tag FIFO's 72-load read index
   (20 pins at up to 350 ps); r19 had no such net.
 - The top's static drop is 1.38% on VDD and 1.81% on VSS against 2% (r19).
-  r18 read 2.42% on VSS, from the port partition's current running along
-  its M6 straps to a VSS M7 strap 0.78 um away, and from a row under the
-  quads whose VSS rail had via stacks only in the channels. A narrow VSS
-  strap over the port partition's centre and a cut row fixed both.
+  r18 read 2.42% on VSS over the port partition, whose current ran along
+  its M6 straps to a VSS M7 strap 0.78 um away. Its next worst point
+  (2.09%) was the row under the quads, whose VSS rail had via stacks only
+  in the channels. A narrow VSS strap over the port partition's centre and
+  a cut row fixed both.
 - Flat timing of the routed hierarchy (both levels with their extracted
   parasitics) meets hold in every mode and misses setup in func and bist at
   SS by 12.6 ps, on L1 ready inputs into the port partition's bank queues.
@@ -95,7 +98,7 @@ Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
 of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
 97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
 of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
-local run of `.ci/run` at 444075d gave 9 passed, 0 failed, in 1,196 s
+local run of `.ci/run` at 3bab86a gave 9 passed, 0 failed, in 1,306 s
 beside the flow's runs.
 
 Open items, each also in `signoff/pending`:
