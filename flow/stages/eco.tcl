@@ -58,7 +58,7 @@ set original {}
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set count 0
     set seen {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin_ps * 1e-12}]] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
             if {$inst eq "NULL"} {
@@ -135,26 +135,47 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
-# Return swapped cells near a hold miss to their first flavour
-# Flat timing of a hierarchy reads hold inside a block a few ps worse than
-# the block alone, so swaps keep a margin.
-set eco_hold_margin_ps 8
-set restored 0
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_hold_margin_ps * 1e-12}]] {
+# List the cells on the worst path to each endpoint within a slack
+# Path ends are freed once a timing query follows a swap, so the names are
+# taken before any cell changes.
+proc cells_on_paths {delay slack} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max $slack] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set name [get_full_name $inst]
-            if {[dict exists $original $name] && ![dict exists $slew_swapped $name]} {
-                replace_cell $inst [lindex [get_lib_cells */[dict get $original $name]] 0]
-                dict unset original $name
-                incr count
+            if {$inst ne "NULL" && [get_full_name $inst] ne ""} {
+                dict set names [get_full_name $inst] 1
             }
         }
+    }
+    return [dict keys $names]
+}
+
+# Return swapped cells near a hold miss to their first flavour
+# Flat timing of a hierarchy reads hold inside a block a few ps worse than
+# the block alone, so swaps keep a margin. A cell stays on its faster
+# flavour where returning it would take setup below 3 ps, since sign-off's
+# own extraction read the port partition's outputs 1.4 ps worse (run r16).
+set eco_hold_margin_ps 8
+set setup_floor [expr {min(3.0, [sta::worst_slack -max])}]
+set restored 0
+set kept {}
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    set count 0
+    foreach name [cells_on_paths min $eco_hold_margin_ps] {
+        if {![dict exists $original $name] || [dict exists $slew_swapped $name] || [dict exists $kept $name]} {
+            continue
+        }
+        set inst [get_cells $name]
+        set swapped [get_property $inst ref_name]
+        replace_cell $inst [lindex [get_lib_cells */[dict get $original $name]] 0]
+        if {[sta::worst_slack -max] < $setup_floor} {
+            replace_cell $inst [lindex [get_lib_cells */$swapped] 0]
+            dict set kept $name 1
+            continue
+        }
+        dict unset original $name
+        incr count
     }
     incr restored $count
     if {!$count} {
@@ -179,26 +200,20 @@ proc slower_twin {inst} {
 }
 
 set slowed 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-        set inst [$pin instance]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set name [get_full_name $inst]
-        set twin [slower_twin $inst]
-        if {[dict exists $original $name] || $twin eq "" || [on_clock_tree $inst]} {
-            continue
-        }
-        set first [get_property $inst ref_name]
-        replace_cell $inst $twin
-        if {[sta::worst_slack -max] < 0} {
-            replace_cell $inst [lindex [get_lib_cells */$first] 0]
-            continue
-        }
-        dict set original $name $first
-        incr slowed
+foreach name [cells_on_paths min 0] {
+    set inst [get_cells $name]
+    set twin [slower_twin $inst]
+    if {[dict exists $original $name] || $twin eq "" || [on_clock_tree $inst]} {
+        continue
     }
+    set first [get_property $inst ref_name]
+    replace_cell $inst $twin
+    if {[sta::worst_slack -max] < $setup_floor} {
+        replace_cell $inst [lindex [get_lib_cells */$first] 0]
+        continue
+    }
+    dict set original $name $first
+    incr slowed
 }
 puts [format "eco: %d cells moved slower for hold; hold %.1f ps" $slowed [sta::worst_slack -min]]
 
@@ -208,8 +223,8 @@ foreach name [dict keys $original] {
     regexp {_([A-Z]+)$} [get_property [get_cells $name] ref_name] -> flavour
     dict incr flavours $flavour
 }
-puts [format "eco: %d cells swapped (%s), %d returned for hold; setup %.1f ps, total %.1f ps; hold %.1f ps" \
-    [dict size $original] $flavours $restored [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+puts [format "eco: %d cells swapped (%s), %d returned for hold, %d kept for setup; setup %.1f ps, total %.1f ps; hold %.1f ps" \
+    [dict size $original] $flavours $restored [dict size $kept] [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # Report the result
 set report $level_dir/reports/eco.txt
