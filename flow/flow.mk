@@ -12,10 +12,10 @@ design_json_brunig_lsu ?= design.json
 
 # Stage order per level
 # The top places its partitions before its pins, which line up with theirs.
-flow_backend := stitch cts repair groute droute eco final
+flow_backend := stitch cts repair groute droute eco patch final
 flow_stages_lsu_quad := floorplan pins macros taps pdn scan place $(flow_backend)
 flow_stages_lsu_port := floorplan pins macros taps pdn scan place $(flow_backend)
-flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(filter-out final,$(flow_backend)) patch final
+flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(flow_backend)
 flow_partitions := lsu_quad lsu_port
 flow_corners := ss tt ff
 
@@ -102,17 +102,17 @@ $(foreach level,lsu_quad lsu_port brunig_lsu,$(eval $(call flow_level_rules,$(le
 # They come from the routed database with its parasitics; CI, which stops at
 # placement, writes them from the placed database (ABSTRACT_SOURCE=place).
 ABSTRACT_SOURCE ?= final
-abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,15_final)
+abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,$(call flow_position,$(1),final)_final)
 define flow_abstract_rules
 $(FLOW_BUILD)/$(1)/stamps/abstract.key: $(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key flow-stamps-force
 	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/abstract_lef.py flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
 		$(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key
 
-$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(FLOW_BUILD)/$(1)/$(abstract_checkpoint).odb
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(FLOW_BUILD)/$(1)/$(call abstract_checkpoint,$(1)).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/abstract $(FLOW_BUILD)/$(1)/logs
 	@for corner in $(flow_corners); do \
 		echo "flow: $(1) abstract at $$$$corner"; \
-		LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) ABSTRACT_CHECKPOINT=$(abstract_checkpoint) CORNER=$$$$corner THREADS=$(THREADS) \
+		LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) ABSTRACT_CHECKPOINT=$(call abstract_checkpoint,$(1)) CORNER=$$$$corner THREADS=$(THREADS) \
 			$(OPENROAD) -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl \
 			> $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 			|| { tail -n 30 $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \

@@ -52,6 +52,17 @@ set place_density 0.60
 set pinned_outputs {mem_req_* tag_log_* tag_replay_credit* ring_out_* idle asleep}
 set routing_layers {M2 M6}
 
+# Patch
+# A net over the slew limit after routing gets a buffer for each group of
+# at most this many of its loads. A register input within the hold margin
+# gets a delay buffer where its setup slack pays for it, since flat timing
+# reads hold inside a partition 4 to 6 ps worse than the partition alone.
+set patch_group_loads 16
+set patch_buffer_cell BUFx4_ASAP7_75t_R
+set patch_hold_margin_ps 5
+set patch_hold_setup_ps 40
+set patch_hold_cell BUFx2_ASAP7_75t_R
+
 # Routing
 # The clock keeps to M4 and above, where the wires are wider; every layer
 # keeps a quarter of its tracks back for the detailed router.

@@ -1,4 +1,4 @@
-# Slew patch on the routed database
+# Slew and hold patch on the routed database
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -6,7 +6,7 @@ open_checkpoint $previous_stage
 if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$eco_vt] eq "NULL"} {
     read_lef -library $eco_lef
 }
-read_libraries {ss}
+read_libraries {ss ff}
 set ::clock_tree_built 1
 read_constraints flow
 set_dont_use_cells
@@ -15,7 +15,9 @@ set_dont_use_cells
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/patch.spef
-read_spef $level_dir/patch.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $level_dir/patch.spef
+}
 
 # Collect the nets over the slew limit
 # Global routing reads long and high-fanout nets lighter than extraction,
@@ -80,6 +82,40 @@ foreach net_name [dict keys $nets] {
     }
     puts "patch: $net_name, [llength $loads] loads in [llength $groups] groups"
 }
+
+# Delay the register inputs within the hold margin
+# The ECO's flavour swaps cannot mend a path with no swapped cell on it (an
+# input of the port partition missed hold by 0.6 ps at FF in run r16). Each
+# such input gets a delay buffer beside its register where its setup slack
+# can pay for one.
+# Path ends are freed once a property query updates timing, so the
+# endpoints' names are taken first.
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $patch_hold_margin_ps] {
+    lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
+}
+set hold_buffers 0
+foreach pin_name $endpoints {
+    if {[get_ports -quiet $pin_name] ne ""} {
+        puts "patch: $pin_name is a port, left to the level above"
+        continue
+    }
+    set pin [get_pins $pin_name]
+    set inst [get_cells -of_objects $pin]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$setup < $patch_hold_setup_ps} {
+        puts [format "patch: %s hold %.1f ps left, setup %.1f ps" $pin_name $hold $setup]
+        continue
+    }
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    incr buffers
+    incr hold_buffers
+    puts $handle [list patch_buffer [get_full_name [get_nets -of_objects $pin]] [list $pin_name] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}] patch_buffer_$buffers patch_net_$buffers $patch_hold_cell]
+    puts [format "patch: %s hold %.1f ps, setup %.1f ps, delay buffer" $pin_name $hold $setup]
+}
+puts "patch: $hold_buffers delay buffers for hold"
 close $handle
 
 # Apply the edits to the routed database in a session of its own

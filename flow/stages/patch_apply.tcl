@@ -1,4 +1,4 @@
-# Slew patch, the buffers placed and routed on the routed database
+# Slew and hold patch, the buffers placed and routed on the routed database
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -18,9 +18,14 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Insert the buffers
-proc patch_buffer {net_name loads x y buffer_name new_net_name} {
+proc patch_buffer {net_name loads x y buffer_name new_net_name {cell ""}} {
     global patch_buffer_cell
-    insert_buffer -buffer_cell $patch_buffer_cell -net [get_nets $net_name] -load_pins [get_pins $loads] \
+    if {$cell eq ""} {
+        set cell $patch_buffer_cell
+    }
+    # A load that an earlier edit moved is found on its new net.
+    set net [get_nets -of_objects [lindex [get_pins $loads] 0]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $loads] \
         -location [list $x $y] -buffer_name $buffer_name -net_name $new_net_name
 }
 
@@ -83,7 +88,7 @@ if {$count} {
     }
     puts "patch: $violations violations after detailed routing"
 } else {
-    puts "patch: no net over the slew limit"
+    puts "patch: no net over the slew limit and no hold miss"
 }
 
 report_stage $stage
