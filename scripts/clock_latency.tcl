@@ -8,6 +8,13 @@ set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "fi
 open_checkpoint $checkpoint
 read_libraries [list $corner]
 set ::clock_tree_built 1
+
+# Read a partition as its timing view models it, without a driving cell
+# The top's arrival at a partition's clk pin already holds its root gate,
+# and the SDC's driving cell on clk counted another 18 ps at SS.
+if {$level ne "brunig_lsu"} {
+    set ::timing_model 1
+}
 read_constraints func
 if {$checkpoint eq "8_place"} {
     set_parasitics

@@ -1,5 +1,7 @@
 # Top clock trunk and balance
 
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+
 # Take the partitions' root gates off the tree
 # Each partition's own tree adds some 250 ps behind its root gate, so the
 # gates are fed from a trunk of their own, well ahead of the top's flops.
@@ -99,6 +101,9 @@ proc remove_dangling_buffers {net} {
 }
 
 # Mean clock arrival at the flops behind one region root, in ps
+# The arrival is midway between early and late, as for the partitions'
+# flops and the sign-off's mean arrival. The late arrival alone put the
+# regions' flops 40 ps before the partitions' (run r19).
 proc region_arrival {root} {
     estimate_parasitics -placement
     set values {}
@@ -122,9 +127,10 @@ proc region_arrival {root} {
             if {$pin eq ""} {
                 continue
             }
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival ne ""} {
-                lappend values $arrival
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {$early ne "" && $late ne ""} {
+                lappend values [expr {($early + $late) / 2.0}]
             }
         }
     }

@@ -72,9 +72,14 @@ set droute_end_iterations 64
 
 # Patch
 # A net over the slew limit after routing gets a buffer for each group of
-# at most this many of its loads.
+# at most this many of its loads. A register input within the hold margin
+# gets a delay buffer where its setup slack pays for it, since flat timing
+# reads hold inside a partition 4 to 6 ps worse than the partition alone.
 set patch_group_loads 16
 set patch_buffer_cell BUFx4_ASAP7_75t_R
+set patch_hold_margin_ps 5
+set patch_hold_setup_ps 40
+set patch_hold_cell BUFx2_ASAP7_75t_R
 
 # Clock tree
 # The trunk's branches and the top's own tree get delay buffers until
@@ -85,4 +90,10 @@ set clock_balance_tolerance_ps 10
 # at TT with placement parasitics, against 60 ps allowed at registers'
 # clock pins.
 set clock_trunk_span_um 45
+# The trunk's wires are estimated at their routed resistance and
+# capacitance per um (kohm and fF). Routed, the 80 trunk nets of run r19
+# extract at 29.3 ohm and 0.172 fF per um of their placement length,
+# against 19.3 ohm for M5, since they run on M4 through via stacks.
+set clock_wire_resistance 0.0293
+set clock_wire_capacitance 0.1715
 set clock_repeater_count 0
