@@ -723,8 +723,11 @@ above the nearest leaf. Hung directly on a leaf, the macros were clocked about
 (quad) and 190 ps (port partition) of internal insertion at SS.
 
 At the top, the clock enters on the south edge at the die's centre line. A
-buffer at the port drives a trunk that crosses the port partition on M7 to
-a buffer at the die's centre in the channel above it. From there one branch
+buffer at the port drives a trunk to a buffer at the die's centre in the
+channel above the port partition. The global router does not take that wire
+across the partition on M7 but around its east side on M4 and M5 (234 um
+against 57 um in run r19), which adds some 80 ps to every branch alike and
+170 ps of slew at the centre buffer's input. From there one branch
 buffer between each pair of quads and one at the port partition's gate feed
 the five root gates, which sit at the partitions' clock pins. The top's own
 registers hang on trees of their own: one for the tag FIFO, one for the
@@ -738,6 +741,15 @@ that point lies inside a partition (the port buffer to the centre, 54 um
 over the port partition on M7). The branch to the partitions with the least
 internal insertion, and each region's root, get delay buffers one at a time
 while that brings them closer to the latest partition's flops.
+
+Every arrival in that balance is midway between the early and the late
+arrival, which is how sign-off's mean arrival and the partitions' views
+count. Balanced on the late arrival alone, the regions' flops ended 40 ps
+before the partitions' at the clock tree of run r19. The trunk is estimated
+at the resistance and capacitance per um that its 80 routed nets extract to
+in run r19 (29.3 ohm and 0.172 fF per um of placement length, leaving out
+the port buffer's wire), since they run on M4 through via stacks and read
+about 10 ps slower to each branch than the M5 values give.
 
 Sign-off holds the clock's slew at registers' clock pins to 60 ps at TT.
 With one net from the west branch buffer to quad 0's and quad 1's gates and
@@ -811,7 +823,8 @@ Timing ECO
 After detailed routing the ECO stage extracts the routed parasitics and
 times the flow's mode at SS and FF. Every cell on a path within 10 ps of
 failing setup moves one flavour faster, from RVT to LVT or from LVT to SLVT,
-and any swapped cell on a path with less than 8 ps of hold goes back. The
+and any swapped cell on a path with less than 8 ps of hold goes back unless
+that takes setup below 3 ps. The
 flavours of a cell share its pins and outline, so placement and routing stay
 as they are. Extraction drops the router's patches from the database in
 memory, so the swaps are written out and applied to the routed database in
@@ -819,7 +832,7 @@ a fresh session. Only the ECO may use SLVT. In run r07 it moved 2.1% of the
 quad's cells and 1.1% of the port partition's to SLVT, against the 35%
 that the requirements allow.
 
-The top's ECO is followed by a patch stage. Global routing reads long,
+Every level's ECO is followed by a patch stage. Global routing reads long,
 high-fanout nets lighter than extraction does, so a net can pass repair and
 still be over the slew limit once routed, where a faster flavour of its
 driver is not enough (20 pins of the tag FIFO's 72-load read index in run
@@ -827,6 +840,12 @@ r18). The patch stage extracts the routed top, splits the loads of every net
 over the limit into groups of at most 16 by halving along the longer side,
 and gives each group a buffer at its centre. Only the new buffers are
 legalised, and the changed nets are routed again on the routed database.
+The same stage puts a BUFx2 delay buffer beside each register input that is
+within 5 ps of failing hold at either corner, where its setup slack is at
+least 40 ps. Flavour swaps cannot mend a hold path that has no swapped cell
+on it (the port partition's ``quad_req_data[216]`` input, -0.6 ps at FF in
+run r16), and flat timing reads hold inside a partition 4 to 6 ps worse than
+the partition alone.
 
 In the partitions the flow's mode also closes the inputs that come from the
 top's ports (PE inputs of the quad, L1 inputs of the port partition) 15 ps
