@@ -17,10 +17,12 @@ MAX_BALANCE_PS = 30.0
 SESSION_SECONDS = 1800
 
 
-def measure(level, corner, checkpoint, summary, log):
+def measure(level, corner, checkpoint, summary, log, slew=None):
     print(f"check_clock_balance: measuring {level} at {corner} from {checkpoint}.odb", flush=True)
     environment = dict(os.environ, LEVEL=level, LEVEL_DIR=f"build/{level}", CORNER=corner,
                        CHECKPOINT=checkpoint, SUMMARY=str(summary))
+    if slew is not None:
+        environment["CLOCK_SLEW"] = f"{slew:.2f}"
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", "scripts/clock_latency.tcl"],
                                 env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
@@ -33,6 +35,7 @@ def measure(level, corner, checkpoint, summary, log):
 def read_summary(path):
     registers = []
     partitions = []
+    slews = {}
     port = None
     unclocked = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -41,6 +44,8 @@ def read_summary(path):
             registers.append(float(words[1]))
         elif words[0] == "partition" and len(words) == 4:
             partitions.append((words[1], words[2], None if words[3] == "none" else float(words[3])))
+        elif words[0] == "slew" and len(words) == 3:
+            slews[words[1]] = float(words[2])
         elif words[:2] == ["port", "clk"] and len(words) == 3:
             port = None if words[2] == "none" else float(words[2])
         elif words[0] == "unclocked" and len(words) == 2:
@@ -49,7 +54,7 @@ def read_summary(path):
             raise ValueError(f"{path}:{number}: unparsed line: {line}")
     if port is None or unclocked is None:
         raise ValueError(f"{path}: no clock port arrival or register count")
-    return {"registers": registers, "partitions": partitions, "port": port, "unclocked": unclocked}
+    return {"registers": registers, "partitions": partitions, "slews": slews, "port": port, "unclocked": unclocked}
 
 
 def spread(values):
@@ -66,12 +71,23 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
     failures = []
 
-    # Measure every level at each corner
+    # Measure the top, then each partition with the slew at its pins
     if not args.summaries:
-        for level in LEVELS:
-            for corner in CORNERS:
+        for corner in CORNERS:
+            top_summary = out_dir / f"brunig_lsu_{corner}.txt"
+            error = measure("brunig_lsu", corner, args.checkpoint, top_summary, out_dir / f"brunig_lsu_{corner}.log")
+            if error:
+                failures.append(error)
+                continue
+            top = read_summary(top_summary)
+            for level in PARTITIONS:
+                slews = [top["slews"][name] for name, master, _ in top["partitions"]
+                         if master == level and name in top["slews"]]
+                if not slews:
+                    failures.append(f"{level} {corner}: no clock slew at its pins in {top_summary}")
+                    continue
                 error = measure(level, corner, args.checkpoint, out_dir / f"{level}_{corner}.txt",
-                                out_dir / f"{level}_{corner}.log")
+                                out_dir / f"{level}_{corner}.log", statistics.fmean(slews))
                 if error:
                     failures.append(error)
         if failures:

@@ -9,13 +9,19 @@ open_checkpoint $checkpoint
 read_libraries [list $corner]
 set ::clock_tree_built 1
 
-# Read a partition as its timing view models it, without a driving cell
-# The top's arrival at a partition's clk pin already holds its root gate,
-# and the SDC's driving cell on clk counted another 18 ps at SS.
+# Drive a partition's clk as the top's root gate does
+# The top's arrival at the pin already holds the gate's delay, so the SDC's
+# driving cell, which counted another 18 ps at SS, is left out. The slew
+# that the top measures at the pin is applied instead, since it moves the
+# first buffer's delay by some 15 ps.
 if {$level ne "brunig_lsu"} {
     set ::timing_model 1
 }
 read_constraints func
+if {$level ne "brunig_lsu"} {
+    set_input_transition $::env(CLOCK_SLEW) [get_ports clk]
+    puts "clock_latency: clk driven with $::env(CLOCK_SLEW) ps of slew"
+}
 if {$checkpoint eq "8_place"} {
     set_parasitics
     estimate_parasitics -placement
@@ -75,8 +81,10 @@ foreach master $partition_masters {
         if {$time eq ""} {
             set time none
         }
+        set slew [get_property [get_pins $name/clk] slew_max_rise]
         puts $handle "partition $name $master $time"
-        puts "clock_latency: $name ($master) clk pin at $time ps"
+        puts $handle "slew $name $slew"
+        puts "clock_latency: $name ($master) clk pin at $time ps, slew $slew ps"
     }
 }
 close $handle
