@@ -311,13 +311,12 @@ passed yet.
      - The root gates hang on a trunk of their own, the earlier branches
        and the top's own tree get delay buffers, and the partitions' flops
        and the top's flops meet within 10 ps at SS.
-     - run r19: cts lines put the partitions' flops at 546.2 to 550.7 ps
-       and the top's regions at 532.8 to 563.0 ps at SS on placement
-       parasitics; make check-clock-balance on the routed hierarchy
-       finds the top's registers and quad 2's flops 67.1 ps apart at SS
-       and 30.4 ps at FF, against 30 ps, because the routed trunk to the
-       quads' gates is slower than the placement estimate
-     - open
+     - run r21: the regions are balanced on the mid arrival that the
+       partitions use (r19 balanced them on the late arrival, 40 ps
+       early) and the trunk is estimated at its routed resistance; make
+       check-clock-balance on the r20 and r21 hierarchy finds the levels'
+       mean arrivals 27.4 ps apart at SS and 24.6 ps at FF, against 30 ps
+     - passed (r21)
    * - I3
      - The abstracts' obstructions were bloated over every occupied layer,
        which closed the quads' footprints to the top's router and covered
@@ -343,12 +342,11 @@ passed yet.
        On those views the top's misses into the partitions fell to 5.3 ps
        at global route. The top's own configuration and wake paths and the
        hold side are not yet budgeted.
-     - sign-off of r19 (slack met in every mode and corner, each
-       partition by its Liberty view); make flat-timing on the r19
-       hierarchy misses setup by 12.6 ps at SS on L1 ready inputs into
-       the port partition, whose flops see the clock 21 ps before the
-       quads'
-     - open: flat timing
+     - sign-off of r21 (slack met in every mode and corner, each
+       partition by its Liberty view); make flat-timing on the r20 and
+       r21 hierarchy meets setup by 2.0 ps at SS (L1 ready into the port
+       partition, -12.6 ps in r19) and hold by 0.3 ps at FF
+     - passed (r21)
    * - I5
      - The partitions' side pins sit on every second M4 track along their
        east and west edges. Detailed routing of the top left 10,393
@@ -371,7 +369,7 @@ passed yet.
        and 177.12 x 44.28 um, under the goals of 8,700 and 8,000 um2), and the
        routed check holds 54% within 2%, failing on r07's quad outline
        (``tests/cases/routed_bad_utilisation.json``).
-     - make check-routed-floorplan on runs r16 and r19
+     - make check-routed-floorplan on runs r20 and r21
      - open: quad 54.9% passes, port 56.2% (its next outline is over the
        goal)
    * - C2
@@ -383,9 +381,9 @@ passed yet.
        grid from 12 nm), so every side pin sat between two of the top's
        tracks. The arrangement now puts every partition's origin on the
        top's M4 grid, and the top's router runs to the end (row I5).
-     - runs r18 and r19: no router violation after 38 and 15 passes;
-       sign-off drc and lvs of r18 and r19
-     - passed (r18, r19)
+     - runs r18, r19 and r21: no router violation after 38, 15 and 9
+       passes; sign-off drc and lvs of r18, r19 and r21
+     - passed (r18, r19, r21)
    * - C3
      - The partitions' flops saw the clock about 800 ps after the port at
        SS, 470 ps of it in the trunk from the west edge, and the top's tree
@@ -398,9 +396,10 @@ passed yet.
        each clock root slice have trees of their own, fed from feed
        buffers beside the branch buffers, and no trunk wire spans more
        than 45 um. "Brunig-LSU plan", Clock tree, derives the insertion.
-     - sign-off clocks of runs r18 and r19 (every port register within
-       its window, clock slew at TT within 60 ps)
-     - passed (r18, r19)
+     - sign-off clocks of runs r18, r19 and r21 (every port register
+       within its window, clock slew at TT within 60 ps); make
+       check-clock-balance on r20 and r21 (27.4 ps at SS between levels)
+     - passed (r21)
    * - C4
      - The setup side of the top's OCV was budgeted into the partitions, the
        hold side was not, and sign-off of r08 missed hold by 30.6 ps at SS on
@@ -410,9 +409,10 @@ passed yet.
        close their top-facing inputs 15 ps early for setup, and for hold
        after their own hold repair where setup allows. A 30 ps hold margin
        in the SDC broke setup by up to 88 ps (runs r10 and r11).
-     - sign-off of r16 (quad hold +5.4 ps, port -0.6 ps at FF) and of
-       the top, r18 +3.0 ps and r19 +2.8 ps
-     - top and quad passed, port open
+     - sign-off of r20 (quad hold +8.0 ps, port +6.4 ps at FF, where the
+       patch stage put delay buffers on the two inputs within 5 ps) and
+       of the top of r21 (+0.3 ps); flat hold +0.3 ps
+     - passed (r20, r21), with thin margins at the top
    * - C5
      - All of the top's logic was placed freely in the west, 90 um from the
        PE pins, and the worst flat path ran from the tag FIFO across the die.
@@ -421,8 +421,8 @@ passed yet.
        regions chosen from their connections ("Brunig-LSU plan",
        Floorplan). A FIFO along the channel missed by 131 ps in its own
        read, so it takes a square beside the channel.
-     - sign-off slack of r18 (+9.3 ps) and r19 (+6.4 ps)
-     - passed (r18, r19)
+     - sign-off slack of r18 (+9.3 ps), r19 (+6.4 ps) and r21 (+21.2 ps)
+     - passed (r18, r19, r21)
    * - C6
      - The top's static drop was 2.64% on VDD and 4.47% on VSS against 2%,
        over the port partition.
@@ -434,16 +434,17 @@ passed yet.
        nearest VSS M7 strap lay 0.78 um from it, so a narrow VSS M7
        strap now sits above that centre. The row below each quad, whose
        VSS rail had via stacks only in the channels, is cut.
-     - sign-off ir of runs r18 (2.42% on VSS) and r19 (1.38% and 1.81%)
-     - passed (r19)
+     - sign-off ir of runs r18 (2.42% on VSS), r19 (1.38% and 1.81%) and
+       r21 (1.38% and 1.82%)
+     - passed (r19, r21)
    * - C7
      - The wider V6 cut pitch for r08's 28,993 V6 spacing markers had not
        been through DRC.
      - medium
      - None beyond the cut pitch. Sign-off's ``drc`` of the routed top runs
        it.
-     - sign-off drc of runs r18 and r19
-     - passed (r18, r19)
+     - sign-off drc of runs r18, r19 and r21
+     - passed (r18, r19, r21)
    * - C8
      - The static crossing entry for the quads' constant
        ``tag_log_data[7:6]`` had not run, and its reason holds only at the
@@ -467,8 +468,9 @@ passed yet.
        it.
      - run r16 sign-off electrical (4 pins at 0.332 ns), run r17 (a 280
        ps slew target in the flow's mode left hold at -8.3 ps and was
-       stopped)
-     - open: 4 pins at 0.332 ns
+       stopped), run r20 (the patch stage buffered the two nets: worst
+       0.318 ns, and hold +6.4 ps)
+     - passed (r20)
    * - C10
      - The quad missed setup by 2.1 ps (``tag_replay_valid[1]`` into a replay
        slot) and by 10.2 ps on the link output ``mem_req_data[84]``.
@@ -477,7 +479,7 @@ passed yet.
        reference register, with an inverter and two buffers to the pin, so
        the flow closes the link outputs 10 ps early. The input path carries
        a hold buffer of 31 ps at the port; it is left to the ECO.
-     - runs r12 and r16: lsu_quad SIGNOFF PASS
+     - runs r12, r16 and r20: lsu_quad SIGNOFF PASS
      - passed
    * - C11
      - The idle-power check stopped on a one-cycle shift of the idle window
@@ -488,9 +490,9 @@ passed yet.
        length or a shift over two cycles
        (``tests/cases/idle_window_length``). The netlist reaches the end of
        configuration one cycle before RTL, which is not yet explained.
-     - make check-idle-power on the r19 hierarchy: 5.2% of full load
-       (3.08 of 59.57 mW)
-     - passed (r19); the one-cycle shift between netlist and RTL is not
+     - make check-idle-power on the r20 and r21 hierarchy: 5.3% of full
+       load (3.19 of 60.10 mW)
+     - passed (r21); the one-cycle shift between netlist and RTL is not
        yet explained
    * - C12
      - The top's one slew miss (``place1971/Y``) and the ports that meet
@@ -501,14 +503,15 @@ passed yet.
        takes no partition pin as a port's buffer (2,075 ports in r14).
        The one net over the slew limit in r18, the tag FIFO's 72-load
        read index, is split by the patch stage after the ECO.
-     - sign-off electrical of runs r18 (ports pass, 20 slew pins) and
-       r19 (ports and slews pass)
-     - passed (r19)
+     - sign-off electrical of runs r18 (ports pass, 20 slew pins), r19
+       and r21 (ports and slews pass)
+     - passed (r19, r21)
    * - C13
      - The top's ``levels`` check needs each partition's own run to say PASS
        on the same GDS and RTL.
      - high
      - The partitions are closed first and the top is rebuilt on their
        views.
-     - sign-off levels of run r19, which reads r16's lsu_port OPEN
-     - open
+     - sign-off levels of run r21, which reads the PASS of both r20
+       partitions
+     - passed (r21)

@@ -11,18 +11,18 @@ brunig_lsu,bench_returns_per_cycle,4
 brunig_lsu,bench_store_accesses_per_cycle,1
 brunig_lsu,bench_window_end_ns,1553
 brunig_lsu,bench_window_start_ns,553
-brunig_lsu,cell_area_um2,1679.67
+brunig_lsu,cell_area_um2,1675.04
 brunig_lsu,core_area_um2,63363
 brunig_lsu,die_area_um2,63993.4
 brunig_lsu,excepted_endpoints,0
 brunig_lsu,exceptions,2
-brunig_lsu,hold_slack_ns,0.002752
+brunig_lsu,hold_slack_ns,0.000295
 brunig_lsu,period_ns,1
-brunig_lsu,power_mw,207.986
-brunig_lsu,setup_slack_ns,0.006351
+brunig_lsu,power_mw,208.476
+brunig_lsu,setup_slack_ns,0.0212
 brunig_lsu,synth_cells,10161
 brunig_lsu,timed_endpoints,19194
-brunig_lsu,wire_length_um,210770
+brunig_lsu,wire_length_um,207999
 lsu_port,bench_bist_cycles,659
 lsu_port,bench_chain_accesses_per_cycle,1
 lsu_port,bench_element_accesses_per_cycle,1
@@ -35,18 +35,18 @@ lsu_port,bench_returns_per_cycle,4
 lsu_port,bench_store_accesses_per_cycle,1
 lsu_port,bench_window_end_ns,1553
 lsu_port,bench_window_start_ns,553
-lsu_port,cell_area_um2,3274.95
+lsu_port,cell_area_um2,3275.29
 lsu_port,core_area_um2,7369.32
 lsu_port,die_area_um2,7842.87
 lsu_port,excepted_endpoints,0
 lsu_port,exceptions,2
-lsu_port,hold_slack_ns,-0.0006
+lsu_port,hold_slack_ns,0.006424
 lsu_port,period_ns,1
-lsu_port,power_mw,62.0003
-lsu_port,setup_slack_ns,-0.000961
+lsu_port,power_mw,62.1308
+lsu_port,setup_slack_ns,0.008875
 lsu_port,synth_cells,18478
 lsu_port,timed_endpoints,26382
-lsu_port,wire_length_um,253427
+lsu_port,wire_length_um,253494
 lsu_quad,bench_bist_cycles,659
 lsu_quad,bench_chain_accesses_per_cycle,1
 lsu_quad,bench_element_accesses_per_cycle,1
@@ -64,10 +64,10 @@ lsu_quad,core_area_um2,8223.12
 lsu_quad,die_area_um2,8622.03
 lsu_quad,excepted_endpoints,0
 lsu_quad,exceptions,2
-lsu_quad,hold_slack_ns,0.005366
+lsu_quad,hold_slack_ns,0.008024
 lsu_quad,period_ns,1
-lsu_quad,power_mw,35.6735
-lsu_quad,setup_slack_ns,0.000368
+lsu_quad,power_mw,35.7518
+lsu_quad,setup_slack_ns,0.009684
 lsu_quad,synth_cells,25226
 lsu_quad,timed_endpoints,21728
 lsu_quad,wire_length_um,201765

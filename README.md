@@ -10,18 +10,18 @@ March C- BIST, scan, and per-partition root clock gates for idle power. It is
 built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
-The design is **not signed off**. `lsu_quad` signs off (SIGNOFF PASS, run
-r16). `lsu_port` ends SIGNOFF OPEN on sub-picosecond timing misses and four
-slew pins after four attempts (run r16, which repeats r12). The top of run
-r19, built on those partitions, meets every check of its `signoff run` but
-`levels`, which stays open while `lsu_port` is open (SIGNOFF OPEN).
-Flat timing of the routed hierarchy misses setup by 12.6 ps, and the
-clock arrivals of the top's registers and the partitions' flops lie
-67.1 ps apart at SS against the plan's 30 ps.
+Every level says SIGNOFF PASS: `lsu_quad` and `lsu_port` in run r20 and
+the top `brunig_lsu`, built on their views, in run r21. Flat timing, clock
+balance, scan shift, four-state reset, BIST, idle power, the Vt mix, the
+register-file slack and the hand-off check pass on that routed hierarchy.
+The design is still **not signed off**, because one project check fails
+(the port partition's routed utilisation is 56.2% against the 52 to 56%
+band) and the release run, `make signoff` from a clean checkout, has not
+yet finished.
 
 ![Routed top](runs/pictures/brunig_lsu_routed.png)
 
-The picture shows the routed top of run r19 (438.9 x 145.8 um, north up):
+The picture shows the routed top of run r21 (438.9 x 145.8 um, north up):
 the four quads in a row along the north edge, the port partition centred
 under them, the tag FIFO beside the port partition's east edge and the
 configuration units in the south-west corner. `runs/pictures/` also holds
@@ -30,45 +30,34 @@ placed levels of run r02.
 
 ## Status
 
-All figures below come from the build of this pass, which started from an
-empty build folder. The partitions were built at commit 97f1e41 (run r16)
-and the top at commit 444075d (run r19), whose partition inputs are those
-of 97f1e41. Sign-off ran on the same databases; `runs/signoff.csv` holds
-the `--record` figures of each level. `runs/runs.rst` lists every run with
-its commit, and `runs/r16_r19_rebuild_and_top.rst` records this pass. The
-hierarchy holds 117,708 cells over all levels and draws 208.0 mW in the
-sustained workload (sign-off of r19).
+The partitions of run r20 are the routed databases of run r16 (commit
+97f1e41) taken again from their ECO stage with the flow of commit 6ffa733.
+The top of run r21 was built from its floorplan at commit 4dc4bce on the
+r20 views. Sign-off ran on the same databases with `--record`, whose
+figures are in `runs/signoff.csv`, and the project's checks ran at commit
+2105705. `runs/runs.rst` lists every run with its commit, and
+`runs/r20_r22_closure.rst` records this pass. The hierarchy holds 117,708
+cells over all levels and draws 208.5 mW in the sustained workload.
 
-- `lsu_quad` meets every check (setup +0.37 ps, hold +5.4 ps, IR drop
-  0.86%, 54.9% routed utilisation).
-- `lsu_port` misses output setup by 0.96 ps on 12 `quad_req_credit`
-  outputs and hold by 0.6 ps at FF on one `quad_req_data` input, and four
-  pins are at 0.332 ns of slew against 0.32 ns. Run r17 closed its quad
-  outputs 10 ps early and repaired to a 280 ps slew target, which left hold
-  at -8.3 ps and was stopped. Its routed utilisation is 56.2% against the
-  band's 56%, and the next outline up is over its die-area goal.
-- The top's clock enters on the south edge at the centre line. Each clock
-  root slice and each region of the top's own registers has a tree of its
-  own, fed from a feed buffer beside a branch buffer, and no trunk wire
-  spans more than 45 um, so every clock pin is within sign-off's slew limit
-  at TT and every port register within its window of the mean arrival.
-- The top's detailed routing ends with no violation (r18 after 38 passes,
-  r19 after 15). Sign-off setup is +6.4 ps and hold +2.8 ps (r19).
-- A patch stage after the top's ECO buffers nets that are over the slew
-  limit once extracted. In r18 it split the tag FIFO's 72-load read index
-  (20 pins at up to 350 ps); r19 had no such net.
-- The top's static drop is 1.38% on VDD and 1.81% on VSS against 2% (r19).
-  r18 read 2.42% on VSS over the port partition, whose current ran along
-  its M6 straps to a VSS M7 strap 0.78 um away. Its next worst point
-  (2.09%) was the row under the quads, whose VSS rail had via stacks only
-  in the channels. A narrow VSS strap over the port partition's centre and
-  a cut row fixed both.
-- Flat timing of the routed hierarchy (both levels with their extracted
-  parasitics) meets hold in every mode and misses setup in func and bist at
-  SS by 12.6 ps, on L1 ready inputs into the port partition's bank queues.
-  The clock tree balances the levels on placement parasitics, and once
-  routed the port partition's flops see the clock 21 ps before the quads'
-  and the top's registers 65 ps before them (`make check-clock-balance`).
+- The ECO's path margins had been given in seconds where OpenROAD takes
+  picoseconds, so they were zero. With them in ps the setup pass runs to
+  its 10 ps margin and swapped cells near a hold miss go back, which closed
+  `lsu_port`'s credit outputs (-0.96 ps in r16, +8.9 ps in r20).
+- A patch stage after every level's ECO splits nets over the slew limit
+  and puts a delay buffer beside each register input within 5 ps of hold.
+  In the port partition it buffered the two input nets behind the four
+  slew pins (0.332 ns in r16, worst 0.318 ns in r20) and the hold path that
+  missed by 0.6 ps (+6.4 ps in r20).
+- The top's clock tree balances its regions on the mid arrival that the
+  partitions' flops and sign-off's mean arrival use, and estimates the
+  trunk at its routed resistance. The levels' mean arrivals lie within
+  27.4 ps at SS and 24.6 ps at FF (67.1 and 30.4 ps in r19), and flat timing
+  meets setup by 2.0 ps (-12.6 ps in r19).
+- The top's detailed routing ends with no violation after 9 passes. Its
+  sign-off setup is +21.2 ps and hold +0.3 ps at FF, on the configuration
+  input `cfg_in_data[4]`.
+- Static drop is 0.86% (quad) and 0.75% (port) against 1%, and 1.38% on
+  VDD and 1.82% on VSS at the top against 2%.
 
 The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
 
@@ -78,43 +67,46 @@ The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
 | One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r16, r19); a stuck bit in one buffer fails that macro alone | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +0.37 ps, port -0.96 ps (output, 12 endpoints) (r16); top +6.4 ps (r19); flat -12.6 ps (r19) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +5.4 ps, port -0.6 ps at FF (r16); top +2.8 ps (r19); flat +2.8 ps (r19) | `signoff run`, `make flat-timing` |
-| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r16) | `signoff run` |
-| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r16) | `make check-routed-floorplan` |
-| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r19) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | quad 2.2% (634 of 28,526 cells), port 0.7% (168 of 23,771), top 0.0% (1 of 14,979), hierarchy 1.8% (r16, r19) | `make check-vt-mix` |
-| Idle standard-cell power | at most 15% of full load | 5.2% (3.08 of 59.57 mW) on the routed, extracted hierarchy (r16, r19) | `make check-idle-power` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.75% (r16); top 1.38% on VDD, 1.81% on VSS (r19) | `signoff run` |
-| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; every chain of the routed hierarchy shifts (r16, r19) | stitch stage; `make check-scan-shift` |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.3 ps in, 333.3 ps out; port 118.6 ps in, 195.6 ps out (r16, routed, extracted) | `make check-macro-slack` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r20, r21); a stuck bit in one buffer fails that macro alone | `make check-bist` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.7 ps, port +8.9 ps (r20); top +21.2 ps (r21); flat +2.0 ps (r20, r21) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +8.0 ps, port +6.4 ps (r20); top +0.3 ps (r21); flat +0.3 ps (r20, r21) | `signoff run`, `make flat-timing` |
+| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r20) | `signoff run` |
+| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r20) | `make check-routed-floorplan` |
+| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r21) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | quad 3.6% (1,032 of 28,526 cells), port 2.0% (472 of 23,775), top 0.3% (51 of 14,909), hierarchy 3.0% (r20, r21) | `make check-vt-mix` |
+| Idle standard-cell power | at most 15% of full load | 5.3% (3.19 of 60.10 mW) on the routed, extracted hierarchy (r20, r21) | `make check-idle-power` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.75% (r20); top 1.38% on VDD, 1.82% on VSS (r21) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r20, r21) | stitch stage; `make check-scan-shift` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.2 ps in, 340.1 ps out; port 144.7 ps in, 198.4 ps out (r20, routed, extracted) | `make check-macro-slack` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
-| Registers of different partitions (plan) | within 30 ps | 67.1 ps at SS, 30.4 ps at FF between the top's registers and quad 2's flops; 21 ps between the port partition and the quads at SS (r19) | `make check-clock-balance` |
-| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r16, r19) | `make check-reset-x` |
+| Registers of different partitions (plan) | within 30 ps | 27.4 ps at SS (top's registers and quad 2), 24.6 ps at FF (port partition and quad 2) (r20, r21) | `make check-clock-balance` |
+| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r20, r21) | `make check-reset-x` |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
-`lsu_port`, and 27 of 30 and 18 of 20 at the top (r16, r19). Coverage: 99.6%
+`lsu_port`, and 27 of 30 and 18 of 20 at the top (r20, r21). Coverage: 99.6%
 of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
 97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
 of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
 local run of `.ci/run` at 3bab86a gave 9 passed, 0 failed, in 1,306 s
 beside the flow's runs.
 
-Open items, each also in `signoff/pending`:
+Open items:
 
-- `lsu_port` (run r16): output setup -0.96 ps, hold -0.6 ps at FF and four
-  pins at 0.332 ns of slew, after attempts r05, r07, r12 and r17. The ECO
-  can swap flavours but not add a buffer, which the hold path and the slew
-  net need.
-- The top's `levels`, open while `lsu_port` is.
-- Routed utilisation of `lsu_port`, 56.2% against 54 +/- 2%.
-- Clock balance between levels (67.1 ps at SS against 30 ps) and flat
-  timing (-12.6 ps at SS). The next step is to balance the trunk and the
-  regions' roots on routed or global-route parasitics.
-- The release run (`make signoff` from a clean checkout and `signoff run
-  --release` on every level) has not been made, because the design is not
-  signed off.
+- Routed utilisation of `lsu_port`, 56.2% against 54 +/- 2% (in
+  `signoff/pending`). The next outline up at the plan's shape is over the
+  die-area goal of 8,000 um2.
+- The release run (`make signoff` from a clean checkout, then `signoff run
+  --release` on every level) has not finished.
+- Thin margins: the top's hold is +0.3 ps at FF on `cfg_in_data[4]`, flat
+  timing's setup +2.0 ps on `l1_req_ready[3]` into the port partition and
+  flat hold +0.3 ps, and the port partition's worst slew 0.318 ns against
+  0.32 ns.
+- The partitions' timing views are written with an ideal edge at `clk`,
+  while the top drives the quads' pins with 55 ps of slew, which adds
+  20.3 ps inside a quad at SS in the clock-balance check (14.7 ps in the
+  port partition at 39 ps). The top's tree does not see that. The clock
+  trunk's first wire, from the clock port's buffer to the centre buffer,
+  is routed around the port partition (234 um) rather than across it.
 - The idle-power check's netlist reaches the end of configuration one cycle
   before RTL does; the check allows that shift, and its cause is not yet
   known.
