@@ -59,7 +59,16 @@ signoff-runs: flow-all handoff
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks
+# Every check runs even after a failure, and the target fails at the end
+# unless every level says SIGNOFF PASS and every check passed.
 signoff: signoff-runs
-	-$(MAKE) check-reports check-scan-shift check-reset-x check-bist flat-timing
-	@for level in $(LEVELS); do echo "$$level: $$(tail -n 1 build/signoff.$$level.log)"; done
+	@$(MAKE) -k check-reports check-scan-shift check-reset-x check-bist flat-timing; echo $$? > build/signoff.checks.status
+	@status=0; \
+	for level in $(LEVELS); do \
+		verdict=$$(tail -n 1 build/signoff.$$level.log); \
+		echo "$$level: $$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ "$$(cat build/signoff.checks.status)" != 0 ]; then echo "signoff: the project's checks failed"; status=1; fi; \
+	exit $$status
 
