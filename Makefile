@@ -62,7 +62,7 @@ signoff-runs: flow-all handoff
 # Every check runs even after a failure, and the target fails at the end
 # unless every level says SIGNOFF PASS and every check passed.
 signoff: signoff-runs
-	@$(MAKE) -k check-reports check-scan-shift check-reset-x check-bist flat-timing; echo $$? > build/signoff.checks.status
+	@$(MAKE) -k check-reports check-scan-shift check-reset-x check-bist check-handoff; echo $$? > build/signoff.checks.status
 	@status=0; \
 	for level in $(LEVELS); do \
 		verdict=$$(tail -n 1 build/signoff.$$level.log); \
