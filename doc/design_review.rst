@@ -314,9 +314,10 @@ passed yet.
      - run r21: the regions are balanced on the mid arrival that the
        partitions use (r19 balanced them on the late arrival, 40 ps
        early) and the trunk is estimated at its routed resistance; make
-       check-clock-balance on the r20 and r21 hierarchy finds the levels'
-       mean arrivals 27.4 ps apart at SS and 24.6 ps at FF, against 30 ps
-     - passed (r21)
+       check-clock-balance finds the levels' mean arrivals 27.4 ps apart
+       at SS and 24.6 ps at FF in r21, and 27.1 and 23.2 ps in the
+       release run r22, against 30 ps
+     - passed (r21, r22)
    * - I3
      - The abstracts' obstructions were bloated over every occupied layer,
        which closed the quads' footprints to the top's router and covered
@@ -342,11 +343,14 @@ passed yet.
        On those views the top's misses into the partitions fell to 5.3 ps
        at global route. The top's own configuration and wake paths and the
        hold side are not yet budgeted.
-     - sign-off of r21 (slack met in every mode and corner, each
-       partition by its Liberty view); make flat-timing on the r20 and
-       r21 hierarchy meets setup by 2.0 ps at SS (L1 ready into the port
-       partition, -12.6 ps in r19) and hold by 0.3 ps at FF
-     - passed (r21)
+     - sign-off of r21 and r22 (slack met in every mode and corner, each
+       partition by its Liberty view); make flat-timing meets setup by
+       2.0 ps at SS on the r21 hierarchy and misses it by 7.3 ps on the
+       release hierarchy r22 (L1 inputs into the port partition), where
+       OCV on the clock paths that a quad's reference flop and the port
+       partition's flops do not share takes about 45 ps against the
+       15 ps margin
+     - open: flat timing (r22)
    * - I5
      - The partitions' side pins sit on every second M4 track along their
        east and west edges. Detailed routing of the top left 10,393
@@ -411,8 +415,9 @@ passed yet.
        in the SDC broke setup by up to 88 ps (runs r10 and r11).
      - sign-off of r20 (quad hold +8.0 ps, port +6.4 ps at FF, where the
        patch stage put delay buffers on the two inputs within 5 ps) and
-       of the top of r21 (+0.3 ps); flat hold +0.3 ps
-     - passed (r20, r21), with thin margins at the top
+       of the top of r21 (+0.3 ps) and r22 (+10.4 ps); flat hold +0.3 ps
+       (r21) and +1.6 ps (r22)
+     - passed (r20 to r22), with thin margins
    * - C5
      - All of the top's logic was placed freely in the west, 90 um from the
        PE pins, and the worst flat path ran from the tag FIFO across the die.
@@ -513,5 +518,5 @@ passed yet.
      - The partitions are closed first and the top is rebuilt on their
        views.
      - sign-off levels of run r21, which reads the PASS of both r20
-       partitions
-     - passed (r21)
+       partitions, and of the release run r22
+     - passed (r21, r22)

@@ -12,10 +12,10 @@ one ``lsu_port`` partition is centred under them, with the top's own logic in
 the corners beside it. What the ports and registers do is specified in
 "Brunig-LSU interface".
 
-Every figure in this note names the run that it comes from: r20 for the
-partitions and r21 for the top built on them, with the earlier tops r08 and
-r14 where r21 has no figure. The outlines, positions, pins and straps of r21
-are the same as r19's. The block is not signed off; the README
+Every figure in this note names the run that it comes from: r22, the
+release run, for every level, with the earlier tops r08 and r14 where r22
+has no figure. The outlines, positions, pins and straps of r22 are the same
+as those of r19 and r21. The block is not signed off; the README
 lists what is open. The LEF and Liberty that ``make handoff`` writes are the
 reference for positions and timing, and the tables below hold the figures
 of the named runs.
@@ -30,22 +30,22 @@ origin is the south-west corner of the outline.
 =============================== ======================== =====
 Item                            Size                     Run
 =============================== ======================== =====
-block outline                   438.912 x 145.800 um     r21
-``lsu_quad`` outline, four      103.680 x 83.160 um      r20
-``lsu_port`` outline            177.120 x 44.280 um      r20
-channel between quads           6.048 um                 r21
-channel above ``lsu_port``      9.720 um                 r21
-strip inside each edge          3.024 to 4.320 um        r21
+block outline                   438.912 x 145.800 um     r22
+``lsu_quad`` outline, four      103.680 x 83.160 um      r22
+``lsu_port`` outline            177.120 x 44.280 um      r22
+channel between quads           6.048 um                 r22
+channel above ``lsu_port``      9.720 um                 r22
+strip inside each edge          3.024 to 4.320 um        r22
 =============================== ======================== =====
 
 =========== ===================== =====
 Instance    Origin (um)           Run
 =========== ===================== =====
-``u_quad0`` (3.024, 58.320)       r21
-``u_quad1`` (112.752, 58.320)     r21
-``u_quad2`` (222.480, 58.320)     r21
-``u_quad3`` (332.208, 58.320)     r21
-``u_port``  (130.896, 4.320)      r21
+``u_quad0`` (3.024, 58.320)       r22
+``u_quad1`` (112.752, 58.320)     r22
+``u_quad2`` (222.480, 58.320)     r22
+``u_quad3`` (332.208, 58.320)     r22
+``u_port``  (130.896, 4.320)      r22
 =========== ===================== =====
 
 The top routes signals on M2 to M7 and carries power on M8 and M9. The LEF
@@ -120,7 +120,7 @@ The pin counts in run r08 are 2,176 on the north edge, 844 on the south edge
 and 80 on the west edge, 3,100 in all.
 
 The clock port sits on the south edge on the die's vertical centre line, at
-x = 219.468 um on M5 (run r21), between the pins of banks 1 and 2. From there
+x = 219.468 um on M5 (run r22), between the pins of banks 1 and 2. From there
 the clock trunk reaches every partition's root gate within about 170 um. In
 runs r08 and r09 ``clk`` sat in the west row, and the trunk took some 470 ps
 at SS to the far quad (run r09).
@@ -136,8 +136,8 @@ analysis feeds each strap over its whole length as an ideal source.
 ======== ======= ===================================== ======================= =====
 Pin      Straps  Strap centres (x, um)                 Extent (y, um)          Run
 ======== ======= ===================================== ======================= =====
-``VDD``  43      15.54, 25.54, ... 435.54 (10 um step) 0.531 to 145.269        r21
-``VSS``  43      10.54, 20.54, ... 430.54 (10 um step) 0.531 to 145.269        r21
+``VDD``  43      15.54, 25.54, ... 435.54 (10 um step) 0.531 to 145.269        r22
+``VSS``  43      10.54, 20.54, ... 430.54 (10 um step) 0.531 to 145.269        r22
 ======== ======= ===================================== ======================= =====
 
 The power below comes from the sign-off power analysis of the testbench's
@@ -148,12 +148,12 @@ run. The current is the same on ``VDD`` and ``VSS``.
 ====================================== ========= ========== =====
 Part                                   Power     Current    Run
 ====================================== ========= ========== =====
-``lsu_quad``, each of four             35.8 mW   51.1 mA    r20
-``lsu_port``                           62.1 mW   88.8 mA    r20
-top's own cells                        3.4 mW    4.8 mA     r21
-block                                  208.5 mW  297.8 mA   r20, r21
-mean per ``VDD`` strap (43)                      6.9 mA     r21
-mean per ``VSS`` strap (43)                      6.9 mA     r21
+``lsu_quad``, each of four             35.8 mW   51.1 mA    r22
+``lsu_port``                           62.1 mW   88.8 mA    r22
+top's own cells                        3.3 mW    4.7 mA     r22
+block                                  208.4 mW  297.8 mA   r22
+mean per ``VDD`` strap (43)                      6.9 mA     r22
+mean per ``VSS`` strap (43)                      6.9 mA     r22
 ====================================== ========= ========== =====
 
 The port partition draws most of its power in its staging macros, so the
@@ -168,9 +168,9 @@ drop in your grid up to those pins adds to it.
 ============== ====== =============================== =====
 Level          Share  Measured                        Run
 ============== ====== =============================== =====
-``lsu_quad``   1%     0.86%                           r20
-``lsu_port``   1%     0.75%                           r20
-top grid       2%     1.38% on VDD, 1.82% on VSS      r21
+``lsu_quad``   1%     0.86%                           r22
+``lsu_port``   1%     0.75%                           r22
+top grid       2%     1.38% on VDD, 1.82% on VSS      r22
 ============== ====== =============================== =====
 
 The top's drop is worst over the port partition, whose current the analysis
@@ -195,15 +195,15 @@ arrival at the top's own registers, which is the last column.
 Corner   Every register, min to max  Mean       Partitions'      Top's own registers, Run
                                                 means apart      mean
 ======== =========================== ========== ================ ==================== =====
-SS       641.7 to 696.4 ps           674.1 ps   21.3 ps          654.6 ps             r21
-FF       370.0 to 412.2 ps           395.1 ps   24.6 ps          387.2 ps             r21
+SS       623.5 to 671.7 ps           649.9 ps   18.1 ps          630.9 ps             r22
+FF       353.5 to 394.8 ps           376.3 ps   23.2 ps          367.4 ps             r22
 ======== =========================== ========== ================ ==================== =====
 
 ``make check-clock-balance`` measures SS and FF only, and reads each
 partition with the slew that the top delivers at its ``clk`` pin. The mean
-is weighted by register count. The levels' means lie within 27.4 ps at SS
-(the top's registers and quad 2) and 24.6 ps at FF (the port partition and
-quad 2), inside the 30 ps that the plan allows. Run r08, whose clock
+is weighted by register count. The levels' means lie within 27.1 ps at SS
+(the top's registers and quad 1) and 23.2 ps at FF (the port partition and
+quad 1), inside the 30 ps that the plan allows. Run r08, whose clock
 entered on the west edge, read 642.8 to 810.7 ps at SS.
 
 Your clock must deliver the following at ``clk``:
@@ -279,10 +279,13 @@ With these budgets the PE array has 400 ps after the reference edge to drive
 capture ``pe_out_*``. The same holds for the L1 banks with 450 ps and for the
 tile router with 550 ps. A min delay of 0 means that your data must not
 change before the reference edge, and that your registers must need no hold
-time after it. In run r21 the ring meets every budget in every mode and
-corner. Its outputs keep 84.2 ps of setup slack at SS and 71.5 ps of hold
-slack at FF, and its inputs' thinnest margin is hold at FF, 0.3 ps on
-``cfg_in_data[4]``.
+time after it. In run r22 the ring meets every budget in every mode and
+corner in its own sign-off. Its outputs keep 63.1 ps of setup slack at SS
+and 72.4 ps of hold slack at FF, and its inputs' thinnest margin is hold at
+FF, 10.4 ps on ``rst_n``. Flat timing of the same hierarchy, with both
+levels' netlists, misses setup by 7.3 ps at SS on ``l1_rsp_valid[1]`` into
+the port partition, so the L1 banks should deliver their inputs some 10 ps
+inside the 450 ps budget until that is closed.
 
 Reset
 -----
@@ -386,9 +389,9 @@ later. The buffer contents are undefined after the test.
 ====================== ================ =====================================
 Figure                 Value            Run
 ====================== ================ =====================================
-header to reply        659 cycles       r21, in RTL and on the routed netlists
+header to reply        659 cycles       r22, in RTL and on the routed netlists
 limit                  5,000 cycles     specification
-reply with no failure  ``0x00000001``   r21
+reply with no failure  ``0x00000001``   r22
 ====================== ================ =====================================
 
 ======= ======================================================================

@@ -4,7 +4,8 @@ r20 to r22: both partitions closed, and the top on their views
 r20 is both partitions from their ECO on, on the routed databases of r16,
 with the flow of commit 6ffa733 (quad at 6 threads, port partition at 8).
 r21 is the top on the r20 views at commit 4dc4bce (8 threads). r22 is
-``make signoff`` from a clean checkout of commit ba7bf2a at 6 threads.
+``make signoff`` from a clean checkout of commit ba7bf2a at 6 threads, the
+release run.
 
 The ECO's margins
 -----------------
@@ -169,9 +170,120 @@ Flat timing (``make flat-timing``, reports in ``build/checks/flat``):
 The clock-balance and flat-timing rows left ``signoff/pending``. The port
 partition's routed utilisation stays there.
 
-Not checked
------------
-
 The clock-balance figures above use the check of commit 2105705. With the
 check of 4dc4bce (an ideal edge at each partition's ``clk``) the same
 hierarchy read 15.8 ps at SS and 22.9 ps at FF.
+
+r22, the release run
+--------------------
+
+r22 is ``make signoff THREADS=6 -j2`` from a clean clone of commit
+ba7bf2a into an empty build folder, followed by ``signoff run --release``
+on every level. The flow and the sign-off runs were the only inputs; no
+stage was taken from r20 or r21. The partitions ran side by side, and the
+top started once both views were written.
+
+::
+
+   lsu_port   eco: 2346 cells swapped (SL 472 L 1874), 72 returned for hold, 0 kept for setup; setup 10.0 ps, total 0.0 ps; hold -0.5 ps
+   lsu_quad   eco: 3034 cells swapped (SL 1056 L 1978), 47 returned for hold, 0 kept for setup; setup 2.3 ps, total 0.0 ps; hold 8.1 ps
+   top        cts: top flops at 551.7 ps, partition flops from 550.2 to 562.7 ps
+   top        groute: setup -47.4 ps, total -1400.3 ps; hold 13.7 ps
+   top        droute: 0 violations after detailed routing
+   top        eco: 150 cells swapped (L 97 SL 53), 0 returned for hold, 0 kept for setup; setup 11.6 ps, total 0.0 ps; hold 4.4 ps
+   top        patch: net3853, 50 loads in 4 groups
+   top        patch: 4 delay buffers for hold
+   top        patch: 0 violations after detailed routing
+
+The port partition repeats r20 exactly. The quad's detailed routing, at
+the same 6 threads as r16, came out slightly different, and its ECO
+swapped 52 cells more. The top at 6 threads was placed differently from
+r21 at 8: global route read -47.4 ps against -18.4 ps, the router took 16
+passes, and the patch stage split one 50-load net and put delay buffers on
+three configuration data inputs and one PE input. That last buffer sits at
+the quad's origin rather than at its pin, because the patch stage takes an
+instance's location for its register, which for a partition pin is the
+partition's corner. Sign-off found no fault with it.
+
+================================ ================= ================= =================
+Sign-off                         ``lsu_quad``      ``lsu_port``      ``brunig_lsu``
+================================ ================= ================= =================
+verdict of ``make signoff``      PASS              PASS              PASS
+verdict of ``--release``         PASS              PASS              PASS
+setup at SS                      +9.3 ps           +8.9 ps           +11.8 ps
+hold at FF                       +7.7 ps           +6.4 ps           +10.4 ps
+static drop                      0.86%             0.75%             1.38%, 1.82%
+power (TT, workload)             35.75 mW          62.13 mW          208.43 mW
+time of the ``make`` run         522 s             511 s             1,801 s
+time of the ``--release`` run    933 s             857 s             1,817 s
+================================ ================= ================= =================
+
+The ``--release`` runs of the partitions ran beside the top's flow and the
+top's beside the ``make`` run's own sign-off of the top, so their times are
+longer. The whole ``make signoff`` took 3 hours 34 minutes (12,824 s, 19:29 to
+23:04), the flow to the top's GDS 2 hours 20 minutes of it, beside r21's
+sign-off and checks and a CI run. It ended with status 0 although two
+checks failed, because its recipe ignored the checks' status.
+
+Checks of the release hierarchy, as ``make signoff`` ran them at ba7bf2a:
+
+================================ =========================================================
+Check                            Result
+================================ =========================================================
+``make check-routed-floorplan``  FAIL, ``lsu_port`` at 56.2% (quad 54.9%)
+``make check-vt-mix``            PASS, 3.1% SLVT over the hierarchy
+``make check-macro-slack``       PASS, 118.9 ps (quad) and 144.7 ps (port) into the register files
+``make check-clock-balance``     PASS, 12.7 ps at SS and 21.5 ps at FF
+``make flat-timing``             FAIL, setup -7.3 ps at SS, hold +1.6 ps at FF
+``make check-idle-power``        PASS, 5.2% of full load (3.15 of 60.04 mW)
+``make check-scan-shift``        PASS, 44 chains
+``make check-reset-x``           PASS
+``make check-bist``              PASS, 659 cycles in RTL, synthesized and routed netlists
+================================ =========================================================
+
+``make signoff`` at ba7bf2a did not run ``make check-handoff``. Run
+afterwards on the same build, it passed (every view of the three levels is
+there and reads), and ``make signoff`` runs it since commit 4e027fc.
+
+The clock-balance check at ba7bf2a drives each partition's ``clk`` with an
+ideal edge. The check of 2105705, run afterwards on the same build, reads
+27.1 ps at SS (the top's registers and quad 1) and 23.2 ps at FF, and
+passes.
+
+Flat timing:
+
+::
+
+     mode   corner  setup WNS   setup TNS   hold WNS    hold TNS
+     func   ss           -7.3        -9.2       21.4         0.0
+     func   ff          175.3         0.0        1.6         0.0
+     bist   ss           -7.3        -9.2       21.4         0.0
+     bist   ff          175.3         0.0        1.6         0.0
+     shift  ss         9011.8         0.0       28.6         0.0
+     shift  ff         9185.3         0.0       10.4         0.0
+
+   Startpoint: l1_rsp_valid[1] (input port clocked by clk)
+   Endpoint: u_port/g_bank[1].u_staging.response_data[8]_reg
+                                 -7.3   slack (VIOLATED)
+   Startpoint: l1_req_ready[3] (input port clocked by clk)
+   Endpoint: u_port/u_request_crossbar.g_bank[3].u_queue.credit_n[1]_reg
+                                 -1.9   slack (VIOLATED)
+
+Both misses are L1 inputs into the port partition, whose own analysis
+closes them 15 ps early. Flat timing counts the input delay from the
+register that sign-off's helper picks at the mean clock arrival of the
+whole hierarchy, which in r22 is a flop of quad 3 (``upper[26]`` of its
+first pick). Its clock path and the port partition's share only the trunk
+up to the centre buffer (202 ps late, 179 ps early), so 5% OCV falls on
+some 490 ps of the launching side and 420 ps of the capturing side, about
+45 ps in all. The plan's margin of 15 ps assumed some 150 ps on each side.
+r21's flat timing met the same paths by 2.0 and 3.8 ps, so the margin
+decides by a few ps from one top placement to the next. The release is
+therefore not signed off on flat timing, as ``signoff/pending`` records.
+
+Not checked
+-----------
+
+r22's sign-off runs did not use ``--record``, so ``runs/signoff.csv`` holds
+the figures of r20 and r21. No ``v1.0`` tag could be pushed, since the
+repository has no remote here; the tag stands in the local repository.

@@ -10,53 +10,55 @@ March C- BIST, scan, and per-partition root clock gates for idle power. It is
 built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
-Every level says SIGNOFF PASS: `lsu_quad` and `lsu_port` in run r20 and
-the top `brunig_lsu`, built on their views, in run r21. Flat timing, clock
-balance, scan shift, four-state reset, BIST, idle power, the Vt mix, the
-register-file slack and the hand-off check pass on that routed hierarchy.
-The design is still **not signed off**, because one project check fails
-(the port partition's routed utilisation is 56.2% against the 52 to 56%
-band) and the release run, `make signoff` from a clean checkout, has not
-yet finished.
+Release 1.0 is built from commit ba7bf2a: `make signoff` from a clean
+checkout (run r22) gave SIGNOFF PASS for `lsu_quad`, `lsu_port` and the top
+`brunig_lsu`, and `signoff run --release` passed on every level. The design
+is **not signed off**, because two of the project's own checks fail on that
+hierarchy: flat timing misses setup by 7.3 ps at SS on an L1 input of the
+port partition, and the port partition's routed utilisation is 56.2%
+against the 52 to 56% band. Both stand in `signoff/pending`.
 
 ![Routed top](runs/pictures/brunig_lsu_routed.png)
 
-The picture shows the routed top of run r21 (438.9 x 145.8 um, north up):
-the four quads in a row along the north edge, the port partition centred
-under them, the tag FIFO beside the port partition's east edge and the
-configuration units in the south-west corner. `runs/pictures/` also holds
-the top of run r14 at global route, the routed quad of run r05 and the
-placed levels of run r02.
+The picture shows the routed top of the release run r22 (438.9 x 145.8 um,
+north up): the four quads in a row along the north edge, the port partition
+centred under them, the tag FIFO beside the port partition's east edge and
+the configuration units in the south-west corner. `runs/pictures/` also
+holds the top of run r14 at global route, the routed quad of run r05 and
+the placed levels of run r02.
 
 ## Status
 
-The partitions of run r20 are the routed databases of run r16 (commit
-97f1e41) taken again from their ECO stage with the flow of commit 6ffa733.
-The top of run r21 was built from its floorplan at commit 4dc4bce on the
-r20 views. Sign-off ran on the same databases with `--record`, whose
-figures are in `runs/signoff.csv`, and the project's checks ran at commit
-2105705. `runs/runs.rst` lists every run with its commit, and
-`runs/r20_r22_closure.rst` records this pass. The hierarchy holds 117,708
-cells over all levels and draws 208.5 mW in the sustained workload.
+Run r22 is `make signoff THREADS=6 -j2` from a clean clone of ba7bf2a into
+an empty build folder, then `signoff run --release` on every level. The
+run before it, r21 (commit 4dc4bce, the top on the partitions of r20,
+commit 6ffa733), built the same flow incrementally and passed every project
+check but the routed utilisation, flat timing included (+2.0 ps).
+`runs/r20_r22_closure.rst` records both, `runs/runs.rst` lists every run
+with its commit, and `runs/signoff.csv` holds the `--record` figures of r20
+and r21. The hierarchy holds 117,708 cells over all levels and draws
+208.4 mW in the sustained workload (r22).
 
 - The ECO's path margins had been given in seconds where OpenROAD takes
   picoseconds, so they were zero. With them in ps the setup pass runs to
   its 10 ps margin and swapped cells near a hold miss go back, which closed
-  `lsu_port`'s credit outputs (-0.96 ps in r16, +8.9 ps in r20).
+  `lsu_port`'s credit outputs (-0.96 ps in r16, +8.9 ps in r20 and r22).
 - A patch stage after every level's ECO splits nets over the slew limit
   and puts a delay buffer beside each register input within 5 ps of hold.
   In the port partition it buffered the two input nets behind the four
-  slew pins (0.332 ns in r16, worst 0.318 ns in r20) and the hold path that
-  missed by 0.6 ps (+6.4 ps in r20).
+  slew pins (0.332 ns in r16, worst 0.318 ns since) and the hold path that
+  missed by 0.6 ps (+6.4 ps since).
 - The top's clock tree balances its regions on the mid arrival that the
   partitions' flops and sign-off's mean arrival use, and estimates the
   trunk at its routed resistance. The levels' mean arrivals lie within
-  27.4 ps at SS and 24.6 ps at FF (67.1 and 30.4 ps in r19), and flat timing
-  meets setup by 2.0 ps (-12.6 ps in r19).
-- The top's detailed routing ends with no violation after 9 passes. Its
-  sign-off setup is +21.2 ps and hold +0.3 ps at FF, on the configuration
-  input `cfg_in_data[4]`.
-- Static drop is 0.86% (quad) and 0.75% (port) against 1%, and 1.38% on
+  27.1 ps at SS and 23.2 ps at FF in r22 (67.1 and 30.4 ps in r19).
+- Flat timing stays within a few ps of zero on the L1 inputs into the port
+  partition (-12.6 ps in r19, +2.0 ps in r21, -7.3 ps in r22). Its input
+  delay counts from a quad's flop, whose clock path shares only the trunk
+  to the centre with the port partition's, so OCV takes about 45 ps where
+  the port partition closes those inputs 15 ps early.
+- The top's detailed routing ends with no violation (16 passes in r22).
+  Static drop is 0.86% (quad) and 0.75% (port) against 1%, and 1.38% on
   VDD and 1.82% on VSS at the top against 2%.
 
 The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
@@ -67,46 +69,69 @@ The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
 | One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r20, r21); a stuck bit in one buffer fails that macro alone | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.7 ps, port +8.9 ps (r20); top +21.2 ps (r21); flat +2.0 ps (r20, r21) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +8.0 ps, port +6.4 ps (r20); top +0.3 ps (r21); flat +0.3 ps (r20, r21) | `signoff run`, `make flat-timing` |
-| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r20) | `signoff run` |
-| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r20) | `make check-routed-floorplan` |
-| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r21) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | quad 3.6% (1,032 of 28,526 cells), port 2.0% (472 of 23,775), top 0.3% (51 of 14,909), hierarchy 3.0% (r20, r21) | `make check-vt-mix` |
-| Idle standard-cell power | at most 15% of full load | 5.3% (3.19 of 60.10 mW) on the routed, extracted hierarchy (r20, r21) | `make check-idle-power` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.75% (r20); top 1.38% on VDD, 1.82% on VSS (r21) | `signoff run` |
-| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r20, r21) | stitch stage; `make check-scan-shift` |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.2 ps in, 340.1 ps out; port 144.7 ps in, 198.4 ps out (r20, routed, extracted) | `make check-macro-slack` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r22); a stuck bit in one buffer fails that macro alone | `make check-bist` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.3 ps, port +8.9 ps, top +11.8 ps; flat -7.3 ps (r22) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +7.7 ps, port +6.4 ps, top +10.4 ps; flat +1.6 ps (r22) | `signoff run`, `make flat-timing` |
+| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r22) | `signoff run` |
+| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r22) | `make check-routed-floorplan` |
+| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r22) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | quad 3.7% (1,056 of 28,528 cells), port 2.0% (472 of 23,775), top 0.4% (53 of 14,851), hierarchy 3.1% (r22) | `make check-vt-mix` |
+| Idle standard-cell power | at most 15% of full load | 5.2% (3.15 of 60.04 mW) on the routed, extracted hierarchy (r22) | `make check-idle-power` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.75%, top 1.38% on VDD and 1.82% on VSS (r22) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r22) | stitch stage; `make check-scan-shift` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 118.9 ps in, 340.7 ps out; port 144.7 ps in, 198.4 ps out (r22, routed, extracted) | `make check-macro-slack` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
-| Registers of different partitions (plan) | within 30 ps | 27.4 ps at SS (top's registers and quad 2), 24.6 ps at FF (port partition and quad 2) (r20, r21) | `make check-clock-balance` |
-| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r20, r21) | `make check-reset-x` |
+| Registers of different partitions (plan) | within 30 ps | 27.1 ps at SS (top's registers and quad 1), 23.2 ps at FF (r22, check of 2105705) | `make check-clock-balance` |
+| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r22) | `make check-reset-x` |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
-`lsu_port`, and 27 of 30 and 18 of 20 at the top (r20, r21). Coverage: 99.6%
+`lsu_port`, and 27 of 30 and 18 of 20 at the top (r22). Coverage: 99.6%
 of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
 97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
 of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
-local run of `.ci/run` at 3bab86a gave 9 passed, 0 failed, in 1,306 s
-beside the flow's runs.
+local run of `.ci/run` on a clean clone of 555b8ca, with an empty HOME,
+gave 9 passed, 0 failed, in 899 s beside the flow's runs.
+
+## Release 1.0
+
+| Item | Result |
+| --- | --- |
+| Commit | ba7bf2a (tag `v1.0` in this repository; it has no remote to push it to) |
+| `make signoff THREADS=6 -j2`, clean checkout | 3 h 34 min (19:29 to 23:04, beside other runs); SIGNOFF PASS at every level; the project's checks as in the table above, two of them failing |
+| `signoff run --release` | PASS for `lsu_quad` (933 s), `lsu_port` (857 s) and `brunig_lsu` (1,817 s) |
+| Hand-off views | `make handoff` built 41 views of the three levels within `make signoff`; `make check-handoff`, run on the same build afterwards, passes (every view is there and reads) |
+
+At ba7bf2a, `make signoff` ended with status 0 although two checks
+failed, and it left out the hand-off check. Since commits ee9e963 and
+4e027fc it runs that check too and fails unless every level says SIGNOFF
+PASS and every check passed. The release's `make signoff` ran the clock-balance check of ba7bf2a, which
+drives each partition's `clk` with an ideal edge (12.7 ps at SS). The
+figure in the table is the check of 2105705, which applies the slew that
+the top delivers at each partition's pin, run afterwards on the same build.
 
 Open items:
 
+- Flat timing of the release hierarchy misses setup by 7.3 ps at SS on
+  `l1_rsp_valid[1]` into the port partition (in `signoff/pending`). The
+  next step is to budget the L1 inputs for the unshared clock path to a
+  reference register in another partition, or to give the top's flat
+  reference a register on the trunk's common part.
 - Routed utilisation of `lsu_port`, 56.2% against 54 +/- 2% (in
   `signoff/pending`). The next outline up at the plan's shape is over the
   die-area goal of 8,000 um2.
-- The release run (`make signoff` from a clean checkout, then `signoff run
-  --release` on every level) has not finished.
-- Thin margins: the top's hold is +0.3 ps at FF on `cfg_in_data[4]`, flat
-  timing's setup +2.0 ps on `l1_req_ready[3]` into the port partition and
-  flat hold +0.3 ps, and the port partition's worst slew 0.318 ns against
-  0.32 ns.
+- Thin margins: flat hold +1.6 ps at FF, the partitions' hold +6.4 ps and
+  +7.7 ps, and the port partition's worst slew 0.318 ns against 0.32 ns.
+  In r21 the top's hold was +0.3 ps on `cfg_in_data[4]`, which r22's patch
+  stage buffered.
 - The partitions' timing views are written with an ideal edge at `clk`,
   while the top drives the quads' pins with 55 ps of slew, which adds
   20.3 ps inside a quad at SS in the clock-balance check (14.7 ps in the
   port partition at 39 ps). The top's tree does not see that. The clock
   trunk's first wire, from the clock port's buffer to the centre buffer,
   is routed around the port partition (234 um) rather than across it.
+- The patch stage places a delay buffer for a partition's input pin at the
+  partition's corner rather than at the pin (one PE input of quad 1 in
+  r22), since it takes the location of the pin's instance.
 - The idle-power check's netlist reaches the end of configuration one cycle
   before RTL does; the check allows that shift, and its cause is not yet
   known.
