@@ -271,7 +271,7 @@ Flat timing:
 
 Both misses are L1 inputs into the port partition, whose own analysis
 closes them 15 ps early. Flat timing counts the input delay from the
-register that sign-off's helper picks at the mean clock arrival of the
+register that sign-off's ``at_mean_arrival`` picks at the mean clock arrival of the
 whole hierarchy, which in r22 is a flop of quad 3 (``upper[26]`` of its
 first pick). Its clock path and the port partition's share only the trunk
 up to the centre buffer (202 ps late, 179 ps early), so 5% OCV falls on
