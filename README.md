@@ -89,8 +89,8 @@ Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
 of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
 97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
 of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
-local run of `.ci/run` on a clean clone of 555b8ca, with an empty HOME,
-gave 9 passed, 0 failed, in 899 s beside the flow's runs.
+local run of `.ci/run` on a clean clone of 8ec5665, with an empty HOME,
+gave 9 passed, 0 failed, in 931 s; later commits change documents only.
 
 ## Release 1.0
 
