@@ -796,6 +796,17 @@ setup (in its flow SDC) and for hold (applied after the flow's own hold
 repair, and only where setup allows). The top's own inputs get their
 margins in the top's own repair.
 
+Flat timing of the release run r22 shows that this derivation is short.
+The reference register that sign-off picks at the hierarchy's mean arrival
+is a quad's flop, and its clock path shares only the trunk up to the
+centre buffer with the port partition's flops. Each partition's own tree
+is then unshared as well, and the trunk's first wire is longer than
+planned, so 5% OCV falls on some 490 ps of the launching side and 420 ps
+of the capturing side, about 45 ps in all. The port partition's L1 inputs
+met by 2.0 ps in r21 and missed by 7.3 ps in r22. A margin derived from
+those figures, about 45 ps less the block's own 5% on its tree, is the
+open step.
+
 Link outputs
 ~~~~~~~~~~~~
 
