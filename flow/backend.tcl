@@ -20,6 +20,41 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 set hold_margin_ps 15
 set hold_max_buffer_percent 50
 
+# Hold repair with the level's delay cells
+# A level's settings may free delay cells for hold repair. They go in first
+# and only where setup slack pays for them with a margin, since at SS they
+# are about three times as slow as at FF, where a buffer is twice: in the
+# port partition one HB4xp67 at an L1 input took 108 ps at SS and broke
+# setup by 99 ps when a repair that allows setup violations placed it. The
+# repair as the stage asks for it, with buffers only, then mends the rest.
+if {![info exists hold_repair_cells]} {
+    set hold_repair_cells {}
+}
+set hold_repair_setup_margin_ps 20
+proc repair_hold {args} {
+    global hold_repair_cells hold_repair_setup_margin_ps
+    set cells {}
+    foreach name $hold_repair_cells {
+        set found [get_lib_cells -quiet */$name]
+        if {![llength $found]} {
+            error "flow: no hold repair cell $name"
+        }
+        lappend cells {*}$found
+    }
+    if {[llength $cells]} {
+        set delay_args [lsearch -all -inline -not -exact $args -allow_setup_violations]
+        unset_dont_use $cells
+        set failed [catch {repair_timing -hold -setup_margin $hold_repair_setup_margin_ps {*}$delay_args} message options]
+        set_dont_use $cells
+        if {$failed} {
+            return -options $options $message
+        }
+        puts [format "flow: delay cells for hold, setup %.1f ps, hold %.1f ps" \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+    }
+    repair_timing -hold {*}$args
+}
+
 # Scan enable tree
 set scan_tree_leaf_loads 16
 set scan_tree_leaf_buffer BUFx4_ASAP7_75t_R
@@ -53,7 +88,7 @@ proc repair_hold_budget {} {
         return
     }
     set_input_delay {*}$outside -min [expr {-$hold_budget_ps}] $hold_budget_inputs
-    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
+    repair_hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
     puts [format "flow: hold budget of %d ps on %d inputs, hold %.1f ps" $hold_budget_ps \
         [llength $hold_budget_inputs] [sta::worst_slack -min]]
 }

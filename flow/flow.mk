@@ -33,8 +33,8 @@ flow_inputs_place = flow/$(1)/settings.tcl\#Placement $(wildcard flow/$(1)/regio
 flow_inputs_stitch = flow/backend.tcl
 flow_inputs_cts = flow/backend.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1)/*.sdc) \
 	$(if $(filter brunig_lsu,$(1)),flow/$(1)/settings.tcl\#Clock\ tree)
-flow_inputs_repair = flow/backend.tcl $(wildcard constraints/$(1)/*.sdc)
-flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Routing
+flow_inputs_repair = flow/backend.tcl flow/$(1)/settings.tcl\#Hold\ repair $(wildcard constraints/$(1)/*.sdc)
+flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Hold\ repair flow/$(1)/settings.tcl\#Routing
 flow_inputs_droute = flow/$(1)/settings.tcl\#Routing
 flow_inputs_eco = flow/stages/eco_apply.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_patch = flow/stages/patch_apply.tcl $(wildcard constraints/$(1)/*.sdc) flow/$(1)/settings.tcl\#Patch flow/$(1)/settings.tcl\#Routing

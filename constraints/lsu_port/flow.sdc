@@ -17,16 +17,19 @@ if {![info exists timing_model] || !$timing_model} {
 # Inputs from the top's ports
 # At the top these paths see 5% OCV on the whole clock path of their
 # reference register and of their capturing flop, less the trunk that the
-# two share. With the clock entering at the die's centre line, that is
-# some 10 ps more than this level's own analysis sees, and flat timing
-# finds 4 to 6 ps more than block timing. The flow's repair and ECO
-# therefore close these inputs 15 ps early for setup. The hold side goes in
-# after the flow's own hold repair, and only where setup allows, since hold
-# buffers at an input port delay every path from it. An 80 ps setup margin
-# with a 30 ps hold margin in this file broke setup by 88 ps at global
-# route (run r10).
+# two share. The reference register is a quad's flop at the hierarchy's
+# mean arrival, which shares only the trunk to the centre buffer with this
+# partition's flops, so some 490 and 420 ps of clock are not shared. In
+# run r22 flat timing read the two worst L1 input paths 36 ps worse than
+# this level's func mode does (l1_rsp_valid[1]: +28.5 ps here, -7.3 ps
+# flat; l1_req_ready[3]: +34.5 ps here, -1.9 ps flat), against the 15 ps
+# that the flow's repair and ECO then closed these inputs early. They now
+# close them 45 ps early for setup. The hold side goes in after the flow's
+# own hold repair, and only where setup allows, since hold buffers at an
+# input port delay every path from it. An 80 ps setup margin with a 30 ps
+# hold margin in this file broke setup by 88 ps at global route (run r10).
 if {![info exists timing_model] || !$timing_model} {
-    set_input_delay {*}$outside -max 515 [get_ports {l1_req_ready* l1_rsp_*}]
+    set_input_delay {*}$outside -max 545 [get_ports {l1_req_ready* l1_rsp_*}]
     set hold_budget_inputs [get_ports {l1_req_ready* l1_rsp_* scan_in* ring_in_* rst_n wake}]
     set hold_budget_ps 15
 }

@@ -70,6 +70,10 @@ set route_allow_congestion 0
 # pins now lie on the top's tracks, and the router runs to the end.
 set droute_end_iterations 64
 
+# Hold repair
+# Hold repair uses buffers only.
+set hold_repair_cells {}
+
 # Patch
 # A net over the slew limit after routing gets a buffer for each group of
 # at most this many of its loads. A register input within the hold margin

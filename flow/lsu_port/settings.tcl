@@ -56,6 +56,17 @@ set place_density 0.60
 set pinned_outputs {quad_req_credit* quad_rsp_* ring_out_* idle asleep}
 set routing_layers {M2 M6}
 
+# Hold repair
+# Hold repair may use the kit's delay cells, which the platform bars with
+# its other weak cells everywhere else. In runs r16 and r20 the repair put
+# 2,200 BUFx2 on hold paths, 160 um2 of the partition's 4,144 um2, and the
+# block routed at 56.2% against 54 +/- 2%. HB4xp67 gives about 2.3 times
+# the delay of a BUFx2 at FF for 1.4 times its area. At global route of
+# run r23, 1,116 HB4xp67 and 5 buffers held what 2,200 buffers had (114 um2
+# in place of 160), the block stood at 55.4% against 56.2%, and setup at
+# -4.1 ps against -31.7 ps in run r22.
+set hold_repair_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Patch
 # A net over the slew limit after routing gets a buffer for each group of
 # at most this many of its loads. A register input within the hold margin

@@ -52,6 +52,10 @@ set place_density 0.60
 set pinned_outputs {mem_req_* tag_log_* tag_replay_credit* ring_out_* idle asleep}
 set routing_layers {M2 M6}
 
+# Hold repair
+# Hold repair uses buffers only; the quad routes within its band with them.
+set hold_repair_cells {}
+
 # Patch
 # A net over the slew limit after routing gets a buffer for each group of
 # at most this many of its loads. A register input within the hold margin

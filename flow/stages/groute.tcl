@@ -59,7 +59,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
+repair_hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_max_buffer_percent
 repair_hold_budget
 

@@ -108,7 +108,12 @@ foreach pin_name $endpoints {
         puts [format "patch: %s hold %.1f ps left, setup %.1f ps" $pin_name $hold $setup]
         continue
     }
-    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    # The buffer goes at the pin, which for a partition's pin is on its edge;
+    # an instance's location would be the partition's corner.
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    }
     incr buffers
     incr hold_buffers
     puts $handle [list patch_buffer [get_full_name [get_nets -of_objects $pin]] [list $pin_name] \

@@ -24,7 +24,7 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
+repair_hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_max_buffer_percent
 repair_hold_budget
 
