@@ -87,5 +87,9 @@ check-idle-power:
 	@! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_window_length \
 		> $(CHECKS_DIR)/idlepower/idle_window_length.log
 	@grep '^idle_power: FAIL idle: the netlist window lasts' $(CHECKS_DIR)/idlepower/idle_window_length.log
+	@echo "check-idle-power: tests/cases/idle_window_shift must fail on its window's start"
+	@! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_window_shift \
+		> $(CHECKS_DIR)/idlepower/idle_window_shift.log
+	@grep '^idle_power: FAIL idle: window_on rose in cycle 513 of the netlist run and 514' $(CHECKS_DIR)/idlepower/idle_window_shift.log
 	@$(PYTHON) scripts/check_idle_power.py
 	@echo "check-idle-power: PASS"

@@ -14,10 +14,13 @@ import cell_models  # noqa: E402
 
 MAX_IDLE_SHARE = 0.15
 MIN_ANNOTATED = 0.95
-# In a zero-delay netlist the clock tree can let a register take a bench
-# input one edge early, so the window may open a cycle away from the RTL's.
-# A larger shift means the two runs went different ways.
-MAX_SHIFT_CYCLES = 2
+# The netlist's window opens in the same cycle as the RTL's. The idle bench
+# once raised reset on the rising edge, which the RTL and the netlist runs
+# ordered differently against the design's own edge, and the netlist's
+# window opened a cycle early (run r22); reset now rises on the falling
+# edge like every other input. Any shift means the two runs went different
+# ways.
+MAX_SHIFT_CYCLES = 0
 TOP = "brunig_lsu"
 LEVELS = ("lsu_quad", "lsu_port", TOP)
 SCOPE = ("vcd_window", "bench", "dut")

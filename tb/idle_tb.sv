@@ -118,8 +118,12 @@ module idle_tb;
     $display("[0] idle run, %0d idle cycles, clock period %0.3f ns", idle_cycles, period_ns);
 
     // Reset, then wait out the drain window
+    // Reset rises on the falling edge like every other input: driven on the
+    // rising edge, a netlist register behind the clock tree took it one
+    // edge before the RTL's register did in a zero-delay run.
     repeat (RESET_CYCLES) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (DRAIN_CYCLES + 16) @(posedge clk);
 
     // Configure every element for FIFO loads
