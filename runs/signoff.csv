@@ -35,18 +35,18 @@ lsu_port,bench_returns_per_cycle,4
 lsu_port,bench_store_accesses_per_cycle,1
 lsu_port,bench_window_end_ns,1553
 lsu_port,bench_window_start_ns,553
-lsu_port,cell_area_um2,3275.29
+lsu_port,cell_area_um2,3211.35
 lsu_port,core_area_um2,7369.32
 lsu_port,die_area_um2,7842.87
 lsu_port,excepted_endpoints,0
 lsu_port,exceptions,2
-lsu_port,hold_slack_ns,0.006424
+lsu_port,hold_slack_ns,0.00805
 lsu_port,period_ns,1
-lsu_port,power_mw,62.1308
-lsu_port,setup_slack_ns,0.008875
+lsu_port,power_mw,61.7049
+lsu_port,setup_slack_ns,0.007356
 lsu_port,synth_cells,18478
 lsu_port,timed_endpoints,26382
-lsu_port,wire_length_um,253494
+lsu_port,wire_length_um,244559
 lsu_quad,bench_bist_cycles,659
 lsu_quad,bench_chain_accesses_per_cycle,1
 lsu_quad,bench_element_accesses_per_cycle,1
