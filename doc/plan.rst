@@ -534,6 +534,18 @@ cannot come closer to 54% from above than its grid allows. The routed check
 (``make check-routed-floorplan``) holds each partition's routed utilization
 to 54% within 2%.
 
+At that outline the port partition routed at 56.2% (runs r16, r20 and
+r22). Its repair had put 2,200 BUFx2 hold buffers in (160 um2), about
+twice what the sizing allowed for the macro inputs. Since commit 5be3335
+the port partition's hold repair first uses the kit's HB4xp67 delay cell,
+which gives about 2.3 times a BUFx2's delay at FF for 1.4 times its area,
+wherever setup slack pays for it with 20 ps to spare, and buffers only
+where it does not. 1,116 delay cells and 5 buffers then held what 2,200
+buffers had (114 um2), and the block routes at 55.4% (run r24). A delay
+cell is about three times as slow at SS as at FF, where a buffer is twice,
+so letting the repair place them on paths without setup slack broke setup
+by 99 ps (run r23).
+
 The locked limits state ``cells`` as 42,000 for ``lsu_quad``, 40,000 for
 ``lsu_port`` and 20,000 for ``brunig_lsu``. The limits call this a ceiling at
 twice the estimate, since synthesis settings alone move the count by half;
@@ -803,9 +815,21 @@ centre buffer with the port partition's flops. Each partition's own tree
 is then unshared as well, and the trunk's first wire is longer than
 planned, so 5% OCV falls on some 490 ps of the launching side and 420 ps
 of the capturing side, about 45 ps in all. The port partition's L1 inputs
-met by 2.0 ps in r21 and missed by 7.3 ps in r22. A margin derived from
-those figures, about 45 ps less the block's own 5% on its tree, is the
-open step.
+met by 2.0 ps in r21 and missed by 7.3 ps in r22.
+
+The port partition's own ``func`` analysis of r22's routed block read the
+two worst of those paths at +28.5 and +34.5 ps, where flat timing read
+-7.3 and -1.9 ps: 36 ps apart. Since commit 5be3335 the port partition
+therefore closes its L1 inputs 45 ps early for setup (36 ps and 9 ps to
+spare); its ``func`` analysis of the rebuilt block (run r24) reads every L1
+input path at +64 ps or more. The quads' PE inputs missed nothing, but
+flat timing met ``pe_in_valid[6]`` by only 1.2 ps where the quad's own
+analysis read +71.8 ps: the top's BUFx2 port buffer took 56 ps into
+10.7 fF of wire and left an 89 ps slew at the quad's pin, while each
+partition allows 50 ps for the top's wiring. The top's flow mode therefore
+closes its PE and L1 inputs 20 ps early, so that its repair sizes those
+port buffers and wires for the OCV that the partitions' views do not
+carry.
 
 Link outputs
 ~~~~~~~~~~~~

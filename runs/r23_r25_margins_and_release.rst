@@ -1,0 +1,111 @@
+r23 to r25: the L1 input margin, delay cells for hold, and the release run
+=========================================================================
+
+r23 is the port partition from placement to global route in the working
+build, with the flow of commit 5be3335 before its last change (8
+threads). r24 is ``make signoff THREADS=7 -j2`` from a clean clone of
+5be3335, stopped once both partitions were routed and the port partition's
+``signoff run --release`` had failed its record check; the top had reached
+detailed routing. r25 is ``make signoff THREADS=7 -j2`` from a clean clone
+of commit 4137f3f into an empty build folder, followed by
+``signoff run --release`` on every level, the release run.
+
+Flat timing of r22
+------------------
+
+The release run r22 missed flat setup by 7.3 ps at SS on
+``l1_rsp_valid[1]`` into a staging register of the port partition, and by
+1.9 ps on ``l1_req_ready[3]``. The port partition's own ``func`` analysis
+of the same routed block (OpenSTA, its final netlist and SPEF, SS) read
+the two paths at +28.5 and +34.5 ps, so flat timing reads these inputs
+36 ps worse than the block does, against the 15 ps that the flow's repair
+and ECO closed them early. Flat timing counts the input delay from a
+quad's flop at the hierarchy's mean arrival, whose clock path shares only
+the trunk to the centre buffer with the port partition's flops.
+
+::
+
+   -7.3 l1_rsp_valid[1] -> u_port/g_bank[1].u_staging.response_data[8]_reg
+   -1.9 l1_req_ready[3] -> u_port/u_request_crossbar.g_bank[3].u_queue.credit_n[1]_reg
+    0.2 l1_req_ready[3] -> u_port/u_request_crossbar.g_bank[3].u_queue.staging_credits[2]_reg
+    1.2 pe_in_valid[6] -> u_quad1/g_pair[1].u_pair.g_element[0].u_element.pe_in_ready_reg
+    3.6 l1_req_ready[2] -> u_port/u_request_crossbar.g_bank[2].u_queue.staging_credits[4]_reg
+
+The PE input into quad 1 met by 1.2 ps where the quad's own analysis read
++71.8 ps. Its difference lies in the top: the top's BUFx2 port buffer
+(``input5982``) took 55.9 ps into 10.7 fF of wire and left an 89 ps slew
+at the quad's pin, whose hold buffer then took 49 ps, where each partition
+allows 50 ps for the top's wiring.
+
+Commit 5be3335 closes the port partition's L1 inputs 45 ps early (36 ps
+and 9 ps to spare), and the top's flow mode closes its PE and L1 inputs
+20 ps early, so that the top's repair sizes its port buffers and wires.
+Timing views leave both out.
+
+r23: delay cells for hold in the port partition
+-----------------------------------------------
+
+The port partition routed at 56.2% in r16, r20 and r22 (4,144 of
+7,369 um2), against 54 +/- 2%. Counted by instance name in r20's final
+database, 2,200 hold buffers (all BUFx2, 160 um2) were the largest growth
+item; the sizing had allowed two at each of 832 macro inputs (121 um2).
+The kit's HB4xp67 delay cell gives about 2.3 times a BUFx2's delay at FF
+(34 against 13 ps into a light load) for 1.4 times its area (0.102 against
+0.073 um2), but the platform bars every ``*xp*`` cell. The port partition's
+settings now free the HB cells for hold repair alone.
+
+The first try let every hold repair pick them, the repair that allows
+setup violations included. OpenROAD chose HB4xp67 throughout (1,062
+cells), and utilisation after repair fell from 55.2% to 54.5%, but setup
+after hold repair went from -25.0 to -99.4 ps: one HB4xp67 at
+``l1_rsp_valid[0]`` took 108 ps at SS, since a delay cell is about three
+times as slow at SS as at FF, where a buffer is twice.
+
+::
+
+   u_ring_stop ... hold4346/Y (HB4xp67_ASAP7_75t_R)  108.35 ps at SS, on l1_rsp_valid[0] into asleep_n_reg, slack -99.38 ps
+
+The flow as committed runs each hold repair twice: first with the delay
+cells freed, without leave to break setup and with 20 ps of setup margin,
+then as the stage asks, with buffers only. At global route:
+
+================================ ================= =================
+Port partition                   r22               r23
+================================ ================= =================
+setup after repair               -25.0 ps          -24.9 ps
+total after repair               -1,108.3 ps       -242.9 ps
+utilisation after repair         55.2%             54.5%
+setup at global route            -31.7 ps          -4.1 ps
+total at global route            -51.7 ps          -17.3 ps
+hold at global route             -5.1 ps           -2.9 ps
+utilisation at global route      56.2%             55.4%
+hold cells at global route       2,200 BUFx2       1,116 HB4xp67, 5 BUFx2
+================================ ================= =================
+
+r24: the first release attempt
+------------------------------
+
+At 7 threads the port partition repeated r23 to global route exactly, and
+the quad repeated r22 exactly (3,034 cells swapped by its ECO). The port
+partition's ECO swapped 2,043 cells (SL 426, L 1,617) and returned 37 for
+hold (setup +10.0 ps, hold +1.5 ps in the flow's mode), and its patch
+stage split two slew nets and put delay buffers on two register inputs.
+The block routed at 55.4% (4,080 of 7,369 um2).
+
+``signoff run --release`` on the routed partitions, beside the top's flow:
+
+::
+
+   lsu_quad  SIGNOFF PASS lsu_quad: 28 passed (802 s)
+   lsu_port  fail wire_length_um: 2.4456e+05, recorded as 2.5349e+05 (within 5.07e+03)
+   lsu_port  SIGNOFF FAIL lsu_port (not signed off): 27 passed; failed: record (713 s)
+
+The port partition's wire length had fallen 3.5% with half as many hold
+cells, so its record check failed; everything else passed (setup +7.4 ps,
+hold +8.1 ps, 61.71 mW, cell area 3,211.3 um2). In ``make signoff`` that
+would also have failed the top's ``levels`` check, which needs the port
+partition's own run to pass. r24 was stopped during the top's detailed
+routing (global route: setup -28.5 ps, total -423.9 ps, hold +7.9 ps,
+against -47.4 ps, -1.40 ns and +13.7 ps in r22). ``signoff run --record``
+on r24's port partition (266 s, SIGNOFF PASS) wrote its figures, which
+commit 4137f3f holds; the flow's inputs are those of 5be3335.
