@@ -63,7 +63,12 @@ times as slow at SS as at FF, where a buffer is twice.
 
 ::
 
-   u_ring_stop ... hold4346/Y (HB4xp67_ASAP7_75t_R)  108.35 ps at SS, on l1_rsp_valid[0] into asleep_n_reg, slack -99.38 ps
+   Startpoint: l1_rsp_valid[0] (input port clocked by clk)
+   Endpoint: asleep_n_reg (rising edge-triggered flip-flop clocked by clk)
+        1    1.10   13.07    3.80  823.15 v l1_rsp_valid[0] (in)
+        1    0.94   37.66  108.35  931.49 v hold4346/Y (HB4xp67_ASAP7_75t_R)
+        2    4.26   30.44   49.47  980.96 v input2862/Y (BUFx2_ASAP7_75t_R)
+                                  -99.38   slack (VIOLATED)
 
 The flow as committed runs each hold repair twice: first with the delay
 cells freed, without leave to break setup and with 20 ps of setup margin,
