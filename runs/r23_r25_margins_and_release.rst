@@ -114,3 +114,49 @@ routing (global route: setup -28.5 ps, total -423.9 ps, hold +7.9 ps,
 against -47.4 ps, -1.40 ns and +13.7 ps in r22). ``signoff run --record``
 on r24's port partition (266 s, SIGNOFF PASS) wrote its figures, which
 commit 4137f3f holds; the flow's inputs are those of 5be3335.
+
+r25: the release run
+--------------------
+
+r25 is ``make signoff THREADS=7 -j2`` from a clean clone of commit 4137f3f
+into an empty build folder (started 01:20). The port partition repeated
+r24 exactly (the same final DEF). The quad's detailed routing came out as
+in r20 rather than r22 and r24 (its ECO swapped 2,982 cells, 1,032 of them
+to SLVT, against 3,034), so the quad's detailed routing is not repeatable
+from run to run at one thread count. ``signoff run --release`` on both
+partitions, beside the top's flow, passed:
+
+::
+
+   lsu_quad  SIGNOFF PASS lsu_quad: 28 passed (771 s)
+   lsu_port  SIGNOFF PASS lsu_port: 28 passed (700 s)
+
+The top, on these views:
+
+::
+
+   cts: top flops at 551.8 ps, partition flops from 547.6 to 562.7 ps
+   repair: setup -29.9 ps, total -338.5 ps; hold 13.1 ps
+   groute: setup -38.8 ps, total -846.4 ps; hold 12.9 ps
+   eco: 134 cells swapped (L 72 SL 60 R 2), 0 returned for hold, 0 kept for setup; setup 14.4 ps, total 0.0 ps; hold 2.2 ps
+   patch: 1 nets over the slew limit
+   patch: net3421, 1 loads in 1 groups
+   [WARNING STA-0363] pin 'u_tag_fifo.followers\\[6\\]_reg/D' not found.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR DRT-1231] Pin u_tag_fifo.credit\[1\]\[9\]_reg/SE does not have access point
+   flow: brunig_lsu 15_patch FAILED
+
+The top's patch stage failed, and with it ``make signoff``, at 03:01,
+before any sign-off run of the ``make`` target. Two faults in the stage
+met here for the first time:
+
+- The stage named a slew net's loads from the database, which keeps the
+  escapes of a bracketed register name, and the timer's ``get_pins``
+  found no such pin. ``insert_buffer`` then inserted nothing and warned
+  only, and the stage went on. The loads are now named by the timer, and
+  a load that is not found stops the stage.
+- The ECO had swapped flavours in the tag FIFO, and the router's
+  incremental pass found no access point for the scan-enable pin of
+  ``credit[1][9]`` among the routed wires, on a net that no edit touched.
+  The stage now reads the pins that DRT-1231 names, removes their nets'
+  wires and routes again, at most four times.

@@ -61,15 +61,17 @@ set units [$block getDbUnitsPerMicron]
 set edits $level_dir/patch_edits.tcl
 set handle [open $edits w]
 set buffers 0
+# The loads are named as the timer names them: the database keeps the
+# escapes of a bracketed register name (followers\[6\]_reg), which the
+# timer's get_pins then did not find in run r25.
 foreach net_name [dict keys $nets] {
     set loads {}
-    foreach iterm [[$block findNet $net_name] getITerms] {
-        if {![$iterm isInputSignal]} {
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] ne "input"} {
             continue
         }
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-            [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend loads [list [get_full_name $pin] [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
     set groups [split_loads $loads $patch_group_loads]
     foreach group $groups {

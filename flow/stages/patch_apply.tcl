@@ -24,7 +24,11 @@ proc patch_buffer {net_name loads x y buffer_name new_net_name {cell ""}} {
         set cell $patch_buffer_cell
     }
     # A load that an earlier edit moved is found on its new net.
-    set net [get_nets -of_objects [lindex [get_pins $loads] 0]]
+    set pins [get_pins -quiet $loads]
+    if {[llength $pins] != [llength $loads]} {
+        error "patch: found [llength $pins] of the [llength $loads] loads $loads"
+    }
+    set net [get_nets -of_objects [lindex $pins 0]]
     insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $loads] \
         -location [list $x $y] -buffer_name $buffer_name -net_name $new_net_name
 }
@@ -79,7 +83,32 @@ if {$count} {
     global_route -end_incremental
     set_thread_count $::env(THREADS)
     set drc_report $level_dir/reports/patch_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iterations -verbose 1
+    # A flavour that the ECO swapped in can leave a pin of an untouched net
+    # without an access point among the routed wires (DRT-1231 on a scan
+    # enable pin of the tag FIFO in run r25). That net's wires go too, and
+    # the router runs again, at most four times.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iterations -verbose 1]} message]} {
+            break
+        }
+        set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$message ne "DRT-1231" || ![llength $blocked] || $attempt >= 4} {
+            error "patch: detailed routing failed: $message"
+        }
+        foreach {line name} $blocked {
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "patch: no instance for the pin $name"
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "patch: $name had no access point, net [$net getName] to route again"
+        }
+    }
     set violations 0
     if {[file exists $drc_report]} {
         set handle [open $drc_report]
