@@ -20,6 +20,13 @@ lists what is open. The LEF and Liberty that ``make handoff`` writes are the
 reference for positions and timing, and the tables below hold the figures
 of the named runs.
 
+These notes describe release 1.0, built from commit ba7bf2a. Later
+commits change the port partition's cells (its L1 inputs close 45 ps
+earlier and its hold repair uses delay cells), the top's port buffers and
+the patch stage, but no pin, outline, strap, port budget or mode; run r26
+on those commits draws 61.7 mW in the port partition (62.1 mW in r22).
+The README gives the figures of r26 beside those of r22.
+
 Outline and placement
 ---------------------
 
