@@ -66,11 +66,17 @@ set buffers 0
 # timer's get_pins then did not find in run r25.
 foreach net_name [dict keys $nets] {
     set loads {}
+    set driver {}
     foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        set db_pin [sta::sta_to_db_pin $pin]
         if {[get_property $pin direction] ne "input"} {
+            lassign [$db_pin getAvgXY] found dx dy
+            if {$found} {
+                set driver [list [expr {double($dx) / $units}] [expr {double($dy) / $units}]]
+            }
             continue
         }
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lassign [[$db_pin getInst] getLocation] x y
         lappend loads [list [get_full_name $pin] [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
     set groups [split_loads $loads $patch_group_loads]
@@ -79,6 +85,13 @@ foreach net_name [dict keys $nets] {
         set ys [lmap load $group {lindex $load 2}]
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        # A net with one group of loads is over the limit for its wire, not
+        # its loads, so the buffer halves the wire: at the loads it took
+        # the slew onto its own input (0.412 ns in run r26's first patch).
+        if {[llength $groups] == 1 && [llength $driver]} {
+            set x [expr {($x + [lindex $driver 0]) / 2}]
+            set y [expr {($y + [lindex $driver 1]) / 2}]
+        }
         incr buffers
         puts $handle [list patch_buffer $net_name [lmap load $group {lindex $load 0}] $x $y patch_buffer_$buffers patch_net_$buffers]
     }
