@@ -349,8 +349,12 @@ passed yet.
        release hierarchy r22 (L1 inputs into the port partition), where
        OCV on the clock paths that a quad's reference flop and the port
        partition's flops do not share takes about 45 ps against the
-       15 ps margin
-     - open: flat timing (r22)
+       15 ps margin. Since commit 5be3335 the port partition closes its L1
+       inputs 45 ps early (flat timing had read them 36 ps worse than the
+       block) and the top closes its PE and L1 inputs 20 ps early; make
+       flat-timing on r26 meets setup by 11.0 ps at SS and hold by 2.1 ps
+       at FF
+     - passed (r26); release 1.0 (r22) fails flat timing
    * - I5
      - The partitions' side pins sit on every second M4 track along their
        east and west edges. Detailed routing of the top left 10,393
@@ -372,10 +376,13 @@ passed yet.
        port partition), the die snaps to the nearest step (103.68 x 83.16
        and 177.12 x 44.28 um, under the goals of 8,700 and 8,000 um2), and the
        routed check holds 54% within 2%, failing on r07's quad outline
-       (``tests/cases/routed_bad_utilisation.json``).
-     - make check-routed-floorplan on runs r20 and r21
-     - open: quad 54.9% passes, port 56.2% (its next outline is over the
-       goal)
+       (``tests/cases/routed_bad_utilisation.json``). The port partition
+       still routed at 56.2%, 2,200 of its cells being BUFx2 hold buffers;
+       since commit 5be3335 its hold repair uses the HB4xp67 delay cell
+       where setup pays for it (1,116 cells in place of 2,200 buffers).
+     - make check-routed-floorplan on runs r20 and r21 (port 56.2%) and
+       r26 (quad 54.9%, port 55.4%)
+     - passed (r26); release 1.0 (r22) fails it
    * - C2
      - The top's detailed routing stopped after four passes with over
        10,000 violations within 1 um of the partitions' east and west edges.
@@ -493,12 +500,16 @@ passed yet.
      - The windows are aligned by clock cycles from the bench's
        ``window_on`` marker, and the check fails on windows of different
        length or a shift over two cycles
-       (``tests/cases/idle_window_length``). The netlist reaches the end of
-       configuration one cycle before RTL, which is not yet explained.
+       (``tests/cases/idle_window_length``). The shift came from the idle
+       bench raising reset on the rising clock edge, which the RTL and the
+       netlist runs ordered differently against the design's own edge.
+       Since commit 93124f7 reset rises on the falling edge, both runs open
+       the window in cycle 513, and the check allows no shift
+       (``tests/cases/idle_window_shift``).
      - make check-idle-power on the r20 and r21 hierarchy: 5.3% of full
-       load (3.19 of 60.10 mW)
-     - passed (r21); the one-cycle shift between netlist and RTL is not
-       yet explained
+       load (3.19 of 60.10 mW); on r22's hierarchy with the new bench:
+       windows in cycle 513 in both runs, 5.2%
+     - passed (r21, r22 with the bench of 93124f7)
    * - C12
      - The top's one slew miss (``place1971/Y``) and the ports that meet
        only partition pins, which r09 left unbuffered and which no

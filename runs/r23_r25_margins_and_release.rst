@@ -160,3 +160,110 @@ met here for the first time:
   ``credit[1][9]`` among the routed wires, on a net that no edit touched.
   The stage now reads the pins that DRT-1231 names, removes their nets'
   wires and routes again, at most four times.
+
+r26: r25's build finished at the later commits
+----------------------------------------------
+
+r26 takes r25's build as it stood: both partitions routed and signed
+off, the top routed to its ECO. In a scratch checkout of commit f2bd6ce
+with the patch stage of 3a6067e (and, in its second run, of d8c05e7), the top's patch stage ran again from
+r25's ``14_eco.odb`` (14 threads), followed by the final stage, the GDS,
+``signoff run`` of every level (``lsu_quad`` and ``lsu_port`` PASS, 1,337
+and 1,197 s), ``make handoff`` and the project's checks, each invoked by
+hand, since ``make`` would have rebuilt the top from its floorplan once the
+patch stage's script had changed.
+
+The patch stage now found the slew net's load and met DRT-1231 on the
+same scan-enable pin; it unrouted that net and routed again:
+
+::
+
+   patch: 1 nets over the slew limit
+   patch: net3421, 1 loads in 1 groups
+   patch: 1 buffers inserted
+   patch: 2 nets to route again
+   [ERROR DRT-1231] Pin u_tag_fifo.credit\[1\]\[9\]_reg/SE does not have access point
+   patch: u_tag_fifo.credit\[1\]\[9\]_reg/SE had no access point, net scan_enable_buffer_4_net to route again
+   patch: 25 violations after detailed routing
+
+The 25 markers are the router's own, spacing between the top's
+clock-region nets (``clock_region_*_net``, ``clknet_0_*``), which carry a
+double-spacing rule, and the rails; r25's detailed routing had ended with
+none. A trial that unrouted the nets in those markers and routed them again
+ended with 25 again and was stopped; the flow does not keep it.
+Sign-off's DRC holds those nets to the LEF's spacing and passed.
+
+Sign-off of the top on that first patch failed one check:
+
+::
+
+   FAIL  electrical   10 of 19 items passed, 74 s
+           fail slew/func/SS: 1 pins over; worst patch_buffer_18143/A 0.4119 ns (at most 0.32)
+   SIGNOFF FAIL brunig_lsu (not signed off): 28 passed; failed: electrical
+
+net3421 runs some 195 um from a top register in the west to one load in
+the tag FIFO, so it is over the limit for its wire, and a buffer at its
+load took the slew onto its own input. The patch stage now puts the buffer
+of a net with one group of loads halfway between the driver and the
+loads, and the stage, the final stage and the top's sign-off ran again.
+
+The second patch put the buffer at (215.7, 3.5) um, in the strip under
+the port partition, and its route ended with 54 router markers, 21 of
+them on the buffer's output net and 8 on its input net:
+
+::
+
+   patch: net3421, 1 loads in 1 groups
+   patch: u_tag_fifo.credit\[1\]\[9\]_reg/SE had no access point, net scan_enable_buffer_4_net to route again
+   patch: 54 violations after detailed routing
+
+Sign-off of the top on the second patch:
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed, 1220 s
+   PASS  levels       2 of 2 items passed
+   PASS  record       26 of 26 items passed
+   SIGNOFF PASS brunig_lsu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults (1,227 s)
+
+Setup +14.2 ps at SS, hold +6.4 ps at FF, static drop 1.37% on VDD and
+1.80% on VSS, 207.99 mW, worst slew 0.319 ns. Sign-off's routing check
+reads no rule violation and no short, and its DRC passes, so the router's
+54 markers are not faults of the kit's rules; they stay listed. The
+``lock`` check was not applicable because the scratch checkout lies
+outside the project's folder.
+
+Checks of the r26 hierarchy (``make -k check-reports check-scan-shift
+check-reset-x check-bist handoff check-handoff`` in the scratch checkout,
+after the second patch):
+
+================================ =========================================================
+Check                            Result
+================================ =========================================================
+``make check-routed-floorplan``  PASS, ``lsu_quad`` 54.9%, ``lsu_port`` 55.4%
+``make check-vt-mix``            PASS, 3.0% SLVT over the hierarchy
+``make check-macro-slack``       PASS, 117.2 ps (quad) and 84.9 ps (port) into the register files
+``make check-clock-balance``     PASS, 23.2 ps at SS (top's registers and quad 1) and 23.2 ps at FF
+``make flat-timing``             PASS, setup +11.0 ps at SS, hold +2.1 ps at FF
+``make check-idle-power``        PASS, 5.3% of full load (3.16 of 59.46 mW), both windows in cycle 513 in RTL and netlist
+``make check-scan-shift``        PASS, 44 chains
+``make check-reset-x``           PASS
+``make check-bist``              PASS, 659 cycles in RTL, synthesized and routed netlists
+``make check-handoff``           PASS, after ``make handoff`` (41 views of the three levels)
+================================ =========================================================
+
+Flat timing's worst paths are now the quads' ``pe_out_ready`` inputs
+(+11.0 ps into quad 2) at SS and scan inputs at FF (+2.1 ps on
+``scan_in[12]`` into quad 1). The first patch's hierarchy gave the same
+flat figures, and ``make check-handoff`` passed on it. Its
+``check-idle-power`` failed on its own bad case, whose RTL log still
+opened the idle window in cycle 514, so the case failed on the shift rather
+than the idle share; commit 23e2212 gives the case the bench's cycle 513.
+
+r26 is not a release run. Its inputs are those of commit d8c05e7, but the
+partitions and the top up to its ECO were built by ``make signoff`` at
+4137f3f, and the top's last stages, the sign-off runs and the checks were
+invoked by hand. Whether ``make signoff`` from a clean checkout gives the
+same hierarchy is not shown: the quad's detailed routing varies from run
+to run.

@@ -12,11 +12,23 @@ built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 
 Release 1.0 is built from commit ba7bf2a: `make signoff` from a clean
 checkout (run r22) gave SIGNOFF PASS for `lsu_quad`, `lsu_port` and the top
-`brunig_lsu`, and `signoff run --release` passed on every level. The design
-is **not signed off**, because two of the project's own checks fail on that
-hierarchy: flat timing misses setup by 7.3 ps at SS on an L1 input of the
-port partition, and the port partition's routed utilisation is 56.2%
-against the 52 to 56% band. Both stand in `signoff/pending`.
+`brunig_lsu`, and `signoff run --release` passed on every level. That
+release is **not signed off**, because two of the project's own checks fail
+on its hierarchy: flat timing misses setup by 7.3 ps at SS on an L1 input of
+the port partition, and the port partition's routed utilisation is 56.2%
+against the 52 to 56% band.
+
+Commits 5be3335 to d8c05e7 close both. Run r26 is the build of the release
+run r25 (`make signoff` from a clean clone of 4137f3f, which stopped at the
+top's patch stage) with that stage run again at d8c05e7 and the rest of the
+top, sign-off and the project's checks run on it. In r26 every level says
+SIGNOFF PASS and every check that was run passes: flat timing meets setup
+by 11.0 ps at SS and hold by 2.1 ps at FF, and the port partition routes
+at 55.4%. r26 is **not a release**: it was not made by one `make signoff`
+from a clean checkout, and its last stages, sign-off runs and checks were
+invoked by hand in a scratch checkout. The release run is to be repeated
+at the current commit; `signoff/pending` lists it. The `signoff` command is
+the project's sign-off, and only its SIGNOFF PASS is signed off.
 
 ![Routed top](runs/pictures/brunig_lsu_routed.png)
 
@@ -24,20 +36,42 @@ The picture shows the routed top of the release run r22 (438.9 x 145.8 um,
 north up): the four quads in a row along the north edge, the port partition
 centred under them, the tag FIFO beside the port partition's east edge and
 the configuration units in the south-west corner. `runs/pictures/` also
-holds the top of run r14 at global route, the routed quad of run r05 and
-the placed levels of run r02.
+holds the routed top of run r26 (`brunig_lsu_r26_routed.png`), the top of
+run r14 at global route, the routed quad of run r05 and the placed levels
+of run r02.
 
 ## Status
 
-Run r22 is `make signoff THREADS=6 -j2` from a clean clone of ba7bf2a into
-an empty build folder, then `signoff run --release` on every level. The
-run before it, r21 (commit 4dc4bce, the top on the partitions of r20,
-commit 6ffa733), built the same flow incrementally and passed every project
-check but the routed utilisation, flat timing included (+2.0 ps).
-`runs/r20_r22_closure.rst` records both, `runs/runs.rst` lists every run
-with its commit, and `runs/signoff.csv` holds the `--record` figures of r20
-and r21. The hierarchy holds 117,708 cells over all levels and draws
-208.4 mW in the sustained workload (r22).
+Runs r23 to r26 (`runs/r23_r25_margins_and_release.rst`, at commits 5be3335 to d8c05e7) follow the
+release; `runs/r20_r22_closure.rst` records r20 to r22, `runs/runs.rst`
+lists every run with its commit, and `runs/signoff.csv` holds the
+`--record` figures (the port partition's of r24, the rest of r20 and r21).
+
+- Flat timing read the port partition's L1 inputs 36 ps worse than the
+  block's own analysis did in r22, where the flow closed them 15 ps early.
+  The port partition now closes them 45 ps early, and the top's flow closes
+  its PE and L1 inputs 20 ps early, which sizes its port buffers for the
+  OCV that the partitions' views do not carry (`pe_in_valid[6]` had met by
+  1.2 ps). Flat timing of r26: +11.0 ps setup at SS, +2.1 ps hold at FF.
+- The port partition's hold repair first uses the HB4xp67 delay cell where
+  setup slack pays for it with 20 ps to spare, and buffers only where it
+  does not: 1,116 delay cells and 5 buffers in place of 2,200 buffers, and
+  55.4% routed in place of 56.2% (r24, r26). Let onto paths without setup
+  slack, a delay cell broke setup by 99 ps (r23).
+- The release run r25 stopped at the top's patch stage, which had named a
+  slew net's load by the database's escaped name, inserted nothing, and
+  then hit DRT-1231 on a pin that no edit touched. The stage now names
+  loads as the timer does, stops on a load it cannot find, unroutes the
+  net of a pin without an access point and routes again, and puts the
+  buffer of a one-group net halfway along its wire. Its incremental route
+  of the r25 top ends with 25 of the router's spacing markers between the
+  top's clock-region nets, which carry a double-spacing rule, and the rails;
+  a second route of those nets left 25 again. Sign-off's DRC, which holds
+  those nets to the LEF's spacing, passes.
+- The idle bench raises reset on the falling edge; RTL and netlist then
+  open the idle window in the same cycle, and the check allows no shift.
+
+Earlier work, as of the release run r22:
 
 - The ECO's path margins had been given in seconds where OpenROAD takes
   picoseconds, so they were zero. With them in ps the setup pass runs to
@@ -69,20 +103,20 @@ The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
 | One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r22); a stuck bit in one buffer fails that macro alone | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.3 ps, port +8.9 ps, top +11.8 ps; flat -7.3 ps (r22) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +7.7 ps, port +6.4 ps, top +10.4 ps; flat +1.6 ps (r22) | `signoff run`, `make flat-timing` |
-| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r22) | `signoff run` |
-| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 56.2% port (routed, r22) | `make check-routed-floorplan` |
-| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r22) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | quad 3.7% (1,056 of 28,528 cells), port 2.0% (472 of 23,775), top 0.4% (53 of 14,851), hierarchy 3.1% (r22) | `make check-vt-mix` |
-| Idle standard-cell power | at most 15% of full load | 5.2% (3.15 of 60.04 mW) on the routed, extracted hierarchy (r22) | `make check-idle-power` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.75%, top 1.38% on VDD and 1.82% on VSS (r22) | `signoff run` |
-| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r22) | stitch stage; `make check-scan-shift` |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 118.9 ps in, 340.7 ps out; port 144.7 ps in, 198.4 ps out (r22, routed, extracted) | `make check-macro-slack` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r22, r26); a stuck bit in one buffer fails that macro alone | `make check-bist` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.7 ps, port +7.4 ps, top +14.2 ps; flat +11.0 ps (r26); flat -7.3 ps in release 1.0 (r22) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +8.0 ps, port +8.1 ps, top +6.4 ps; flat +2.1 ps (r26) | `signoff run`, `make flat-timing` |
+| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r22, r26) | `signoff run` |
+| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 55.4% port (routed, r26); 56.2% port in release 1.0 (r22) | `make check-routed-floorplan` |
+| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r22, r26) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | quad 3.6% (1,032 of 28,526 cells), port 1.9% (426 of 22,621), top 0.4% (60 of 14,899), hierarchy 3.0% (r26) | `make check-vt-mix` |
+| Idle standard-cell power | at most 15% of full load | 5.3% (3.16 of 59.46 mW) on the routed, extracted hierarchy (r26), windows in the same cycle in RTL and netlist | `make check-idle-power` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.77%, top 1.37% on VDD and 1.80% on VSS (r26) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r22, r26) | stitch stage; `make check-scan-shift` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.2 ps in, 340.1 ps out; port 84.9 ps in, 210.3 ps out (r26, routed, extracted) | `make check-macro-slack` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
-| Registers of different partitions (plan) | within 30 ps | 27.1 ps at SS (top's registers and quad 1), 23.2 ps at FF (r22, check of 2105705) | `make check-clock-balance` |
-| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r22) | `make check-reset-x` |
+| Registers of different partitions (plan) | within 30 ps | 23.2 ps at SS (top's registers and quad 1), 23.2 ps at FF (port partition and quad 1) (r26) | `make check-clock-balance` |
+| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r22, r26) | `make check-reset-x` |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
 `lsu_port`, and 27 of 30 and 18 of 20 at the top (r22). Coverage: 99.6%
@@ -109,32 +143,36 @@ drives each partition's `clk` with an ideal edge (12.7 ps at SS). The
 figure in the table is the check of 2105705, which applies the slew that
 the top delivers at each partition's pin, run afterwards on the same build.
 
+After the release, run r25 repeated `make signoff THREADS=7 -j2` from a
+clean clone of 4137f3f (01:20 to 03:01): both partitions built and passed
+`signoff run --release` (771 s and 700 s), and the top stopped at its
+patch stage, so the `make` target ran no sign-off and no check. The tag
+`v1.0` stays on ba7bf2a.
+
 Open items:
 
-- Flat timing of the release hierarchy misses setup by 7.3 ps at SS on
-  `l1_rsp_valid[1]` into the port partition (in `signoff/pending`). The
-  next step is to budget the L1 inputs for the unshared clock path to a
-  reference register in another partition, or to give the top's flat
-  reference a register on the trunk's common part.
-- Routed utilisation of `lsu_port`, 56.2% against 54 +/- 2% (in
-  `signoff/pending`). The next outline up at the plan's shape is over the
-  die-area goal of 8,000 um2.
-- Thin margins: flat hold +1.6 ps at FF, the partitions' hold +6.4 ps and
-  +7.7 ps, and the port partition's worst slew 0.318 ns against 0.32 ns.
-  In r21 the top's hold was +0.3 ps on `cfg_in_data[4]`, which r22's patch
-  stage buffered.
+- The release run at the current commit (in `signoff/pending`). Release
+  1.0 (r22) fails flat timing (-7.3 ps) and the port partition's routed
+  utilisation (56.2%); r26 passes both, but it is r25's clean build with
+  the top's patch stage and everything after it run again by hand at the
+  later commits, not one `make signoff` from a clean checkout. The next
+  step is that run, then `signoff run --release` on every level, and the
+  tag.
+- The quad's detailed routing is not repeatable from run to run at one
+  thread count: r20 and r25 gave one result (2,982 cells swapped by the
+  ECO), r22 and r24 another (3,034); both pass. The port partition and the
+  top's stages before routing repeat exactly.
+- Thin margins: flat hold +2.1 ps at FF (r26), the port partition's worst
+  slew 0.320 ns against 0.32 ns (r25), the partitions' hold +8.0 ps and
+  +8.1 ps.
+- The top's patch route leaves 25 of the router's own spacing markers on
+  the clock-region nets' double-spacing rule (r26); sign-off's DRC passes.
 - The partitions' timing views are written with an ideal edge at `clk`,
   while the top drives the quads' pins with 55 ps of slew, which adds
   20.3 ps inside a quad at SS in the clock-balance check (14.7 ps in the
   port partition at 39 ps). The top's tree does not see that. The clock
   trunk's first wire, from the clock port's buffer to the centre buffer,
   is routed around the port partition (234 um) rather than across it.
-- The patch stage places a delay buffer for a partition's input pin at the
-  partition's corner rather than at the pin (one PE input of quad 1 in
-  r22), since it takes the location of the pin's instance.
-- The idle-power check's netlist reaches the end of configuration one cycle
-  before RTL does; the check allows that shift, and its cause is not yet
-  known.
 
 ## RTL freeze
 
