@@ -123,8 +123,9 @@ Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
 of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
 97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
 of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
-local run of `.ci/run` on a clean clone of 8ec5665, with an empty HOME,
-gave 9 passed, 0 failed, in 931 s; later commits change documents only.
+local runs of `.ci/run` on clean clones with an empty HOME gave 9 passed,
+0 failed at f2bd6ce (1,079 s, 4 threads) and at d8c05e7 (2,060 s at 2
+threads beside sign-off runs); later commits change documents only.
 
 ## Release 1.0
 
