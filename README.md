@@ -10,40 +10,33 @@ March C- BIST, scan, and per-partition root clock gates for idle power. It is
 built hierarchically in ASAP7 at 1.0 GHz: `lsu_quad` (four instances),
 `lsu_port` and the top `brunig_lsu`.
 
-Release 1.0 is built from commit ba7bf2a: `make signoff` from a clean
-checkout (run r22) gave SIGNOFF PASS for `lsu_quad`, `lsu_port` and the top
-`brunig_lsu`, and `signoff run --release` passed on every level. That
-release is **not signed off**, because two of the project's own checks fail
-on its hierarchy: flat timing misses setup by 7.3 ps at SS on an L1 input of
-the port partition, and the port partition's routed utilisation is 56.2%
-against the 52 to 56% band.
-
-Commits 5be3335 to d8c05e7 close both. Run r26 is the build of the release
-run r25 (`make signoff` from a clean clone of 4137f3f, which stopped at the
-top's patch stage) with that stage run again at d8c05e7 and the rest of the
-top, sign-off and the project's checks run on it. In r26 every level says
-SIGNOFF PASS and every check that was run passes: flat timing meets setup
-by 11.0 ps at SS and hold by 2.1 ps at FF, and the port partition routes
-at 55.4%. r26 is **not a release**: it was not made by one `make signoff`
-from a clean checkout, and its last stages, sign-off runs and checks were
-invoked by hand in a scratch checkout. The release run is to be repeated
-at the current commit; `signoff/pending` lists it. The `signoff` command is
-the project's sign-off, and only its SIGNOFF PASS is signed off.
+Release 1.0 is built from commit bae4493 and is **signed off**: `make
+signoff THREADS=7 -j2` from a clean clone of that commit (run r27,
+`runs/r27_release.rst`) gave SIGNOFF PASS for `lsu_quad`, `lsu_port` and
+the top `brunig_lsu`, every one of the project's own checks passed on that
+same routed hierarchy, and `signoff run --release` then passed on every
+level. `signoff/pending` is empty. The `signoff` command is the project's
+sign-off, and only its SIGNOFF PASS is signed off. An earlier release
+candidate (run r22, ba7bf2a) passed sign-off but failed flat timing
+(-7.3 ps) and the port partition's routed utilisation (56.2%); commits
+5be3335 to d8c05e7 closed both, and run r26 showed it on a build finished
+by hand, which r27 repeats as one clean run.
 
 ![Routed top](runs/pictures/brunig_lsu_routed.png)
 
-The picture shows the routed top of the release run r22 (438.9 x 145.8 um,
+The picture shows the routed top of the release run r27 (438.9 x 145.8 um,
 north up): the four quads in a row along the north edge, the port partition
 centred under them, the tag FIFO beside the port partition's east edge and
 the configuration units in the south-west corner. `runs/pictures/` also
-holds the routed top of run r26 (`brunig_lsu_r26_routed.png`), the top of
-run r14 at global route, the routed quad of run r05 and the placed levels
-of run r02.
+holds the routed tops of runs r22 (`brunig_lsu_r22_routed.png`) and r26
+(`brunig_lsu_r26_routed.png`), the top of run r14 at global route, the
+routed quad of run r05 and the placed levels of run r02.
 
 ## Status
 
-Runs r23 to r26 (`runs/r23_r25_margins_and_release.rst`, at commits 5be3335 to d8c05e7) follow the
-release; `runs/r20_r22_closure.rst` records r20 to r22, `runs/runs.rst`
+The release run r27 (commit bae4493) is recorded in `runs/r27_release.rst`.
+Runs r23 to r26 (`runs/r23_r25_margins_and_release.rst`, at commits 5be3335
+to d8c05e7) led to it; `runs/r20_r22_closure.rst` records r20 to r22, `runs/runs.rst`
 lists every run with its commit, and `runs/signoff.csv` holds the
 `--record` figures (the port partition's of r24, the rest of r20 and r21).
 
@@ -52,7 +45,8 @@ lists every run with its commit, and `runs/signoff.csv` holds the
   The port partition now closes them 45 ps early, and the top's flow closes
   its PE and L1 inputs 20 ps early, which sizes its port buffers for the
   OCV that the partitions' views do not carry (`pe_in_valid[6]` had met by
-  1.2 ps). Flat timing of r26: +11.0 ps setup at SS, +2.1 ps hold at FF.
+  1.2 ps). Flat timing of r26: +11.0 ps setup at SS, +2.1 ps hold at FF;
+  of the release run r27: +10.9 ps and +1.9 ps.
 - The port partition's hold repair first uses the HB4xp67 delay cell where
   setup slack pays for it with 20 ps to spare, and buffers only where it
   does not: 1,116 delay cells and 5 buffers in place of 2,200 buffers, and
@@ -71,7 +65,7 @@ lists every run with its commit, and `runs/signoff.csv` holds the
 - The idle bench raises reset on the falling edge; RTL and netlist then
   open the idle window in the same cycle, and the check allows no shift.
 
-Earlier work, as of the release run r22:
+Earlier work, as of run r22:
 
 - The ECO's path margins had been given in seconds where OpenROAD takes
   picoseconds, so they were zero. With them in ps the setup pass runs to
@@ -103,77 +97,61 @@ The RTL is frozen at the RTL of commit 8a93ca5 (see "RTL freeze" below).
 | One element alone, unit stride | 1 access a cycle | 1.00 | bench `+test=single`, RTL |
 | Forward latency, PE input to bank port | at most 7 cycles | 6 (stores), 5 (loads) | bench `+test=single`, RTL |
 | Return latency, bank response to PE output | at most 8 cycles | 8 (staged), 6 (bypassed) | bench `+test=single`, RTL |
-| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r22, r26); a stuck bit in one buffer fails that macro alone | `make check-bist` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.7 ps, port +7.4 ps, top +14.2 ps; flat +11.0 ps (r26); flat -7.3 ps in release 1.0 (r22) | `signoff run`, `make flat-timing` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +8.0 ps, port +8.1 ps, top +6.4 ps; flat +2.1 ps (r26) | `signoff run`, `make flat-timing` |
-| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r22, r26) | `signoff run` |
-| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 55.4% port (routed, r26); 56.2% port in release 1.0 (r22) | `make check-routed-floorplan` |
-| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r22, r26) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | quad 3.6% (1,032 of 28,526 cells), port 1.9% (426 of 22,621), top 0.4% (60 of 14,899), hierarchy 3.0% (r26) | `make check-vt-mix` |
-| Idle standard-cell power | at most 15% of full load | 5.3% (3.16 of 59.46 mW) on the routed, extracted hierarchy (r26), windows in the same cycle in RTL and netlist | `make check-idle-power` |
-| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.77%, top 1.37% on VDD and 1.80% on VSS (r26) | `signoff run` |
-| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r22, r26) | stitch stage; `make check-scan-shift` |
-| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.2 ps in, 340.1 ps out; port 84.9 ps in, 210.3 ps out (r26, routed, extracted) | `make check-macro-slack` |
+| BIST of all 24 macros at 1 GHz | within 5,000 cycles, RTL and netlist | 659 cycles, all 24 pass, in RTL, on the synthesized top and on the routed hierarchy (r27); a stuck bit in one buffer fails that macro alone | `make check-bist` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0 ps | quad +9.7 ps, port +7.3 ps, top +12.9 ps; flat +10.9 ps (r27, bae4493) | `signoff run`, `make flat-timing` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | quad +8.0 ps, port +8.1 ps, top +3.4 ps; flat +1.9 ps at FF (r27, bae4493) | `signoff run`, `make flat-timing` |
+| Partition die area (goal of the locked limits) | quad 8,700 um2, port 8,000 um2 | quad 8,622 um2, port 7,843 um2 (r27) | `signoff run` |
+| Utilization per partition | 54% (routed check: 52 to 56%) | 54.9% quad, 55.4% port (routed, r27) | `make check-routed-floorplan` |
+| Top channels | at most 10 um | 6.0 um between quads, 9.7 um above the port partition (r27) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | quad 3.6% (1,032 of 28,526 cells), port 1.9% (426 of 22,621), top 0.7% (98 of 14,894), hierarchy 3.1% (r27) | `make check-vt-mix` |
+| Idle standard-cell power | at most 15% of full load | 5.3% (3.16 of 59.46 mW) on the routed, extracted hierarchy (r27), windows in the same cycle in RTL and netlist | `make check-idle-power` |
+| Static IR drop | 1% per partition, 2% at the top | quad 0.86%, port 0.77%, top 1.80% (worst rail) (r27) | `signoff run` |
+| Scan chains | within partitions, at most 800 flops | 8 chains of at most 405 (quad) and 467 (port); 4 of 270 at the top; all 44 chains of the routed hierarchy shift (r27) | stitch stage; `make check-scan-shift` |
+| Functional SRAM paths | 50 ps setup slack in `func` | quad 117.2 ps in, 340.1 ps out; port 84.8 ps in, 209.1 ps out (r27, routed, extracted) | `make check-macro-slack` |
 | Modes | `func`, `bist`, `shift` | timed at SS, TT and FF in every `signoff run` | |
-| Registers of different partitions (plan) | within 30 ps | 23.2 ps at SS (top's registers and quad 1), 23.2 ps at FF (port partition and quad 1) (r26) | `make check-clock-balance` |
-| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r22, r26) | `make check-reset-x` |
+| Registers of different partitions (plan) | within 30 ps | 23.0 ps at SS, 25.4 ps at FF (port partition and quad 1) (r27) | `make check-clock-balance` |
+| No control output unknown after reset | four-state simulation | passes in RTL, synthesized and routed netlists (r27) | `make check-reset-x` |
 
 Mutants: 27 of 30 and 15 of 20 at `lsu_quad`, 26 of 30 and 17 of 20 at
-`lsu_port`, and 27 of 30 and 18 of 20 at the top (r22). Coverage: 99.6%
+`lsu_port`, and 27 of 30 and 18 of 20 at the top (r22, r27). Coverage: 99.6%
 of lines and 99.3% of branches at the top, 99.6% and 99.6% at `lsu_quad`,
 97.9% and 98.0% at `lsu_port`, with no exclusion. The Murphi models
 of the message protocol and of the pair's pick passed `make model` at 8a93ca5; it was not run again. The
-local runs of `.ci/run` on clean clones with an empty HOME gave 9 passed,
-0 failed at f2bd6ce (1,079 s, 4 threads) and at d8c05e7 (2,060 s at 2
-threads beside sign-off runs); later commits change documents only.
+local run of `.ci/run` on a clean clone of bae4493 with an empty HOME gave
+9 passed, 0 failed (960 s, 4 threads, beside the top's release run); later
+commits change documents only.
 
 ## Release 1.0
 
 | Item | Result |
 | --- | --- |
-| Commit | ba7bf2a (tag `v1.0` in this repository; it has no remote to push it to) |
-| `make signoff THREADS=6 -j2`, clean checkout | 3 h 34 min (19:29 to 23:04, beside other runs); SIGNOFF PASS at every level; the project's checks as in the table above, two of them failing |
-| `signoff run --release` | PASS for `lsu_quad` (933 s), `lsu_port` (857 s) and `brunig_lsu` (1,817 s) |
-| Hand-off views | `make handoff` built 41 views of the three levels within `make signoff`; `make check-handoff`, run on the same build afterwards, passes (every view is there and reads) |
+| Commit | bae4493. The repository has no remote, so no tag is pushed with it; the commit is the release's name. |
+| `make signoff THREADS=7 -j2`, clean clone, empty build folder | 2 h 39 min (09:23 to 12:02, run r27); SIGNOFF PASS at every level and every project check passed; status 0 |
+| `signoff run --release` | SIGNOFF PASS for `lsu_quad` (857 s), `lsu_port` (741 s) and `brunig_lsu` (1,402 s) |
+| Hand-off views | `make handoff` built 41 views of the three levels within `make signoff`, and `make check-handoff` in the same run found every view present and readable |
 
-At ba7bf2a, `make signoff` ended with status 0 although two checks
-failed, and it left out the hand-off check. Since commits ee9e963 and
-4e027fc it runs that check too and fails unless every level says SIGNOFF
-PASS and every check passed. The release's `make signoff` ran the clock-balance check of ba7bf2a, which
-drives each partition's `clk` with an ideal edge (12.7 ps at SS). The
-figure in the table is the check of 2105705, which applies the slew that
-the top delivers at each partition's pin, run afterwards on the same build.
+The earlier candidate, run r22 at ba7bf2a, passed sign-off at every level
+but failed flat timing and the port partition's routed utilisation; it is
+superseded by r27.
 
-After the release, run r25 repeated `make signoff THREADS=7 -j2` from a
-clean clone of 4137f3f (01:20 to 03:01): both partitions built and passed
-`signoff run --release` (771 s and 700 s), and the top stopped at its
-patch stage, so the `make` target ran no sign-off and no check. The tag
-`v1.0` stays on ba7bf2a.
+Open items (none in `signoff/pending`):
 
-Open items:
-
-- The release run at the current commit (in `signoff/pending`). Release
-  1.0 (r22) fails flat timing (-7.3 ps) and the port partition's routed
-  utilisation (56.2%); r26 passes both, but it is r25's clean build with
-  the top's patch stage and everything after it run again by hand at the
-  later commits, not one `make signoff` from a clean checkout. The next
-  step is that run, then `signoff run --release` on every level, and the
-  tag.
+- `doc/integration.rst` still gives the figures of run r22, whose outlines,
+  pins, straps and budgets are those of r27; its timing, power and clock
+  figures differ from r27's by the amounts in `runs/r27_release.rst`
+  (for example the port partition's 62.1 mW in r22 and 61.7 mW in r27).
 - The quad's detailed routing is not repeatable from run to run at one
-  thread count: r20 and r25 gave one result (2,982 cells swapped by the
-  ECO), r22 and r24 another (3,034); both pass. The port partition and the
-  top's stages before routing repeat exactly.
-- Thin margins: flat hold +2.1 ps at FF (r26), the port partition's worst
-  slew 0.320 ns against 0.32 ns (r25), the partitions' hold +8.0 ps and
-  +8.1 ps.
-- The top's patch route leaves 25 of the router's own spacing markers on
-  the clock-region nets' double-spacing rule (r26); sign-off's DRC passes.
+  thread count: r20, r25 and r27 gave one result, r22 and r24 another;
+  all pass.
+- Thin margins: flat hold +1.9 ps at FF and the top's hold +3.4 ps (r27),
+  the port partition's worst slew near its 0.32 ns limit.
+- Surviving mutants: sign-off's mutant check passes, and it lists its
+  survivors (7 at `lsu_quad` in r27, among them `bist_op == BIST_EXIT` in
+  the ring stop and the test-mode gating of `mem_req_valid`); none has had
+  a new test yet.
 - The partitions' timing views are written with an ideal edge at `clk`,
-  while the top drives the quads' pins with 55 ps of slew, which adds
-  20.3 ps inside a quad at SS in the clock-balance check (14.7 ps in the
-  port partition at 39 ps). The top's tree does not see that. The clock
-  trunk's first wire, from the clock port's buffer to the centre buffer,
-  is routed around the port partition (234 um) rather than across it.
+  while the top drives the quads' pins with about 55 ps of slew; the
+  clock-balance check applies that slew, the top's tree does not see it.
 
 ## RTL freeze
 
