@@ -354,7 +354,7 @@ passed yet.
        block) and the top closes its PE and L1 inputs 20 ps early; make
        flat-timing on r26 meets setup by 11.0 ps at SS and hold by 2.1 ps
        at FF
-     - passed (r26); release 1.0 (r22) fails flat timing
+     - passed (r26, and the release run r27: +10.9 ps setup, +1.9 ps hold); r22 failed flat timing
    * - I5
      - The partitions' side pins sit on every second M4 track along their
        east and west edges. Detailed routing of the top left 10,393
@@ -382,7 +382,7 @@ passed yet.
        where setup pays for it (1,116 cells in place of 2,200 buffers).
      - make check-routed-floorplan on runs r20 and r21 (port 56.2%) and
        r26 (quad 54.9%, port 55.4%)
-     - passed (r26); release 1.0 (r22) fails it
+     - passed (r26, and the release run r27 at 54.9% and 55.4%); r22 failed it
    * - C2
      - The top's detailed routing stopped after four passes with over
        10,000 violations within 1 um of the partitions' east and west edges.

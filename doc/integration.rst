@@ -25,7 +25,8 @@ commits change the port partition's cells (its L1 inputs close 45 ps
 earlier and its hold repair uses delay cells), the top's port buffers and
 the patch stage, but no pin, outline, strap, port budget or mode; run r26
 on those commits draws 61.7 mW in the port partition (62.1 mW in r22).
-The README gives the figures of r26 beside those of r22.
+The README gives the figures of the release run r27 (commit bae4493),
+which has the outlines, pins, straps and budgets of r22.
 
 Outline and placement
 ---------------------
