@@ -81,6 +81,7 @@ module lse_element
 
   // status
   output logic                         skid_empty,
+  output logic                         read_pending,
   output logic                         request_empty,
   output logic                         table_empty,
   output logic                         idle
@@ -110,6 +111,7 @@ module lse_element
   logic [REPLAY_INDEX_BITS-1:0] replay_read_slot;
   logic [REPLAY_INDEX_BITS:0]   replay_count;
   logic                         replay_push;
+  logic                         replay_restart;
 
   logic                         handover;
   logic                         allocate_held;
@@ -120,7 +122,6 @@ module lse_element
   logic [BUFFER_INDEX_BITS-1:0] pending_index;
   logic [DATA_BITS-1:0]         macro_word;
   logic                         catch_valid;
-  logic                         read_pending;
   logic                         catch_load;
   logic                         catch_from_partner;
   logic [BUFFER_INDEX_BITS-1:0] catch_index;
@@ -156,12 +157,14 @@ module lse_element
     end
   end
 
+  // A mode change empties the skid. The pair applies it with words still
+  // there only when they can never take a tag, and they must not enter the
+  // new mode.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || mode_apply) begin
       skid_count <= 2'd0;
       skid_write_slot <= 1'b0;
       skid_read_slot <= 1'b0;
-      pe_in_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       if (skid_push) begin
@@ -170,6 +173,13 @@ module lse_element
       if (allocate) begin
         skid_read_slot <= !skid_read_slot;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pe_in_ready <= 1'b0;
+    end else begin
       pe_in_ready <= input_enable && input_open && (skid_count_next != 2'd2);
     end
   end
@@ -284,11 +294,14 @@ module lse_element
   end
 
   // queue replayed tags, followers only
-  assign replay_push = replay_valid && role_follower;
+  // A word with the top entry bit set is no tag. The tag FIFO sends it to
+  // every element after a rewrite, to empty the queue of the old loop's tags.
+  assign replay_restart = replay_valid && replay_data[ENTRY_BITS-1];
+  assign replay_push = replay_valid && !replay_data[ENTRY_BITS-1] && role_follower;
   assign replay_head_valid = (replay_count != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || mode_apply) begin
+    if (!rst_n || mode_apply || replay_restart) begin
       replay_count <= '0;
       replay_write_slot <= '0;
       replay_read_slot <= '0;
@@ -327,7 +340,7 @@ module lse_element
     if (!rst_n) begin
       replay_credit <= 1'b0;
     end else begin
-      replay_credit <= replay_pop;
+      replay_credit <= replay_pop && !replay_restart;
     end
   end
 

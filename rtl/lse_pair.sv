@@ -103,6 +103,7 @@ module lse_pair
   logic                  output_room [2];
   logic [7:0]            outstanding [2];
   logic                  skid_empty [2];
+  logic                  read_pending [2];
   logic                  request_empty [2];
   logic                  table_empty [2];
   logic                  element_idle [2];
@@ -135,6 +136,8 @@ module lse_pair
 
   logic                  mode_apply;
   logic                  drained;
+  logic                  skid_stuck;
+  logic                  pick_waiting;
   logic                  pick_stop;
   logic                  stores_done;
   logic                  pick_store_valid;
@@ -198,7 +201,12 @@ module lse_pair
   // together. The stop is registered to keep the drain test off the pick, so
   // a word picked in the cycle before is still read and then discarded with
   // the words at the macro outputs and in the catch registers.
-  assign drained = skid_empty[0] && skid_empty[1] && request_empty[0] && request_empty[1]
+  // Skid words that wait for an entry which only a word from a closed input
+  // or a replay tag could free would hold the change for ever. They are
+  // dropped once no word takes a tag and the pick has nothing that only the
+  // PE holds back, because no entry can be freed after that.
+  assign skid_stuck = !allocate[0] && !allocate[1] && !pick_waiting && !read_pending[0] && !read_pending[1];
+  assign drained = ((skid_empty[0] && skid_empty[1]) || skid_stuck) && request_empty[0] && request_empty[1]
                    && (outstanding[0] == 8'd0) && (outstanding[1] == 8'd0)
                    && !(|issued) && !store_in_flight && !pick_store_valid;
   assign mode_apply = changing && pick_stop;
@@ -365,6 +373,7 @@ module lse_pair
       .responded            (return_valid[e]),
       .outstanding          (outstanding[e]),
       .skid_empty           (skid_empty[e]),
+      .read_pending         (read_pending[e]),
       .request_empty        (request_empty[e]),
       .table_empty          (table_empty[e]),
       .idle                 (element_idle[e])
@@ -424,7 +433,8 @@ module lse_pair
     .store_valid            (pick_store_valid),
     .store_index            (store_index),
     .log_valid              (pick_log_valid),
-    .log_index              (pick_log_index)
+    .log_index              (pick_log_index),
+    .waiting                (pick_waiting)
   );
 
   assign read_from_partner[1] = 1'b0;

@@ -62,7 +62,8 @@ module lse_pick
   output logic                         store_valid,
   output logic [BUFFER_INDEX_BITS-1:0] store_index,
   output logic                         log_valid,
-  output logic [BUFFER_INDEX_BITS-1:0] log_index
+  output logic [BUFFER_INDEX_BITS-1:0] log_index,
+  output logic                         waiting
 );
 
   localparam int INDEX_BITS = BUFFER_INDEX_BITS;
@@ -353,5 +354,10 @@ module lse_pick
   // log the release order of an indirect pair
   assign log_valid = pick_indirect && log_enable;
   assign log_index = pick_index;
+
+  // Report an entry that only the output registers hold back. An indirect
+  // pick held by the tag FIFO does not count, since the followers may never
+  // read on.
+  assign waiting = take_leader || take_partner || (indirect && pick_valid && !(log_enable && log_stop));
 
 endmodule

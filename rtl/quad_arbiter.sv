@@ -70,6 +70,7 @@ module quad_arbiter
   logic                         load_request_valid;
 
   logic                         store_stage_valid;
+  logic                         store_yield;
   logic [ENTRY_BITS-1:0]        winner_store_entry [BANKS];
   logic [ENTRY_BITS-1:0]        granted_store_entry;
   logic                         store_stage_pair;
@@ -104,8 +105,11 @@ module quad_arbiter
   assign candidate_bank[QUAD_ELEMENTS+1] = store_bank[3:2];
 
   // A store granted in the last cycle takes the request register on the next
-  // edge, so no load may be granted now.
-  assign want = {store_valid, load_valid & {QUAD_ELEMENTS{!store_stage_valid}}};
+  // edge, so no load may be granted now. No store is granted then either
+  // while a load waits, so that the loads meet the stores in the next cycle's
+  // round robin and a streaming store pair can't shut them out.
+  assign store_yield = store_stage_valid && (|load_valid);
+  assign want = {store_valid & {2{!store_yield}}, load_valid & {QUAD_ELEMENTS{!store_stage_valid}}};
 
   // pick round robin per bank among the candidates that want it
   for (genvar b = 0; b < BANKS; b++) begin : g_bank

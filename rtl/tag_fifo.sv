@@ -31,6 +31,7 @@ module tag_fifo
   localparam int CREDIT_BITS = $clog2(REPLAY_DEPTH + 1);
 
   logic                      clear;
+  logic                      restart;
   logic                      log_valid;
   logic [ENTRY_BITS-1:0]     log_data;
   logic [ENTRY_BITS-1:0]     entry [TAG_FIFO_DEPTH];
@@ -63,6 +64,17 @@ module tag_fifo
       tag_control <= write_data[3:0];
     end else if (write_valid && write_offset == TOP_FOLLOWERS) begin
       followers <= write_data[ELEMENTS-1:0];
+    end
+  end
+
+  // Follow a rewrite with a restart word to every element on the next edge.
+  // It empties each replay queue of the old loop's tags, those already on
+  // their way included.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= clear;
     end
   end
 
@@ -169,7 +181,9 @@ module tag_fifo
     end
 
     always_ff @(posedge clk) begin
-      if (|read_lane[q*QUAD_ELEMENTS +: QUAD_ELEMENTS]) begin
+      if (clear) begin
+        replay_data[q] <= ENTRY_BITS'(1) << (ENTRY_BITS - 1);
+      end else if (|read_lane[q*QUAD_ELEMENTS +: QUAD_ELEMENTS]) begin
         replay_data[q] <= entry[read_index[q]];
       end
     end
@@ -180,8 +194,10 @@ module tag_fifo
   end
 
   // advance read pointers and credits
+  // Credits that come back in the two cycles after a rewrite are for tags of
+  // the old loop, so they are dropped.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || clear || restart) begin
       credit_return <= '0;
     end else begin
       credit_return <= tag_replay_credit;
@@ -190,11 +206,16 @@ module tag_fifo
 
   for (genvar f = 0; f < ELEMENTS; f++) begin : gen_follower
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
+      if (!rst_n) begin
         pointer[f] <= '0;
         credit[f] <= CREDIT_BITS'(REPLAY_DEPTH);
         read_lane[f] <= 1'b0;
         tag_replay_valid[f] <= 1'b0;
+      end else if (clear) begin
+        pointer[f] <= '0;
+        credit[f] <= CREDIT_BITS'(REPLAY_DEPTH);
+        read_lane[f] <= 1'b0;
+        tag_replay_valid[f] <= 1'b1;
       end else begin
         pointer[f] <= pointer[f] + POINTER_BITS'(grant[f]);
         credit[f] <= credit[f] + CREDIT_BITS'(credit_return[f]) - CREDIT_BITS'(grant[f]);

@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Test ports
 # Scan is off in the at-speed modes and on in shift. The BIST enable
-# registers sit in the partitions, whose timing models are written in func,
-# so bist differs from func only inside the partitions.
+# registers sit in the partitions, whose timing models are written in the
+# flow's mode with those registers free, so bist differs from func only
+# inside the partitions.
 # The flow's own mode leaves scan_en free, so that one repair closes both
 # the at-speed paths and the shift paths, and the partitions' timing
 # models carry the scan arcs. It holds test_mode low as func does, since

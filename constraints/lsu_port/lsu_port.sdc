@@ -20,11 +20,11 @@ if {$mode eq "flow"} {
 }
 
 # BIST enable register of the ring stop
-# The register drives its QN pin, so QN high holds BIST off in func and low
-# holds it on in bist. Shift and the flow's mode leave it free, since it
-# sits in a chain.
-if {$mode in {func bist}} {
-    set_case_analysis [expr {$mode eq "func" ? 1 : 0}] [get_pins {u_ring_stop.bist_enable_reg/QN}]
+# The register drives its QN pin, so QN high holds BIST off in func. The
+# other modes leave it free. In bist it switches every collar's selects in
+# the cycle before the first March write, so that path is timed at speed.
+if {$mode eq "func"} {
+    set_case_analysis 1 [get_pins {u_ring_stop.bist_enable_reg/QN}]
 }
 
 # On-chip variation
