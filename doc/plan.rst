@@ -305,17 +305,22 @@ Modes
 Mode      Period   Case analysis
 ========= ======== ==========================================================
 ``func``  1.0 ns   ``test_mode`` = 0, ``scan_en`` = 0, ``bist_enable`` = 0
-``bist``  1.0 ns   ``test_mode`` = 0, ``scan_en`` = 0, ``bist_enable`` = 1
+``bist``  1.0 ns   ``test_mode`` = 0, ``scan_en`` = 0, ``bist_enable`` free
 ``shift`` 10.0 ns  ``test_mode`` = 1, ``scan_en`` = 1
 ========= ======== ==========================================================
 
 ``bist_enable`` is the single flop of that name in each partition's
-``ring_stop`` instance, and the case analysis is set on its output. It selects
-the collar muxes at every macro pin. Setup uncertainty is 30 ps and hold
-uncertainty 10 ps in every mode. Setup is signed off at SS (0.63 V, 100 C) and
-hold at SS and FF, with 5% OCV. The macros have only a typical view, so they
-carry a 10% derate and every figure that rests on them is an estimate. No
-timing exception is needed beyond the case analysis.
+``ring_stop`` instance, and in ``func`` the case analysis is set on its
+output. It selects the collar muxes at every macro pin. It is left free in
+``bist``, because it rises on the edge after ``BIST_ENTER`` reaches the ring
+stop and the first March write is decoded in the next cycle, so its path to
+several hundred collar selects in each partition must settle in one 1 ns
+cycle. ``bist`` therefore times that path together with the functional paths
+through the collars. Setup uncertainty is 30 ps and hold uncertainty 10 ps in
+every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF,
+with 5% OCV. The macros have only a typical view, so they carry a 10% derate
+and every figure that rests on them is an estimate. No timing exception is
+needed beyond the case analysis.
 
 Timing budgets
 --------------

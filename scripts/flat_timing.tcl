@@ -56,18 +56,30 @@ set ::clock_tree_built 1
 read_checked read_sdc constraints/brunig_lsu/$mode.sdc
 puts "flat_timing: read constraints/brunig_lsu/$mode.sdc"
 
-# Hold each partition's BIST enable as its own SDC does
+# Hold each partition's BIST enable off in func, as its own SDC does
 # The top's SDC leaves it to the partitions' timing models, which a flat
-# run does not read.
-if {$mode in {func bist}} {
-    set value [expr {$mode eq "func" ? 1 : 0}]
-    set pins [get_pins {u_quad*/u_ring_stop.bist_enable_reg/QN u_port/u_ring_stop.bist_enable_reg/QN}]
-    if {[llength $pins] != 5} {
-        error "flat_timing: found [llength $pins] of 5 BIST enable registers"
-    }
-    set_case_analysis $value $pins
-    puts "flat_timing: bist_enable QN held at $value in every partition"
+# run does not read. The other modes leave it free, so that bist times its
+# path to the collar selects at speed.
+set pins [get_pins {u_quad*/u_ring_stop.bist_enable_reg/QN u_port/u_ring_stop.bist_enable_reg/QN}]
+if {[llength $pins] != 5} {
+    error "flat_timing: found [llength $pins] of 5 BIST enable registers"
 }
+if {$mode eq "func"} {
+    set_case_analysis 1 $pins
+    puts "flat_timing: bist_enable QN held at 1 in every partition"
+} else {
+    puts "flat_timing: bist_enable free in every partition"
+}
+
+# Derate the register files as the partitions' SDCs do
+# They have only a typical view, so they carry 10% in place of the top's 5%.
+set register_files [get_lib_cells */fakeregfile_*]
+if {[llength $register_files] != 2} {
+    error "flat_timing: found [llength $register_files] of 2 register file cells"
+}
+set_timing_derate -early -cell_delay 0.90 $register_files
+set_timing_derate -late -cell_delay 1.10 $register_files
+puts "flat_timing: register files derated by 10%, [llength [get_cells -hierarchical -filter {ref_name =~ fakeregfile_*}]] instances"
 set_propagated_clock [all_clocks]
 
 # Report the worst paths and the totals
