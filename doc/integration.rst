@@ -303,9 +303,12 @@ Reset
 so the logic enters reset on the third edge at which ``rst_n`` is sampled low
 and runs again from the second edge after it is sampled high. A sleeping
 partition sees the reset, because its root gate opens while any reset stage
-is asserted. A transfer offered in the first two cycles of a reset pulse may
-still be taken, and is then lost with the rest of the state
-("Brunig-LSU interface", section "Reset").
+is asserted. A transfer can still take place on ``cfg_in`` at the first edge
+at which ``rst_n`` is sampled low, and on the PE and L1 ports at the first
+three such edges. It is then lost with the rest of the state. ``cfg_in_ready``
+is low from the second such edge, and ``l1_req_valid``, every ``pe_out_valid``
+and every ``pe_in_ready`` from the fourth ("Brunig-LSU interface", section
+"Reset").
 
 The table counts edges from edge 0, the first rising edge of ``clk`` at which
 ``rst_n`` is sampled high.
@@ -323,8 +326,9 @@ The table counts edges from edge 0, the first rising edge of ``clk`` at which
      - edge 2
      - RTL, bench of run r08
    * - ``l1_rsp``
-     - responses sampled at edges up to 128 are dropped and counted in
-       ``PORT_DROPPED``, because the L1 is not reset with the ring
+     - responses sampled at edges up to 128 are dropped, because the L1 is
+       not reset with the ring, and ``PORT_DROPPED`` counts those dropped at
+       edges 1 to 128
      - edge 129
      - RTL, bench of run r08
    * - ``pe_in``
@@ -376,7 +380,9 @@ clock stops two cycles later. To the tile this shows only as
 allow, and as a lower supply current.
 
 A quad wakes on a ``pe_in_valid`` of any of its elements, on a pending replay
-tag for one of its followers and on any configuration traffic. Keep
+tag for one of its followers, and on a configuration packet that is not
+addressed to the top, which wakes every partition (a packet to a top register
+wakes none). Keep
 ``pe_in_valid`` high with its data stable until ``pe_in_ready`` is high, as
 the handshake requires. Waking adds a few cycles before the first transfer,
 which no run has measured. The port partition stays awake while any quad is

@@ -88,7 +88,8 @@ Element modes
 
 Each element is configured by its ``MODE`` register. The mode of the leader
 decides for the pair when it is chain, store align or indirect align, and the
-partner's own ``MODE`` field is then ignored.
+partner's own ``MODE`` field is then ignored. Codes 2 to 4 in a partner's
+``MODE`` behave as off while its leader is in no pair mode.
 
 ================= ===== ============================================ =============================== ==================================
 Mode              Code  Input words                                  Buffer holds                    Release order
@@ -102,7 +103,7 @@ follower load     5     load addresses                               load data a
 follower value    6     values                                       the values                      replayed from the tag FIFO
 ================= ===== ============================================ =============================== ==================================
 
-Code 7 behaves as off.
+Code 7 behaves as off, and ``STATUS`` shows 7.
 
 Input words
   A load address is the byte address in bits [43:0] of the input word, and
@@ -186,16 +187,23 @@ These rules apply wherever two requests can meet on one address or resource.
   are delivered, and their order is free.
 * A ``MODE`` write to an element closes the inputs of the element and its
   partner (``pe_in_ready`` low) as soon as it reaches the quad, and ``STATUS``
-  shows the inputs closed. Words already in a skid still take tags and every
-  request that holds a tag still issues, complete stores included. The
-  elements keep releasing in the order of their old mode while requests are
-  outstanding. Once neither element has a word waiting to issue or an L1
-  request outstanding, stores included, the pair stops releasing and the
-  write takes effect within a few cycles, whatever the PE does. It clears
-  the tag counters, ready tables and replay queues of both elements. A store
-  half without its partner and data that was returned but not yet handed
-  over are discarded. A word already in an output register is still handed
-  over. A late store response can therefore never be taken as load data.
+  shows the inputs closed. Words already in a skid still take tags while an
+  entry can be freed for them, and every request that holds a tag still
+  issues, complete stores included. The elements keep releasing in the order
+  of their old mode. Once neither element has a request waiting to issue or
+  an L1 request outstanding, stores included, and no skid word can still take
+  a tag, the pair stops releasing and the write takes effect within a few
+  cycles. A skid word can still take a tag while a release that only the PE
+  holds back would free its entry. A FIFO or chain element with a full
+  buffer and words in its skid therefore waits until the PE takes words. A
+  word whose entry holds a store half, an operand or a value that waits for a
+  closed input or a replay tag can never take a tag, nor can a word behind a
+  release that a full tag FIFO holds back. The write clears the tag counters,
+  ready tables, skids and replay queues of both elements. Words left in a
+  skid, a store half without its partner and data that was returned but not
+  yet handed over are discarded. A word already in an output register is
+  still handed over. A late store response can therefore never be taken as
+  load data.
 * A follower that lags by the full depth stalls the leader, as above. A full tag
   FIFO stalls the leader's releases and never drops a tag.
 * Replay tags for a follower in a sleeping quad are held in the tag FIFO until
@@ -232,6 +240,7 @@ Registers
 
 The stop field selects quad 0 to 3 (stops 0 to 3), the port partition (stop 4)
 or the top (stop 8). Element e of a quad has its registers at offset ``4e``.
+Bits outside the fields of a register are ignored on write and read as 0.
 
 Element registers (offset ``4e + n`` in the quad's stop):
 
@@ -244,7 +253,8 @@ Offset Name       Type Reset     Fields
 ====== ========== ==== ========= ==================================================================
 
 The outstanding count covers requests that have left the quad and whose
-response has not yet come back to it. ``stores_done`` is 1 when no store that the pair accepted (address or data) is
+response has not yet come back to it. A partner in a pair mode shows its own
+``MODE`` field in [18:16]. ``stores_done`` is 1 when no store that the pair accepted (address or data) is
 still waiting in the element, in its buffer or for its L1 response. It is read
 on the leader of a store pair. ``idle`` is 1 when the element holds no tag, no
 replay tag, no word in its skid and no word in its output register. The quad's ``idle`` bit
@@ -283,17 +293,18 @@ Offset Name              Type Reset        Fields
 ====== ================= ==== ============ ==================================================
 
 A write to ``TOP_TAG_CONTROL`` or ``TOP_FOLLOWERS`` empties the tag FIFO and
-restarts every follower at its first entry. Configure the followers and the tag
-FIFO before the leader pair takes its first address. A ``MODE`` write to a follower
-clears its replay queue without returning the replay credits, so write
+the replay queue of every element, tags already on their way included, and
+restarts every follower at its first entry. Configure the followers and the
+tag FIFO before the leader pair takes its first address. A ``MODE`` write to a
+follower clears its replay queue without returning the replay credits, and
+the tag FIFO may still send it tags of the old loop, so write
 ``TOP_TAG_CONTROL`` or ``TOP_FOLLOWERS`` again after changing a follower's
-mode. Do the same after changing the mode of the
-leader pair, once its ``STATUS`` no longer shows the inputs closed, because an
-iteration that the leader logs while its write takes effect is discarded with
-the rest of its data. Rewrite the tag FIFO only while every follower is idle
-or after its ``MODE`` has been written, because a rewrite leaves the tags
-already in a follower's replay queue in place, and their releases would
-return more credits than the follower can count.
+mode. Do the same after changing the mode of the leader pair, once its
+``STATUS`` no longer shows the inputs closed, because an iteration that the
+leader logs while its write takes effect is discarded with the rest of its
+data. Rewrite the tag FIFO only while every follower is idle or after its
+``MODE`` has been written, because words that a busy follower still holds
+would be released with tags of the new loop.
 
 Macro numbering for BIST: macro ``4q + e`` is the buffer of element e in quad
 q, and macro ``16 + 2b + k`` is staging macro k of bank b.
@@ -317,7 +328,9 @@ to do. A partition is idle when it has no tag allocated, no L1 request
 outstanding, every credit home and every skid, queue and output register empty.
 After 16 idle cycles the partition lowers its ready outputs, and its clock stops
 two cycles later. A quad wakes on an input valid of any of its elements, on a
-pending replay tag for one of its followers, and on configuration traffic. The
+pending replay tag for one of its followers, and on a configuration packet
+that is not addressed to the top, which wakes every partition (a packet to a
+top register wakes none). The
 port partition stays awake while any quad is awake. Waking adds a few cycles
 of latency to the first transfer. A word left in an output register keeps its
 quad awake, so a PE that stalls for any time still receives it exactly once.
@@ -329,20 +342,23 @@ Reset
 ``rst_n`` resets the whole design, which is one clock domain. Hold it low for
 at least 4 cycles. It is registered once at the top and once more in each
 partition, so the logic enters reset on the third edge at which ``rst_n`` is
-sampled low and leaves it two edges after ``rst_n`` is sampled high. From the
-third edge with ``rst_n`` low until 128 cycles after it rises, every
-``pe_in_ready`` is low. ``cfg_in_ready``, ``l1_req_valid`` and every
-``pe_out_valid`` are low from that third edge until reset ends. After reset
-every register holds its reset value, every element is off and the tag FIFO
-is empty. A transfer offered in the first two cycles of a reset pulse may still
-be taken, and is then lost with the rest of the state.
+sampled low and leaves it two edges after ``rst_n`` is sampled high.
+``cfg_in_ready`` is low from the second edge at which ``rst_n`` is sampled
+low, and ``l1_req_valid``, every ``pe_out_valid`` and every ``pe_in_ready``
+from the fourth. ``cfg_in_ready``, ``l1_req_valid`` and every
+``pe_out_valid`` then stay low until reset ends, and every ``pe_in_ready``
+until 128 cycles after ``rst_n`` rises. A transfer can still take place on
+``cfg_in`` at the first edge at which ``rst_n`` is sampled low, and on the
+PE and L1 ports at the first three such edges. It is then lost with the rest
+of the state. After reset every register holds its reset value, every
+element is off and the tag FIFO is empty.
 
 The L1 is not reset with the ring and may still answer requests issued before
 the reset. Every L1 response that arrives while the reset is in progress or
 within 128 cycles after ``rst_n`` rises is dropped. The port partition stays
 busy (``PORT_STATUS`` idle reads 0) through this drain window, and
-``PORT_DROPPED`` counts the responses dropped in it, not those that arrive
-while the reset is asserted. A sleeping
+``PORT_DROPPED`` counts the responses dropped at edges 1 to 128, where edge 0
+is the first edge at which ``rst_n`` is sampled high. A sleeping
 partition sees the reset, because the clock roots pass the clock while any
 reset stage is asserted.
 

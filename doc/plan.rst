@@ -173,7 +173,12 @@ one bank runs at one request every three cycles per quad.
 The quad arbiter keeps a round-robin pointer over the elements for each bank
 and grants round robin between the banks for which it holds a credit and has
 a waiting head request. A bank that is blocked never holds back requests to
-the other banks, and quads can't fall into step on one bank. Each bank serves
+the other banks, and quads can't fall into step on one bank. A granted store
+takes the quad request register on the next edge, from the store stage, so
+no load can be granted in that cycle. While a load waits, no store is granted
+in that cycle either, and loads and stores meet again in the next cycle's
+round robin. A store pair alone still sends one store per cycle, and beside
+waiting loads it gets at most one cycle in two. Each bank serves
 its occupied queue entries round robin into its L1 request register, which
 loads when ``!l1_req_valid || l1_req_ready``.
 
@@ -216,6 +221,14 @@ about 250 um and has a repeater register each way, so the credit loop is about
 5 cycles and 8 entries let a follower replay one tag per cycle. A ``MODE``
 write that clears a replay queue does not return its credits, so you must
 write the tag FIFO registers again after changing a follower's mode.
+
+On the edge after such a write the top sends a restart word, with entry bit 7
+set, on every ``tag_replay_valid`` lane. It is no tag at any legal depth, and
+it empties the element's replay queue, so that tags of the old loop, those
+sent after a follower's ``MODE`` write included, are never replayed in the new
+one. Credits that come back in the two cycles after the write belong to the
+old loop and are dropped. A quad that is asleep misses the word, but its
+replay queues are already empty, since a queued tag keeps an element busy.
 
 Configuration ring
 ------------------
@@ -274,8 +287,9 @@ after ``asleep``        the top stops the partition's clock
 A wake cause seen after ``wake`` has dropped cancels the sleep. The top
 raises ``wake`` again, and the partition drops ``asleep`` and reopens its
 readies. A quad wakes on an input valid of any of its elements, on a pending
-replay tag for one of its followers and on ring traffic, for which the top
-wakes every partition. The port partition stays awake while any quad is awake.
+replay tag for one of its followers, and on a configuration packet that is
+not addressed to the top, which wakes every partition (a packet to a top
+register wakes none). The port partition stays awake while any quad is awake.
 
 Reset
 ~~~~~
@@ -285,9 +299,12 @@ is one clock domain. Hold it low for at least 4 cycles. The top samples it
 into one register and sends that copy to every partition, which samples it
 again and uses only its own copy. The logic of a partition therefore enters
 reset on the third edge at which ``rst_n`` is sampled low, and runs again from
-the second edge after ``rst_n`` is first sampled high. Until the logic enters
-reset a ready output can still be high, and a word accepted in that time is
-discarded with the rest of the state. Every ready output resets to 0, so no
+the second edge after ``rst_n`` is first sampled high. A transfer can still
+take place on ``cfg_in`` at the first edge at which ``rst_n`` is sampled low,
+and on the PE and L1 ports at the first three such edges. It is then lost
+with the rest of the state. ``cfg_in_ready`` is low from the second such
+edge, and ``l1_req_valid``, every ``pe_out_valid`` and every ``pe_in_ready``
+from the fourth. Every ready output resets to 0, so no
 port accepts a transfer while the logic behind it is in reset. A sleeping partition sees the reset, because its root gate
 opens while any reset stage is asserted.
 
@@ -894,10 +911,10 @@ early, as the interface margins above derive.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the ``rtl/`` of commit 8a93ca5, which the first routed
-implementation left unchanged. The one RTL finding of that pass (review row
-W2) is met by a rule in the interface. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit message.
+The RTL is frozen at the ``rtl/`` of commit 29d1ede. It differs from that of
+release 1.0 (commit 8a93ca5) by the mends of three defects that directed tests
+found, review rows D1 to D3. A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit message.
 
 Decisions from the second review
 --------------------------------
@@ -910,10 +927,12 @@ These rules were settled after the second review, and each is also stated in
 * A pending replay tag wakes the follower's quad, and the tag FIFO sends to a
   follower only while its quad is awake.
 * A ``MODE`` write closes the inputs of the pair and takes effect only when
-  neither element has a skid word left to issue or an L1 request
-  outstanding, stores included.
+  neither element has a request left to issue or an L1 request outstanding,
+  stores included, and no skid word can still take a tag. Skid words that
+  can never take one are discarded.
 * The quad arbiter keeps a round-robin pointer per bank and grants round robin
-  between the banks.
+  between the banks. A store stage that holds the request register blocks the
+  stores too while a load waits.
 * The order of requests between different elements is free. A store pair
   reports ``stores_done`` in its ``STATUS`` register, which software reads
   before it sends addresses that depend on the stores.
