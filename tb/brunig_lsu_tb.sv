@@ -392,8 +392,23 @@ module brunig_lsu_tb;
     return taken > request_floor[e] ? taken - request_floor[e] : 0;
   endfunction
 
+  // An indirect pair whose entries all hold an operand without its partner
+  // can release nothing, so words left in its skids never take a tag. A MODE
+  // write then takes effect and drops them.
+  function automatic logic skid_stuck(input int leader);
+    int last;
+    if (role[leader] != ROLE_INDIRECT) return 1'b0;
+    for (int i = leader; i <= leader + 1; i++)
+      if (requests_owed(i) > 0 && in_count[i] - released_count[i] - requests_owed(i) < BUFFER_DEPTH) return 1'b0;
+    last = in_count[leader] < in_count[leader + 1] ? in_count[leader] : in_count[leader + 1];
+    for (int k = release_floor[leader]; k < last; k++)
+      if (!released[leader][k] && rsp_cycle[leader][k] >= 0 && rsp_cycle[leader + 1][k] >= 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic logic pair_drained(input int leader);
-    return outstanding[leader] + outstanding[leader + 1] == 0 && requests_owed(leader) + requests_owed(leader + 1) == 0;
+    if (outstanding[leader] + outstanding[leader + 1] != 0) return 1'b0;
+    return requests_owed(leader) + requests_owed(leader + 1) == 0 || skid_stuck(leader);
   endfunction
 
   function automatic logic stores_done(input int e);
@@ -2667,6 +2682,159 @@ module brunig_lsu_tb;
     end
     set_l1(20, 20, READY_ALWAYS, 0);
     wait_streams(2000, "phase 11");
+
+    stuck_skid_mode_writes();
+    full_fifo_mode_write();
+  endtask
+
+  // reopen a stuck pair by reset
+  task automatic reopen_by_reset();
+    progress("reset to reopen the pair");
+    reset_pulse(RESET_EDGES);
+    while (cycle < rise_cycle + LATE_DROP_WINDOW) @(posedge clk);
+  endtask
+
+  // poll STATUS until the inputs open
+  task automatic expect_reopened(input int e, input logic [2:0] mode, output logic open);
+    localparam int REOPEN_LIMIT = 300;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int deadline;
+    expected = {13'd0, mode, 5'd0, 1'b1, 1'b1, 1'b0, 8'd0};
+    deadline = cycle + REOPEN_LIMIT;
+    do begin
+      cfg_read(status_address(e), value);
+    end while (value[8] && cycle < deadline);
+    progress($sformatf("STATUS of element %0d reads %08h", e, value));
+    open = !value[8];
+    if (value[8])
+      fail($sformatf("STATUS of element %0d reads %08h %0d cycles after its MODE write, the pair never reopened in mode %0d",
+                     e, value, REOPEN_LIMIT, mode));
+    else if (value != expected)
+      fail($sformatf("STATUS of element %0d reads %08h after its MODE write, expected %08h", e, value, expected));
+  endtask
+
+  // short FIFO stream on both elements
+  task automatic fifo_loads(input int leader, input int words, input string what);
+    for (int e = leader; e <= leader + 1; e++)
+      for (int n = 0; n < words; n++) stock[e].push_back(64'h0A_8000_0000 + 64'(e) * 64'h10_0000 + 64'(8 * n));
+    give(leader, -1);
+    give(leader + 1, -1);
+    wait_streams(1000, what);
+  endtask
+
+  // Words wait in a skid for an entry that only a word on the closed partner
+  // input, or a replay tag that never comes, could complete. The MODE write
+  // must drop them and reopen the pair in its new mode.
+  task automatic stuck_skid_mode_writes();
+    logic open;
+    int deadline;
+
+    progress("phase 12: store pair 4/5 holds 66 addresses and no data when its MODE is written");
+    set_l1(1, 10, READY_ALWAYS, 0);
+    cfg_write(mode_address(4), 32'(MODE_STORE));
+    cfg_write(mode_address(5), 32'(MODE_OFF));
+    wait_applied();
+    for (int n = 0; n < BUFFER_DEPTH + SKID_WORDS; n++) stock[4].push_back({8'd0, 8'hFF, 4'd0, 44'h0A_0000_0000 + 44'(8 * n)});
+    give(4, -1);
+    deadline = cycle + 400;
+    while (in_count[4] < BUFFER_DEPTH + SKID_WORDS && cycle < deadline) @(posedge clk);
+    settle(20);
+    progress($sformatf("element 4 took %0d addresses, pe_in_ready[4] %0d", in_count[4], pe_in_ready[4]));
+    cfg_write(mode_address(4), 32'(MODE_FIFO));
+    cfg_write(mode_address(5), 32'(MODE_FIFO));
+    expect_reopened(4, MODE_FIFO, open);
+    if (open) fifo_loads(4, 16, "phase 12");
+    else reopen_by_reset();
+
+    progress("phase 13: store pair 4/5 holds 65 data words and no address when its MODE is written");
+    cfg_write(mode_address(4), 32'(MODE_STORE));
+    cfg_write(mode_address(5), 32'(MODE_OFF));
+    wait_applied();
+    for (int n = 0; n < BUFFER_DEPTH + 1; n++) stock[5].push_back(64'h5A00_0000_0000_0000 + 64'(n));
+    give(5, -1);
+    deadline = cycle + 400;
+    while (in_count[5] < BUFFER_DEPTH + 1 && cycle < deadline) @(posedge clk);
+    settle(20);
+    cfg_write(mode_address(4), 32'(MODE_FIFO));
+    cfg_write(mode_address(5), 32'(MODE_FIFO));
+    expect_reopened(4, MODE_FIFO, open);
+    if (open) fifo_loads(4, 16, "phase 13");
+    else reopen_by_reset();
+
+    progress("phase 14: indirect pair 4/5 holds 65 answered addresses on element 4 and none on element 5");
+    cfg_write(mode_address(4), 32'(MODE_INDIRECT));
+    cfg_write(mode_address(5), 32'(MODE_OFF));
+    wait_applied();
+    for (int n = 0; n < BUFFER_DEPTH + 1; n++) stock[4].push_back(64'h0A_4000_0000 + 64'(8 * n));
+    give(4, -1);
+    deadline = cycle + 400;
+    while ((in_count[4] < BUFFER_DEPTH + 1 || outstanding[4] > 0) && cycle < deadline) @(posedge clk);
+    settle(20);
+    cfg_write(mode_address(4), 32'(MODE_FIFO));
+    cfg_write(mode_address(5), 32'(MODE_FIFO));
+    expect_reopened(4, MODE_FIFO, open);
+    if (open) fifo_loads(4, 16, "phase 14");
+    else reopen_by_reset();
+
+    progress("phase 15: follower 6 holds 66 values while its leader pair 0/1 has taken no address");
+    cfg_write(mode_address(0), {28'd0, 1'b1, MODE_INDIRECT});
+    cfg_write(mode_address(1), 32'(MODE_OFF));
+    cfg_write(mode_address(6), 32'(MODE_FOLLOW_VALUE));
+    cfg_write(mode_address(7), 32'(MODE_OFF));
+    cfg_write({STOP_TOP, TOP_FOLLOWERS}, 32'h40);
+    cfg_write({STOP_TOP, TOP_TAG_CONTROL}, 32'h1);
+    wait_applied();
+    for (int n = 0; n < BUFFER_DEPTH + SKID_WORDS; n++) stock[6].push_back(64'h6A00_0000_0000_0000 + 64'(n));
+    give(6, -1);
+    deadline = cycle + 400;
+    while (in_count[6] < BUFFER_DEPTH + SKID_WORDS && cycle < deadline) @(posedge clk);
+    settle(20);
+    cfg_write(mode_address(6), 32'(MODE_FIFO));
+    cfg_write(mode_address(7), 32'(MODE_FIFO));
+    expect_reopened(6, MODE_FIFO, open);
+    if (open) fifo_loads(6, 16, "phase 15");
+    else reopen_by_reset();
+    cfg_write({STOP_TOP, TOP_TAG_CONTROL}, 32'h0);
+    cfg_write({STOP_TOP, TOP_FOLLOWERS}, 32'h0);
+  endtask
+
+  // A FIFO element with a full buffer and a PE that takes nothing keeps its
+  // skid words until the PE takes words, so its MODE write must wait.
+  task automatic full_fifo_mode_write();
+    localparam int HOLD_CYCLES = 100;
+    logic [31:0] value;
+    logic open;
+    int deadline;
+
+    progress("phase 16: FIFO element 2 with a full buffer and its output held when its MODE is written");
+    set_l1(1, 10, READY_ALWAYS, 0);
+    cfg_write(mode_address(2), 32'(MODE_FIFO));
+    cfg_write(mode_address(3), 32'(MODE_OFF));
+    wait_applied();
+    out_ready_mode[2] = READY_HELD_LOW;
+    for (int n = 0; n < BUFFER_DEPTH + SKID_WORDS + 1; n++) stock[2].push_back(64'h0A_6000_0000 + 64'(8 * n));
+    give(2, -1);
+    deadline = cycle + 400;
+    while ((in_count[2] < BUFFER_DEPTH + SKID_WORDS + 1 || outstanding[2] > 0) && cycle < deadline) @(posedge clk);
+    settle(20);
+    progress($sformatf("element 2 took %0d words, pe_in_ready[2] %0d", in_count[2], pe_in_ready[2]));
+    flush_pe();
+    cfg_write(mode_address(2), 32'(MODE_FIFO));
+    settle(HOLD_CYCLES);
+    cfg_read(status_address(2), value);
+    progress($sformatf("STATUS of element 2 reads %08h with its output held", value));
+    if (!value[8])
+      fail($sformatf("STATUS of element 2 reads %08h, its MODE write took effect while the PE took nothing", value));
+
+    // free the buffer, and the write goes through after the skid words
+    out_ready_mode[2] = READY_ALWAYS;
+    expect_reopened(2, MODE_FIFO, open);
+    if (open) begin
+      for (int n = 0; n < 16; n++) stock[2].push_back(64'h0A_7000_0000 + 64'(8 * n));
+      give(2, -1);
+      wait_streams(1000, "phase 16");
+    end
   endtask
 
   // BIST, traffic on every element, a second BIST, traffic again
