@@ -661,7 +661,8 @@ module brunig_lsu_tb;
 
   task automatic check_word(input int e, input int k, input logic [63:0] data, input logic [63:0] returned);
     if (data != returned)
-      fail($sformatf("element %0d iteration %0d handed %h, the L1 returned %h", e, k, data, returned));
+      fail($sformatf("element %0d iteration %0d handed %h, %s %h", e, k, data,
+                     role[e] == ROLE_FOLLOW_VALUE ? "the PE gave" : "the L1 returned", returned));
     if (k < expect_count[e] && data != expect_word[e][k] && !(alternate_valid[e][k] && data == expect_alternate[e][k]))
       fail($sformatf("element %0d iteration %0d handed %h, the model expects %h", e, k, data, expect_word[e][k]));
   endtask
@@ -2032,6 +2033,92 @@ module brunig_lsu_tb;
     leader_mode_change();
     busy_follower_rewrite();
     idle_follower_rewrite();
+    restart_with_lagging_follower();
+  endtask
+
+  // Follower 6 lags pair 0/1 by six tags when both are restarted, and the
+  // leader logs two more iterations after the follower's MODE write has
+  // cleared its replay queue. Software waits for the inputs to open, rewrites
+  // TOP_FOLLOWERS and TOP_TAG_CONTROL and runs a new loop, whose first
+  // follower release must pair with the leader's first release.
+  task automatic restart_with_lagging_follower();
+    localparam logic [63:0] VALUE_BASE = 64'h6E00_0000_0000_0000;
+    localparam int OLD_LOOP = 40;
+    localparam int LAG = 6;
+    localparam int NEW_LOOP = 64;
+    logic [31:0] value;
+    int deadline;
+    int follower_first;
+    int leader_first;
+
+    progress("phase 15: indirect pair 0/1 logs for follower 6");
+    set_l1(1, 10, READY_ALWAYS, 0);
+    cfg_write(mode_address(10), 32'(MODE_OFF));
+    cfg_write(mode_address(3), 32'(MODE_OFF));
+    cfg_write(mode_address(0), {28'd0, 1'b1, MODE_INDIRECT});
+    cfg_write(mode_address(1), 32'(MODE_OFF));
+    cfg_write(mode_address(6), 32'(MODE_FOLLOW_VALUE));
+    cfg_write(mode_address(7), 32'(MODE_OFF));
+    cfg_write({STOP_TOP, TOP_FOLLOWERS}, 32'h40);
+    cfg_write({STOP_TOP, TOP_TAG_CONTROL}, 32'h1);
+    wait_applied();
+    for (int n = 0; n < OLD_LOOP + LAG + 2; n++) begin
+      stock[0].push_back(64'h0E_4000_0000 + 64'(40 * n));
+      stock[1].push_back(64'h0E_4100_0000 + 64'(24 * n));
+    end
+    for (int n = 0; n < OLD_LOOP; n++) stock[6].push_back(VALUE_BASE + 64'(n));
+    give(0, OLD_LOOP + LAG);
+    give(1, OLD_LOOP + LAG);
+    give(6, -1);
+    deadline = cycle + 1000;
+    while ((transfer_count[6] < OLD_LOOP || released_count[0] < OLD_LOOP + LAG) && cycle < deadline) @(posedge clk);
+    settle(20);
+    progress($sformatf("pair 0/1 released %0d iterations, follower 6 handed over %0d", released_count[0], transfer_count[6]));
+
+    // The L1 holds the last two answers while both MODE writes go in, so the
+    // leader logs them after the follower's queue was cleared.
+    progress("MODE written to element 0 with two answers held, then to follower 6");
+    l1_hold = 1'b1;
+    give(0, 2);
+    give(1, 2);
+    deadline = cycle + 200;
+    while (outstanding[0] + outstanding[1] < 4 && cycle < deadline) @(posedge clk);
+    cfg_write(mode_address(0), {28'd0, 1'b1, MODE_INDIRECT});
+    cfg_write(mode_address(6), 32'(MODE_FOLLOW_VALUE));
+    poll_status(6, 8, 1'b0, "with its inputs open");
+    l1_hold = 1'b0;
+    poll_status(0, 8, 1'b0, "with its inputs open");
+    settle(20);
+    cfg_read(status_address(6), value);
+    progress($sformatf("STATUS of follower 6 reads %08h before the rewrite", value));
+    if (value != 32'h0006_0200)
+      fail($sformatf("STATUS of follower 6 reads %08h before the rewrite, expected 00060200 with two old tags queued", value));
+
+    progress("TOP_FOLLOWERS and TOP_TAG_CONTROL written again");
+    cfg_write({STOP_TOP, TOP_FOLLOWERS}, 32'h40);
+    cfg_write({STOP_TOP, TOP_TAG_CONTROL}, 32'h1);
+    cfg_read(status_address(6), value);
+    progress($sformatf("STATUS of follower 6 reads %08h after the rewrite", value));
+    if (value != 32'h0006_0600)
+      fail($sformatf("STATUS of follower 6 reads %08h after the rewrite, expected 00060600 with its replay queue empty", value));
+
+    // run the new loop and compare the first releases
+    progress($sformatf("new loop of %0d iterations", NEW_LOOP));
+    for (int n = 0; n < NEW_LOOP; n++) begin
+      stock[0].push_back(64'h0E_5000_0000 + 64'(40 * n));
+      stock[1].push_back(64'h0E_5100_0000 + 64'(24 * n));
+      stock[6].push_back(VALUE_BASE + 64'h1_0000 + 64'(n));
+    end
+    give_all();
+    deadline = cycle + 1000;
+    while (!pe_out_valid[6] && cycle < deadline) @(posedge clk);
+    follower_first = pe_out_valid[6] ? int'(pe_out_data[DATA_BITS * 6 +: 16]) : -1;
+    leader_first = log_order.size() > 0 ? log_order[0] : -1;
+    progress($sformatf("follower 6 releases iteration %0d first, pair 0/1 released iteration %0d first", follower_first, leader_first));
+    if (follower_first != leader_first)
+      fail($sformatf("follower 6 released iteration %0d first in the new loop, the leader pair's first release is iteration %0d",
+                     follower_first, leader_first));
+    wait_streams(2000, "phase 15");
   endtask
 
   // A MODE write reaches the logging leader pair 4/5 while the PE holds the
