@@ -1811,6 +1811,55 @@ module brunig_lsu_tb;
     wait_streams(1000, "phase 14");
 
     stores_done_sweep(10);
+    loads_beside_store_stream(16, 2);
+    loads_beside_store_stream(17, 0);
+  endtask
+
+  // A store pair of quad 0 takes a word on every cycle while the other pair
+  // of the quad loads, all three streams in unit stride over the four banks.
+  task automatic loads_beside_store_stream(input int phase, input int store_leader);
+    localparam int WORDS = 500;
+    localparam int WINDOW = 400;
+    // Each bank serves the two loads and the store pair in turn, and a store
+    // grant holds the quad for two cycles while loads wait, so every stream
+    // should get a quarter of the cycles. 0.2 leaves room for the bank order.
+    localparam real STREAM_SHARE = 0.2;
+    int load_leader;
+    int window_start;
+    load_leader = 2 - store_leader;
+
+    progress($sformatf("phase %0d: loads of elements %0d and %0d beside store pair %0d/%0d streaming a word a cycle",
+                       phase, load_leader, load_leader + 1, store_leader, store_leader + 1));
+    set_l1(1, 3, READY_ALWAYS, 0);
+    cfg_write(mode_address(store_leader), 32'(MODE_STORE));
+    cfg_write(mode_address(store_leader + 1), 32'(MODE_OFF));
+    cfg_write(mode_address(load_leader), 32'(MODE_FIFO));
+    cfg_write(mode_address(load_leader + 1), 32'(MODE_FIFO));
+    wait_applied();
+    for (int n = 0; n < WORDS; n++) begin
+      stock[load_leader].push_back(64'h0B_0000_0000 + 64'(8 * n));
+      stock[load_leader + 1].push_back(64'h0B_1000_0000 + 64'(8 * n));
+      stock[store_leader].push_back({8'd0, 8'hFF, 4'd0, 44'h0B_2000_0000 + 44'(8 * n)});
+      stock[store_leader + 1].push_back(64'h5B00_0000_0000_0000 + 64'(n));
+    end
+    give_all();
+    wait_started(16'h000F);
+    settle(50);
+    window_start = cycle;
+    open_window();
+    settle(WINDOW);
+    window_on = 1'b0;
+    progress($sformatf("in %0d cycles store pair %0d/%0d made %0d stores, elements %0d and %0d made %0d and %0d loads", WINDOW,
+                       store_leader, store_leader + 1, window_element_requests[store_leader], load_leader, load_leader + 1,
+                       window_element_requests[load_leader], window_element_requests[load_leader + 1]));
+    for (int e = load_leader; e <= load_leader + 1; e++)
+      if (window_element_requests[e] < STREAM_SHARE * WINDOW)
+        fail($sformatf("element %0d made %0d loads in %0d cycles beside the streaming store pair %0d/%0d, below %0.2f a cycle",
+                       e, window_element_requests[e], WINDOW, store_leader, store_leader + 1, STREAM_SHARE));
+    if (window_element_requests[store_leader] < STREAM_SHARE * WINDOW)
+      fail($sformatf("store pair %0d/%0d made %0d stores in %0d cycles beside two load streams, below %0.2f a cycle",
+                     store_leader, store_leader + 1, window_element_requests[store_leader], WINDOW, STREAM_SHARE));
+    wait_streams(3000, $sformatf("phase %0d", phase));
   endtask
 
   // A read returns only after every earlier write has reached its register.
