@@ -660,9 +660,11 @@ module brunig_lsu_tb;
   // monitor and scoreboard
 
   task automatic check_word(input int e, input int k, input logic [63:0] data, input logic [63:0] returned);
+    string source;
+    if (role[e] == ROLE_FOLLOW_VALUE) source = "the PE gave";
+    else source = "the L1 returned";
     if (data != returned)
-      fail($sformatf("element %0d iteration %0d handed %h, %s %h", e, k, data,
-                     role[e] == ROLE_FOLLOW_VALUE ? "the PE gave" : "the L1 returned", returned));
+      fail($sformatf("element %0d iteration %0d handed %h, %s %h", e, k, data, source, returned));
     if (k < expect_count[e] && data != expect_word[e][k] && !(alternate_valid[e][k] && data == expect_alternate[e][k]))
       fail($sformatf("element %0d iteration %0d handed %h, the model expects %h", e, k, data, expect_word[e][k]));
   endtask
@@ -2698,6 +2700,23 @@ module brunig_lsu_tb;
     progress("phase 5: every mode after the reset");
     set_l1(1, 60, READY_ALWAYS, 0);
     run_phase(5, 2000);
+    modes_cleared_by_reset();
+  endtask
+
+  // Every element is in FIFO mode when the reset comes. Afterwards each is
+  // offered a word, which it must not take before its MODE is written.
+  task automatic modes_cleared_by_reset();
+    progress("phase 6: every element in FIFO mode at a reset, then offered a word");
+    set_l1(10, 10, READY_ALWAYS, 0);
+    for (int e = 0; e < ELEMENTS; e++) cfg_write(mode_address(e), 32'(MODE_FIFO));
+    wait_applied();
+    reset_pulse(RESET_EDGES);
+    while (cycle < rise_cycle + LATE_DROP_WINDOW) @(posedge clk);
+    for (int e = 0; e < ELEMENTS; e++) pe_queue[e].push_back(64'h0C_A000_0000 + 64'(8 * e));
+    settle(60);
+    if (taken_mask() != '0) fail($sformatf("elements %h took a word after the reset before any MODE write", taken_mask()));
+    else progress("no element took its word");
+    flush_pe();
   endtask
 
   // register read-back, MODE change with stores in flight, arbiter fairness
@@ -2821,6 +2840,39 @@ module brunig_lsu_tb;
 
     stuck_skid_mode_writes();
     full_fifo_mode_write();
+    full_buffer_trickle();
+  endtask
+
+  // Elements 0 and 8 fill their buffers and skids behind a held output, then
+  // the PE takes one word every 8 cycles. Each entry must stay taken until its
+  // word has reached the output register.
+  task automatic full_buffer_trickle();
+    localparam int WORDS = 2 * BUFFER_DEPTH;
+    localparam int PERIOD = 8;
+    int element [2];
+    element = '{0, 8};
+
+    progress("phase 17: FIFO elements 0 and 8 fill up, then hand over a word every 8 cycles");
+    set_l1(1, 3, READY_ALWAYS, 0);
+    for (int i = 0; i < 2; i++) cfg_write(mode_address(element[i]), 32'(MODE_FIFO));
+    wait_applied();
+    for (int i = 0; i < 2; i++) begin
+      out_ready_mode[element[i]] = READY_HELD_LOW;
+      for (int n = 0; n < WORDS; n++) stock[element[i]].push_back(64'h0A_9000_0000 + 64'(element[i]) * 64'h10_0000 + 64'(8 * n));
+      give(element[i], -1);
+    end
+    settle(150);
+    progress($sformatf("elements 0 and 8 took %0d and %0d words", in_count[0], in_count[8]));
+
+    // one ready edge per period
+    repeat (WORDS) begin
+      for (int i = 0; i < 2; i++) out_ready_mode[element[i]] = READY_ALWAYS;
+      @(posedge clk);
+      for (int i = 0; i < 2; i++) out_ready_mode[element[i]] = READY_HELD_LOW;
+      settle(PERIOD - 1);
+    end
+    for (int i = 0; i < 2; i++) out_ready_mode[element[i]] = READY_ALWAYS;
+    wait_streams(1000, "phase 17");
   endtask
 
   // reopen a stuck pair by reset
