@@ -7,12 +7,13 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Rows R1 to R10 come from that
 review, rows S1 to S5 from a second review worked the same way, rows I1 to I3
 from the first routed implementation, rows I4 and I5 from the first
-routed top, and rows C1 to C13 from a reading of the records, pending list,
-scripts and pictures of runs r07 to r09. Each row gives the failing case, its
+routed top, rows C1 to C13 from a reading of the records, pending list,
+scripts and pictures of runs r07 to r09, and rows D1 to D5 from defects of
+release 1.0 that directed inputs and a reading of its constraints showed. Each row gives the failing case, its
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
 by their plusarg. A status of "passed" means that every named bench run passed
-on the RTL of commit 8a93ca5, and that the named model passed with
+on the RTL of commit 29d1ede, and that the named model passed with
 ``make model``. "Not yet run" means that the run does not exist yet or has not
 passed yet.
 
@@ -531,3 +532,66 @@ passed yet.
      - sign-off levels of run r21, which reads the PASS of both r20
        partitions, and of the release run r22
      - passed (r21, r22)
+   * - D1
+     - A ``MODE`` write never takes effect when a skid word can never take a
+       tag. Store pair 4/5 with 66 addresses and no data: 64 take tags, 2
+       wait in the skid behind entries that only the closed partner input
+       could complete, ``STATUS`` stays 0x00030100 and both inputs stay
+       closed until reset. The same with 65 data words and no address, an
+       indirect pair with 65 answered loads on one element, and a follower
+       value element with 66 values whose leader has taken no address.
+     - high
+     - The pair applies the write once no word takes a tag, nothing is
+       outstanding and the pick has no release that only the PE holds back.
+       Words left in a skid are discarded, and the skid is emptied when the
+       write takes effect. A FIFO or chain element with a full buffer still
+       waits until the PE takes words.
+     - bench run ``config``, phases 12 to 16 (the four cases, then the FIFO
+       element that must wait for the PE); they fail on the RTL of 8a93ca5
+     - passed
+   * - D2
+     - The documented restart of a tag FIFO group lets a follower replay a
+       tag of the old loop. After the follower's ``MODE`` write has cleared
+       its replay queue, the tag FIFO still sends it old entries, and the
+       rewrite of ``TOP_TAG_CONTROL`` leaves them queued, so the follower's
+       first release of the new loop is an old iteration and every later
+       word is paired with the wrong leader iteration.
+     - high
+     - On the edge after a rewrite the tag FIFO sends a restart word (entry
+       bit 7 set) on every replay lane, which empties each element's replay
+       queue, and it drops credits that return in the next two cycles.
+     - bench run ``indirect``, phase 15 (lagging follower across the
+       documented restart); it fails on the RTL of 8a93ca5
+     - passed
+   * - D3
+     - A store pair that takes a word every cycle starves the load elements
+       of its quad. The store stage masked the loads in the cycle after each
+       store grant but not the stores, so a store granted every cycle kept
+       the loads out of every round robin (0 loads in 2,000 cycles).
+     - high
+     - While the store stage holds the request register and a load waits,
+       no store is granted either, so loads and stores meet in the next
+       cycle's round robin. Each of two load streams and the store stream
+       get a quarter of the cycles.
+     - bench run ``store``, phases 16 and 17 (each stream at least 0.2
+       requests a cycle); they fail on the RTL of 8a93ca5
+     - passed
+   * - D4
+     - No sign-off mode timed the first cycle of at-speed BIST. The BIST
+       enable register rises one cycle before the first March write, and
+       its path to several hundred collar selects in each partition was
+       held constant in ``bist`` and in flat timing.
+     - medium
+     - ``bist`` leaves the register free in the partitions' SDCs and in
+       flat timing, so the path is timed at 1 GHz. The top's SDC states that
+       the partitions' views come from the flow's mode.
+     - sign-off timing in ``bist`` and flat timing in ``bist`` of run r28
+     - not yet run
+   * - D5
+     - Flat timing derated the typical-only register files by 5%, where the
+       partitions' sign-off uses 10%, so every path out of a register file
+       had about 11 ps less derate than the integration notes state.
+     - medium
+     - The flat run applies the 10% derate to the register files.
+     - flat timing of run r28
+     - not yet run

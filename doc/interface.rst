@@ -151,6 +151,13 @@ Unit-stride throughput
   cycles. The rate of such a stream is also bounded by the bank's 32 staging
   entries once the L1 round trip exceeds about 28 cycles.
 
+  The elements of a quad share its one request per cycle, round robin on each
+  bank. A store pair alone sends one store per cycle. While a load of its
+  quad waits, a store pair gets at most one cycle in two, because a store
+  holds the quad's request register for a second cycle in which nothing else
+  is granted. Two unit-stride load streams beside a unit-stride store stream
+  each get about a quarter of the cycles.
+
 Latency
 -------
 
