@@ -1,31 +1,46 @@
 -- Brunig-LSU message ordering
 
 const
+  QUAD_ELEMENTS: 4;
   DEPTH: 2;
   CHAIN_DEPTH: 4;
+  SKID: 1;
   BANKS: 2;
   STREAM: 3;
   CHAIN_STREAM: 5;
   LOAD_STREAM: 2;
+  RESTART_STREAM: 1;
   STAGING: 2;
   TAG_FIFO_DEPTH: 2;
   REPLAY_DEPTH: 2;
+
+  -- Round robin over the banks and over the elements of each bank lets a
+  -- store pass a waiting load once on the load's bank and twice on each
+  -- other bank.
+  STORE_RUN_LIMIT: 2 * BANKS - 1;
 
   -- broken variants, all false for the real rules
   BUG_DROP_REPLAY_WHILE_ASLEEP: false;
   BUG_MODE_IGNORES_STORES: false;
   BUG_ARBITER_FIXED_PRIORITY: false;
+  BUG_MODE_WAITS_FOR_SKID: false;
+  BUG_REWRITE_KEEPS_REPLAY_QUEUES: false;
+  BUG_STORE_STAGE_IGNORES_LOADS: false;
 
 type
   quad_t: 0..1;
-  element_t: 0..3;
-  local_t: 0..1;
+  element_t: 0..2*QUAD_ELEMENTS-1;
+  local_t: 0..QUAD_ELEMENTS-1;
+  pair_local_t: 0..1;
   follower_t: 0..1;
   bank_t: 0..BANKS-1;
   tag_t: 0..CHAIN_DEPTH-1;
-  slot_t: 0..CHAIN_DEPTH-1;
+  slot_t: 0..QUAD_ELEMENTS*DEPTH-1;
   count_t: 0..CHAIN_STREAM;
+  skid_t: 0..SKID;
   epoch_t: 0..1;
+  loop_t: 0..1;
+  store_run_t: 0..STORE_RUN_LIMIT+1;
   staging_t: 0..STAGING;
   fifo_index_t: 0..TAG_FIFO_DEPTH-1;
   fifo_count_t: 0..TAG_FIFO_DEPTH;
@@ -58,6 +73,9 @@ type
     released: count_t;
     out_valid: boolean;
     skip: skip_t;
+    skid: skid_t;
+    next_mode: mode_t;
+    next_stream: count_t;
   end;
 
   request_t: record
@@ -73,6 +91,7 @@ type
     tag: tag_t;
     iteration: count_t;
     sequence: count_t;
+    loop: loop_t;
   end;
 
 var
@@ -80,13 +99,18 @@ var
   table: array [quad_t] of array [slot_t] of entry_t;
   epoch: array [quad_t] of epoch_t;
   store_count: array [quad_t] of count_t;
-  mode_write_left: boolean;
   asleep: array [quad_t] of boolean;
+
+  -- ring writes still to come
+  write_left: array [quad_t] of boolean;
+  rewrite_left: boolean;
 
   -- quad arbiter
   bank_pointer: array [quad_t] of bank_t;
   element_pointer: array [quad_t] of array [bank_t] of local_t;
   bank_skip: array [quad_t] of array [bank_t] of skip_t;
+  store_stage: array [quad_t] of boolean;
+  store_run: array [quad_t] of store_run_t;
 
   -- port partition and L1
   credit: array [quad_t] of array [bank_t] of 0..2;
@@ -96,11 +120,13 @@ var
   l1: array [bank_t] of array [0..STAGING-1] of request_t;
 
   -- tag FIFO and replay
+  loop: loop_t;
   fifo_count: fifo_count_t;
   fifo: array [fifo_index_t] of log_t;
   fifo_read: array [follower_t] of fifo_count_t;
   replay_credit: array [follower_t] of 0..REPLAY_DEPTH+1;
   replay_credit_return: array [follower_t] of replay_count_t;
+  replay_lost: array [follower_t] of replay_count_t;
   replay_count: array [follower_t] of replay_count_t;
   replay: array [follower_t] of array [replay_index_t] of log_t;
 
@@ -108,12 +134,17 @@ var
 
 function QuadOf(e: element_t): quad_t;
 begin
-  return e / 2;
+  return e / QUAD_ELEMENTS;
 end;
 
 function LocalOf(e: element_t): local_t;
 begin
-  return e % 2;
+  return e % QUAD_ELEMENTS;
+end;
+
+function Leader(q: quad_t): element_t;
+begin
+  return q * QUAD_ELEMENTS;
 end;
 
 function Partner(e: element_t): element_t;
@@ -123,7 +154,7 @@ end;
 
 function FollowerElement(f: follower_t): element_t;
 begin
-  return 2 + f;
+  return QUAD_ELEMENTS + f;
 end;
 
 function Tags(e: element_t): tag_t;
@@ -160,10 +191,23 @@ begin
   return m = FOLLOW_VALUE;
 end;
 
+-- The PE holds the inputs of a restarted loop until the tag FIFO is rewritten.
 function TakesInput(e: element_t): boolean;
 begin
   return element[e].mode != OFF & !element[e].closed
-         & element[e].accepted < element[e].stream;
+         & element[e].accepted < element[e].stream
+         & !(rewrite_left & epoch[QuadOf(e)] = 1);
+end;
+
+function BankFits(e: element_t; b: bank_t): boolean;
+begin
+  return (b = 0 | IsLoad(element[e].mode) | element[e].mode = STORE_ADDRESS)
+         & (b = LocalOf(e) | element[e].mode != INDIRECT);
+end;
+
+function EntryFree(e: element_t): boolean;
+begin
+  return table[QuadOf(e)][Slot(e, element[e].allocate)].state = FREE;
 end;
 
 -- request at the head of an element
@@ -187,12 +231,43 @@ begin
   return table[QuadOf(e)][Slot(e, element[e].issue)].bank;
 end;
 
+function LoadRequest(e: element_t): boolean;
+begin
+  return IsLoad(element[e].mode) & HasRequest(e);
+end;
+
+-- A store granted last cycle holds the request register, which masks the
+-- loads. It masks the stores as well while a load waits.
+function StoreYield(q: quad_t): boolean;
+begin
+  return store_stage[q] & !BUG_STORE_STAGE_IGNORES_LOADS
+         & exists l: local_t do LoadRequest(Leader(q) + l) endexists;
+end;
+
+function Wants(e: element_t): boolean;
+begin
+  if !HasRequest(e) then
+    return false;
+  elsif element[e].mode = STORE_ADDRESS then
+    return !StoreYield(QuadOf(e));
+  endif;
+  return !store_stage[QuadOf(e)];
+end;
+
 function Eligible(q: quad_t; b: bank_t): boolean;
 begin
   return credit[q][b] > 0
          & exists l: local_t do
-             HasRequest(q * 2 + l) & RequestBank(q * 2 + l) = b
+             Wants(Leader(q) + l) & RequestBank(Leader(q) + l) = b
            endexists;
+end;
+
+function LoadWaits(q: quad_t): boolean;
+begin
+  return exists l: local_t do
+           LoadRequest(Leader(q) + l)
+           & credit[q][RequestBank(Leader(q) + l)] > 0
+         endexists;
 end;
 
 -- sleep conditions
@@ -210,10 +285,11 @@ function Idle(q: quad_t): boolean;
 begin
   return (forall s: slot_t do table[q][s].state = FREE endforall)
          & (forall l: local_t do
-              !element[q * 2 + l].out_valid & !element[q * 2 + l].closed
+              !element[Leader(q) + l].out_valid & !element[Leader(q) + l].closed
             endforall)
          & (forall b: bank_t do credit[q][b] = 1 endforall)
          & store_count[q] = 0
+         & !store_stage[q]
          & (forall f: follower_t do
               QuadOf(FollowerElement(f)) != q
               | (replay_count[f] = 0 & replay_credit_return[f] = 0)
@@ -233,7 +309,8 @@ end;
 
 function Quiescent(): boolean;
 begin
-  return !mode_write_left
+  return !rewrite_left
+         & (forall q: quad_t do !write_left[q] endforall)
          & (forall e: element_t do ElementDone(e) endforall)
          & (forall q: quad_t do Idle(q) endforall)
          & (forall b: bank_t do l1_count[b] = 0 endforall)
@@ -273,6 +350,36 @@ begin
   element[e].issued := 0;
   element[e].released := 0;
   element[e].skip := 0;
+  element[e].skid := 0;
+end;
+
+procedure PlanWrite(e: element_t; m: mode_t; n: count_t);
+begin
+  element[e].next_mode := m;
+  element[e].next_stream := n;
+end;
+
+procedure Allocate(e: element_t; b: bank_t);
+var q: quad_t; s: slot_t;
+begin
+  q := QuadOf(e);
+  s := Slot(e, element[e].allocate);
+  table[q][s].iteration := element[e].accepted;
+
+  if IsLoad(element[e].mode) then
+    table[q][s].state := WAITING;
+    table[q][s].bank := b;
+  else
+    table[q][s].state := READY;
+    if element[e].mode = STORE_ADDRESS then
+      table[q][s].bank := b;
+    endif;
+    table[q][s].data_iteration := element[e].accepted;
+    table[q][s].data_epoch := epoch[q];
+  endif;
+
+  element[e].allocate := NextTag(e, element[e].allocate);
+  element[e].accepted := element[e].accepted + 1;
 end;
 
 procedure Release(e: element_t; s: slot_t);
@@ -318,6 +425,8 @@ begin
   for e: element_t do
     SetMode(e, OFF, 0);
     element[e].out_valid := false;
+    undefine element[e].next_mode;
+    undefine element[e].next_stream;
   endfor;
   for q: quad_t do
     for s: slot_t do
@@ -326,7 +435,10 @@ begin
     epoch[q] := 0;
     store_count[q] := 0;
     asleep[q] := false;
+    write_left[q] := false;
     bank_pointer[q] := 0;
+    store_stage[q] := false;
+    store_run[q] := 0;
     for b: bank_t do
       element_pointer[q][b] := 0;
       bank_skip[q][b] := 0;
@@ -341,13 +453,15 @@ begin
       ClearRequest(l1[b][i]);
     endfor;
   endfor;
-  mode_write_left := false;
+  rewrite_left := false;
+  loop := 0;
   fifo_count := 0;
   undefine fifo;
   for f: follower_t do
     fifo_read[f] := 0;
     replay_credit[f] := REPLAY_DEPTH;
     replay_credit_return[f] := 0;
+    replay_lost[f] := 0;
     replay_count[f] := 0;
     undefine replay[f];
   endfor;
@@ -360,10 +474,13 @@ begin
   SetMode(1, FIFO, STREAM);
 end;
 
-startstate "chain"
+startstate "chain, then off"
 begin
   Reset();
   SetMode(0, CHAIN, CHAIN_STREAM);
+  PlanWrite(0, OFF, 0);
+  PlanWrite(1, OFF, 0);
+  write_left[0] := true;
 end;
 
 startstate "store align, then FIFO load, against a load stream in the other quad"
@@ -371,8 +488,18 @@ begin
   Reset();
   SetMode(0, STORE_ADDRESS, STREAM);
   SetMode(1, STORE_DATA, STREAM);
-  SetMode(2, FIFO, STREAM);
-  mode_write_left := true;
+  SetMode(Leader(1), FIFO, LOAD_STREAM);
+  PlanWrite(0, FIFO, LOAD_STREAM);
+  PlanWrite(1, OFF, 0);
+  write_left[0] := true;
+end;
+
+startstate "store align beside a FIFO load"
+begin
+  Reset();
+  SetMode(0, STORE_ADDRESS, STORE_RUN_LIMIT + 1);
+  SetMode(1, STORE_DATA, STORE_RUN_LIMIT + 1);
+  SetMode(2, FIFO, 1);
 end;
 
 startstate "indirect align with two followers"
@@ -380,40 +507,35 @@ begin
   Reset();
   SetMode(0, INDIRECT, STREAM);
   SetMode(1, INDIRECT, STREAM);
-  SetMode(2, FOLLOW_VALUE, STREAM);
-  SetMode(3, FOLLOW_VALUE, STREAM);
+  SetMode(FollowerElement(0), FOLLOW_VALUE, STREAM);
+  SetMode(FollowerElement(1), FOLLOW_VALUE, STREAM);
+end;
+
+-- Both pairs are written at any point of the first loop, and the tag FIFO
+-- after both writes have taken effect.
+startstate "indirect loop restarted with one follower"
+begin
+  Reset();
+  SetMode(0, INDIRECT, STREAM);
+  SetMode(1, INDIRECT, STREAM);
+  SetMode(FollowerElement(0), FOLLOW_VALUE, STREAM);
+  PlanWrite(0, INDIRECT, RESTART_STREAM);
+  PlanWrite(1, INDIRECT, RESTART_STREAM);
+  PlanWrite(FollowerElement(0), FOLLOW_VALUE, RESTART_STREAM);
+  PlanWrite(FollowerElement(1), OFF, 0);
+  write_left[0] := true;
+  write_left[1] := true;
+  rewrite_left := true;
 end;
 
 -- PE input
 
 ruleset e: element_t; b: bank_t do
   rule "PE input"
-    TakesInput(e) & !asleep[QuadOf(e)]
-    & (b = 0 | IsLoad(element[e].mode) | element[e].mode = STORE_ADDRESS)
-    & (b = LocalOf(e) | element[e].mode != INDIRECT)
-    & table[QuadOf(e)][Slot(e, element[e].allocate)].state = FREE
+    TakesInput(e) & !asleep[QuadOf(e)] & BankFits(e, b) & EntryFree(e)
   ==>
-  var q: quad_t; s: slot_t;
   begin
-    q := QuadOf(e);
-    s := Slot(e, element[e].allocate);
-    table[q][s].iteration := element[e].accepted;
-
-    -- allocate the entry at the next tag
-    if IsLoad(element[e].mode) then
-      table[q][s].state := WAITING;
-      table[q][s].bank := b;
-    else
-      table[q][s].state := READY;
-      if element[e].mode = STORE_ADDRESS then
-        table[q][s].bank := b;
-      endif;
-      table[q][s].data_iteration := element[e].accepted;
-      table[q][s].data_epoch := epoch[q];
-    endif;
-
-    element[e].allocate := NextTag(e, element[e].allocate);
-    element[e].accepted := element[e].accepted + 1;
+    Allocate(e, b);
   end;
 end;
 
@@ -444,7 +566,7 @@ ruleset q: quad_t do
   rule "quad arbiter grants"
     exists b: bank_t do Eligible(q, b) endexists
   ==>
-  var b: bank_t; l: local_t; e: element_t; s: slot_t; t: tag_t;
+  var b: bank_t; l: local_t; e: element_t; s: slot_t; t: tag_t; store: boolean;
   begin
     -- pick the bank round robin
     b := bank_pointer[q];
@@ -454,17 +576,18 @@ ruleset q: quad_t do
 
     -- pick the element round robin among those that want the bank
     l := element_pointer[q][b];
-    while !(HasRequest(q * 2 + l) & RequestBank(q * 2 + l) = b) do
-      l := (l + 1) % 2;
+    while !(Wants(Leader(q) + l) & RequestBank(Leader(q) + l) = b) do
+      l := (l + 1) % QUAD_ELEMENTS;
     endwhile;
-    e := q * 2 + l;
+    e := Leader(q) + l;
+    store := element[e].mode = STORE_ADDRESS;
 
     -- count grants that pass over a waiting element or bank
     for o: local_t do
-      if o != l & HasRequest(q * 2 + o) then
-        if RequestBank(q * 2 + o) = b then
-          element[q * 2 + o].skip := element[q * 2 + o].skip + 1;
-          assert element[q * 2 + o].skip <= 1 "element passed over twice on its bank";
+      if o != l & Wants(Leader(q) + o) then
+        if RequestBank(Leader(q) + o) = b then
+          element[Leader(q) + o].skip := element[Leader(q) + o].skip + 1;
+          assert element[Leader(q) + o].skip <= 1 "element passed over twice on its bank";
         endif;
       endif;
     endfor;
@@ -477,10 +600,18 @@ ruleset q: quad_t do
     element[e].skip := 0;
     bank_skip[q][b] := 0;
 
+    -- count store grants in a row that a load with a credit sees
+    if store & LoadWaits(q) then
+      store_run[q] := store_run[q] + 1;
+    else
+      store_run[q] := 0;
+    endif;
+
     bank_pointer[q] := (b + 1) % BANKS;
     if !BUG_ARBITER_FIXED_PRIORITY then
-      element_pointer[q][b] := (l + 1) % 2;
+      element_pointer[q][b] := (l + 1) % QUAD_ELEMENTS;
     endif;
+    store_stage[q] := store;
 
     -- move the request into the bank queue entry of this quad
     t := element[e].issue;
@@ -492,7 +623,7 @@ ruleset q: quad_t do
     bank_queue[b][q].tag := t;
     bank_queue[b][q].iteration := table[q][s].iteration;
     bank_queue[b][q].epoch := epoch[q];
-    if element[e].mode = STORE_ADDRESS then
+    if store then
       bank_queue[b][q].store := true;
       if table[q][Slot(Partner(e), t)].iteration != table[q][s].iteration then
         error "store joins address and data of different iterations";
@@ -507,6 +638,15 @@ ruleset q: quad_t do
     credit[q][b] := credit[q][b] - 1;
     element[e].issue := NextTag(e, t);
     element[e].issued := element[e].issued + 1;
+  end;
+end;
+
+ruleset q: quad_t do
+  rule "store stage leaves, nothing granted"
+    store_stage[q] & !exists b: bank_t do Eligible(q, b) endexists
+  ==>
+  begin
+    store_stage[q] := false;
   end;
 end;
 
@@ -639,6 +779,7 @@ begin
   fifo[fifo_count].tag := t;
   fifo[fifo_count].iteration := oldest;
   fifo[fifo_count].sequence := element[0].released;
+  fifo[fifo_count].loop := loop;
   fifo_count := fifo_count + 1;
   Release(0, Slot(0, t));
   Release(1, Slot(1, t));
@@ -676,12 +817,16 @@ ruleset f: follower_t do
   end;
 end;
 
+function ReplayReady(f: follower_t): boolean;
+begin
+  return IsFollower(element[FollowerElement(f)].mode)
+         & replay_count[f] > 0
+         & table[QuadOf(FollowerElement(f))][Slot(FollowerElement(f), replay[f][0].tag)].state = READY;
+end;
+
 ruleset f: follower_t do
   rule "follower releases replayed tag"
-    IsFollower(element[FollowerElement(f)].mode)
-    & replay_count[f] > 0
-    & !element[FollowerElement(f)].out_valid
-    & table[QuadOf(FollowerElement(f))][Slot(FollowerElement(f), replay[f][0].tag)].state = READY
+    ReplayReady(f) & !element[FollowerElement(f)].out_valid
   ==>
   var e: element_t; s: slot_t;
   begin
@@ -726,45 +871,160 @@ ruleset q: quad_t do
   end;
 end;
 
--- mode write from the ring
+-- mode writes from the ring
 
 ruleset q: quad_t do
   rule "ring traffic wakes quad"
-    mode_write_left & asleep[q]
+    (exists r: quad_t do write_left[r] endexists) & asleep[q]
   ==>
   begin
     asleep[q] := false;
   end;
 end;
 
-rule "mode write closes the pair"
-  mode_write_left & !asleep[0] & !asleep[1]
-==>
+function SkidFits(e: element_t; n: skid_t): boolean;
 begin
-  mode_write_left := false;
-  element[0].closed := true;
-  element[1].closed := true;
+  return n = 0
+         | (element[e].mode != OFF & element[e].accepted + n <= element[e].stream);
+end;
+
+-- The skid words are chosen as the inputs close. While the inputs are open, a
+-- word in a skid behaves as one that the PE still holds.
+ruleset q: quad_t; first: skid_t; second: skid_t do
+  rule "mode write closes the pair"
+    write_left[q] & (forall r: quad_t do !asleep[r] endforall)
+    & SkidFits(Leader(q), first) & SkidFits(Leader(q) + 1, second)
+  ==>
+  begin
+    write_left[q] := false;
+    element[Leader(q)].closed := true;
+    element[Leader(q)].skid := first;
+    element[Leader(q) + 1].closed := true;
+    element[Leader(q) + 1].skid := second;
+  end;
+end;
+
+ruleset e: element_t; b: bank_t do
+  rule "skid word takes a tag"
+    element[e].skid > 0 & !asleep[QuadOf(e)] & BankFits(e, b) & EntryFree(e)
+  ==>
+  begin
+    Allocate(e, b);
+    element[e].skid := element[e].skid - 1;
+  end;
 end;
 
 function NothingOutstanding(q: quad_t): boolean;
 begin
-  return (forall l: local_t do !HasRequest(q * 2 + l) endforall)
+  return (forall k: pair_local_t do !HasRequest(Leader(q) + k) endforall)
          & (forall s: slot_t do
-              table[q][s].state != WAITING & table[q][s].state != OUTSTANDING
+              s >= 2 * DEPTH
+              | (table[q][s].state != WAITING & table[q][s].state != OUTSTANDING)
             endforall)
          & (store_count[q] = 0 | BUG_MODE_IGNORES_STORES);
 end;
 
-rule "mode write takes effect"
-  element[0].closed & element[1].closed & !asleep[0] & NothingOutstanding(0)
+function SkidsEmpty(q: quad_t): boolean;
+begin
+  return forall k: pair_local_t do element[Leader(q) + k].skid = 0 endforall;
+end;
+
+function SkidCanTakeTag(q: quad_t): boolean;
+begin
+  return exists k: pair_local_t do
+           element[Leader(q) + k].skid > 0 & EntryFree(Leader(q) + k)
+         endexists;
+end;
+
+-- Report a release that only a full output register holds back. An indirect
+-- pick held by a full tag FIFO does not count, because the followers may
+-- never read on.
+function PickWaiting(q: quad_t): boolean;
+var e: element_t;
+begin
+  for k: pair_local_t do
+    e := Leader(q) + k;
+    if (element[e].mode = FIFO | element[e].mode = CHAIN)
+       & table[q][Slot(e, element[e].release)].state = READY then
+      return true;
+    endif;
+  endfor;
+  for f: follower_t do
+    if QuadOf(FollowerElement(f)) = q & ReplayReady(f) then
+      return true;
+    endif;
+  endfor;
+  return q = 0 & element[0].mode = INDIRECT & fifo_count < TAG_FIFO_DEPTH
+         & exists t: tag_t do t < DEPTH & Complete(t) endexists;
+end;
+
+ruleset q: quad_t do
+  rule "mode write takes effect"
+    element[Leader(q)].closed & element[Leader(q) + 1].closed & !asleep[q]
+    & NothingOutstanding(q)
+    & (SkidsEmpty(q)
+       | (!BUG_MODE_WAITS_FOR_SKID & !SkidCanTakeTag(q) & !PickWaiting(q)))
+  ==>
+  var e: element_t;
+  begin
+    for k: pair_local_t do
+      e := Leader(q) + k;
+      if element[e].skid > 0 & (element[e].mode = FIFO | element[e].mode = CHAIN) then
+        error "mode write discarded a FIFO or chain skid word";
+      endif;
+    endfor;
+
+    -- clear the replay queue without returning its credits
+    for f: follower_t do
+      if QuadOf(FollowerElement(f)) = q then
+        replay_lost[f] := replay_lost[f] + replay_count[f];
+        replay_count[f] := 0;
+        undefine replay[f];
+      endif;
+    endfor;
+
+    for s: slot_t do
+      if s < 2 * DEPTH then
+        ClearEntry(q, s);
+      endif;
+    endfor;
+    epoch[q] := 1;
+    for k: pair_local_t do
+      e := Leader(q) + k;
+      SetMode(e, element[e].next_mode, element[e].next_stream);
+      undefine element[e].next_mode;
+      undefine element[e].next_stream;
+    endfor;
+  end;
+end;
+
+-- tag FIFO rewrite
+
+rule "tag FIFO rewrite"
+  rewrite_left
+  & (forall q: quad_t do !write_left[q] endforall)
+  & (forall e: element_t do !element[e].closed endforall)
 ==>
 begin
-  for s: slot_t do
-    ClearEntry(0, s);
+  rewrite_left := false;
+  loop := 1;
+  fifo_count := 0;
+  undefine fifo;
+  for f: follower_t do
+    fifo_read[f] := 0;
+    replay_credit[f] := REPLAY_DEPTH;
+    replay_lost[f] := 0;
+
+    -- drop the old loop's credits and send the restart word
+    replay_credit_return[f] := 0;
+    if !BUG_REWRITE_KEEPS_REPLAY_QUEUES then
+      if asleep[QuadOf(FollowerElement(f))] then
+        assert replay_count[f] = 0 "sleeping quad missed the restart word with tags queued";
+      endif;
+      replay_count[f] := 0;
+      undefine replay[f];
+    endif;
   endfor;
-  epoch[0] := 1;
-  SetMode(0, FIFO, LOAD_STREAM);
-  SetMode(1, OFF, 0);
 end;
 
 -- Keep the final state from counting as a deadlock. Every other state must
@@ -848,11 +1108,20 @@ invariant "request credit conserved"
     credit[q][b] + (bank_queue[b][q].valid ? 1 : 0) + (credit_return[q][b] ? 1 : 0) = 1
   endforall endforall;
 
+invariant "replay queue holds no tag of the old loop"
+  forall f: follower_t do forall i: replay_index_t do
+    i >= replay_count[f] | replay[f][i].loop = loop
+  endforall endforall;
+
 invariant "replay credit conserved"
   forall f: follower_t do
     !IsFollower(element[FollowerElement(f)].mode)
-    | replay_credit[f] + replay_count[f] + replay_credit_return[f] = REPLAY_DEPTH
+    | replay_credit[f] + replay_count[f] + replay_credit_return[f] + replay_lost[f]
+      = REPLAY_DEPTH
   endforall;
+
+invariant "store grants in a row past a waiting load stay bounded"
+  forall q: quad_t do store_run[q] <= STORE_RUN_LIMIT endforall;
 
 invariant "each request in flight owns one outstanding entry and the store count"
   MessagesMatchEntries();

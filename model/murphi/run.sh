@@ -99,6 +99,9 @@ done <<'EOF'
 lsu_messages.m BUG_DROP_REPLAY_WHILE_ASLEEP replay credit conserved|logged order|logged one|deadlock
 lsu_messages.m BUG_MODE_IGNORES_STORES not outstanding|not the one returned|no store outstanding
 lsu_messages.m BUG_ARBITER_FIXED_PRIORITY passed over twice
+lsu_messages.m BUG_MODE_WAITS_FOR_SKID deadlock
+lsu_messages.m BUG_REWRITE_KEEPS_REPLAY_QUEUES tag of the old loop
+lsu_messages.m BUG_STORE_STAGE_IGNORES_LOADS store grants in a row
 lsu_pick.m BUG_OUTPUT_WAITS_FOR_EMPTY release rate fell below
 lsu_pick.m BUG_STOP_LEVEL_SHORT tag FIFO overflow
 lsu_pick.m BUG_JOINT_RELEASE_CHECKS_ONE_OUTPUT overwrote an output word
