@@ -939,4 +939,13 @@ These rules were settled after the second review, and each is also stated in
 
 The message-level Murphi model (``model/murphi/lsu_messages.m``) and the
 cycle-level model of the pair's pick (``model/murphi/lsu_pick.m``) run with
-``make model``, outside CI.
+``make model``, outside CI. The message model checks that a ``MODE`` write
+takes effect, and drops the skid words, when those words can never take a
+tag, while a FIFO or chain element with a full buffer still waits for the PE.
+It also checks that a rewrite of the tag FIFO leaves no tag of the old loop in
+any replay queue, and that a load holding a credit sees at most 2 x
+``BANKS`` - 1 store grants in a row. Each of these checks has a broken variant
+with the rule of release 1.0, which must fail. The model holds one word in a
+skid, and it leaves out the latency of the replay lanes and of the credit
+loops, so the restart word and the dropped credits act in the step of the
+rewrite.
