@@ -134,8 +134,18 @@ module tag_fifo
     for (int f = 0; f < ELEMENTS; f++) begin
       candidate[f] = followers[f] && pointer[f] != head && credit[f] != '0;
     end
-    for (int q = 0; q < QUADS; q++) begin
-      replay_pending[q] = |candidate[q*QUAD_ELEMENTS +: QUAD_ELEMENTS];
+  end
+
+  // Register the wake cause of each quad. The clock roots sit by the quads,
+  // across the die from here, and there the cause meets the PE valids from
+  // the north edge. The tag waits here until its quad is awake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_pending <= '0;
+    end else begin
+      for (int q = 0; q < QUADS; q++) begin
+        replay_pending[q] <= |candidate[q*QUAD_ELEMENTS +: QUAD_ELEMENTS];
+      end
     end
   end
 
