@@ -13,7 +13,7 @@ release 1.0 that directed inputs and a reading of its constraints showed. Each r
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
 by their plusarg. A status of "passed" means that every named bench run passed
-on the RTL of commit 29d1ede, and that the named model passed with
+on the RTL of commit fcba556, and that the named model passed with
 ``make model``. "Not yet run" means that the run does not exist yet or has not
 passed yet.
 

@@ -290,6 +290,9 @@ readies. A quad wakes on an input valid of any of its elements, on a pending
 replay tag for one of its followers, and on a configuration packet that is
 not addressed to the top, which wakes every partition (a packet to a top
 register wakes none). The port partition stays awake while any quad is awake.
+The tag FIFO registers its pending replay cause for each quad, because it
+lies in the east corner, far from the quads' clock roots, so that cause
+acts one cycle later than a PE valid.
 
 Reset
 ~~~~~
@@ -911,10 +914,12 @@ early, as the interface margins above derive.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the ``rtl/`` of commit 29d1ede. It differs from that of
+The RTL is frozen at the ``rtl/`` of commit fcba556. It differs from that of
 release 1.0 (commit 8a93ca5) by the mends of three defects that directed tests
-found, review rows D1 to D3. A later RTL change needs a reason from a report,
-a review or a failing test, named in its commit message.
+found (review rows D1 to D3), and by a register on the tag FIFO's wake cause
+for each quad, which the top's timing needed after those mends. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 Decisions from the second review
 --------------------------------
