@@ -49,8 +49,8 @@ reason = "a response's entry bit 7 is used only by a chain at BUFFER_DEPTH 128, 
 
 [[allow]]
 what = "unread_input"
-names = ["tag_replay_data[6]", "tag_replay_data[7]", "tag_replay_data[14]", "tag_replay_data[15]", "tag_replay_data[22]", "tag_replay_data[23]", "tag_replay_data[30]", "tag_replay_data[31]"]
-reason = "replayed entries come from indirect align, whose entries lie in one 64-entry buffer, so bits 6 and 7 of each replayed entry are 0 at BUFFER_DEPTH 64"
+names = ["tag_replay_data[6]", "tag_replay_data[14]", "tag_replay_data[22]", "tag_replay_data[30]"]
+reason = "replayed entries come from indirect align, whose entries lie in one 64-entry buffer, so bit 6 of each replayed entry is 0 at BUFFER_DEPTH 64 (bit 7 marks the restart word)"
 
 # port budgets
 # Partition ports are driven straight from registers, so a sender needs at most
