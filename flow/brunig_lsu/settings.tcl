@@ -79,10 +79,14 @@ set hold_repair_cells {}
 # at most this many of its loads. A register input within the hold margin
 # gets a delay buffer where its setup slack pays for it, since flat timing
 # reads hold inside a partition 4 to 6 ps worse than the partition alone.
+# The top asks for 80 ps of setup slack, because its buffer costs up to
+# 53 ps at SS and flat timing reads setup at a quad's pins about 25 ps worse
+# than the top's own view. At 40 ps two buffers broke flat setup in r29
+# (-8.3 and -7.4 ps).
 set patch_group_loads 16
 set patch_buffer_cell BUFx4_ASAP7_75t_R
 set patch_hold_margin_ps 5
-set patch_hold_setup_ps 40
+set patch_hold_setup_ps 80
 set patch_hold_cell BUFx2_ASAP7_75t_R
 
 # Clock tree
