@@ -585,13 +585,18 @@ passed yet.
      - ``bist`` leaves the register free in the partitions' SDCs and in
        flat timing, so the path is timed at 1 GHz. The top's SDC states that
        the partitions' views come from the flow's mode.
-     - sign-off timing in ``bist`` and flat timing in ``bist`` of run r28
-     - not yet run
+     - sign-off timing in ``bist`` of runs r28 and r30, and
+       ``scripts/bist_enable_path.tcl`` on r28's partitions: the register's
+       paths meet by +160.3 ps (quad) and +202.2 ps (port) at SS, hold by
+       +24.2 and +22.5 ps at FF
+     - passed (r28, r30)
    * - D5
      - Flat timing derated the typical-only register files by 5%, where the
        partitions' sign-off uses 10%, so every path out of a register file
        had about 11 ps less derate than the integration notes state.
      - medium
      - The flat run applies the 10% derate to the register files.
-     - flat timing of run r28
-     - not yet run
+     - flat timing of runs r29 and r30, whose worst paths pass no register
+       file
+     - derate applied; flat timing still misses by 2.4 ps on configuration
+       and PE inputs (r30, in the pending list)

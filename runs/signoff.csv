@@ -11,18 +11,18 @@ brunig_lsu,bench_returns_per_cycle,4
 brunig_lsu,bench_store_accesses_per_cycle,1
 brunig_lsu,bench_window_end_ns,1553
 brunig_lsu,bench_window_start_ns,553
-brunig_lsu,cell_area_um2,1675.04
+brunig_lsu,cell_area_um2,1676.42
 brunig_lsu,core_area_um2,63363
 brunig_lsu,die_area_um2,63993.4
 brunig_lsu,excepted_endpoints,0
 brunig_lsu,exceptions,2
-brunig_lsu,hold_slack_ns,0.000295
+brunig_lsu,hold_slack_ns,0.00896
 brunig_lsu,period_ns,1
-brunig_lsu,power_mw,208.476
-brunig_lsu,setup_slack_ns,0.0212
-brunig_lsu,synth_cells,10161
-brunig_lsu,timed_endpoints,19194
-brunig_lsu,wire_length_um,207999
+brunig_lsu,power_mw,207.874
+brunig_lsu,setup_slack_ns,0.013647
+brunig_lsu,synth_cells,9948
+brunig_lsu,timed_endpoints,19272
+brunig_lsu,wire_length_um,207473
 lsu_port,bench_bist_cycles,659
 lsu_port,bench_chain_accesses_per_cycle,1
 lsu_port,bench_element_accesses_per_cycle,1
