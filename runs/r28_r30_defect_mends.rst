@@ -118,7 +118,9 @@ configuration of b457c03 (partitions) and ec59a9f (top):
 
 The top's run was ``signoff run --record``, which renewed its row of
 ``runs/signoff.csv`` (``synth_cells`` 10,161 to 9,948 after the RTL
-change). ``signoff run --release`` passed on both partitions of r29's
+change). ``signoff run --release`` on the top then passed with those
+figures (``SIGNOFF PASS brunig_lsu: 29 passed``, 30 min at ``-j 8``), and
+``signoff run --release`` passed on both partitions of r29's
 build, whose routed databases r30 copied; r30 wrote their GDS again, with new
 time stamps, so their plain runs above were repeated on it.
 

@@ -159,7 +159,7 @@ documents only.
 | Commit | RTL fcba556, flow ec59a9f, and the records of runs r28 to r30 with the top's renewed `--record` figures in the commit that adds `runs/r28_r30_defect_mends.rst` | bae4493; the repository has no remote, so no tag is pushed, and the commit is the release's name |
 | Build | `make signoff THREADS=7 -j2` from clean clones: partitions in r28 (29d1ede), the top in r29 (fcba556) and from its patch stage in r30 (ec59a9f), on the folder of the run before | `make signoff THREADS=7 -j2`, clean clone, empty build folder, 2 h 39 min, status 0 |
 | `signoff run` | SIGNOFF PASS for `lsu_quad` and `lsu_port` (r30's build), and for `brunig_lsu` in its `--record` run (28 passed), which renewed the top's row of `runs/signoff.csv` after the RTL change | SIGNOFF PASS at every level |
-| `signoff run --release` | SIGNOFF PASS for `lsu_quad` and `lsu_port` on r29's build, whose partitions r30 copied (r30 wrote their GDS again, and their plain runs passed on it); for `brunig_lsu` not finished when this table was written | SIGNOFF PASS for `lsu_quad` (857 s), `lsu_port` (741 s) and `brunig_lsu` (1,402 s) |
+| `signoff run --release` | SIGNOFF PASS for `lsu_quad` and `lsu_port` on r29's build, whose partitions r30 copied (r30 wrote their GDS again, and their plain runs passed on it); and SIGNOFF PASS for `brunig_lsu` on r30 (29 passed, `record` against the renewed figures included; 04:22 to 04:52) | SIGNOFF PASS for `lsu_quad` (857 s), `lsu_port` (741 s) and `brunig_lsu` (1,402 s) |
 | Project checks | every check passes except flat timing (setup -2.4 ps at SS) | every check passes |
 | Hand-off views | `make handoff` built 41 views, and `make check-handoff` passed (r29, r30) | 41 views, `make check-handoff` passed |
 
