@@ -107,6 +107,7 @@ module lse_pair
   logic                  request_empty [2];
   logic                  table_empty [2];
   logic                  element_idle [2];
+  logic                  status_idle [2];
 
   logic                  read_enable [2];
   logic [INDEX_BITS-1:0] read_address [2];
@@ -512,8 +513,13 @@ module lse_pair
   assign stores_done = !store || (skid_empty[0] && skid_empty[1] && table_empty[0] && table_empty[1]
                                   && (outstanding[0] == 8'd0) && !issued[0] && !store_in_flight);
 
+  // A chain leader's entries from depth upward lie in the partner's table,
+  // so its idle bit also waits for that table to empty.
+  assign status_idle[0] = element_idle[0] && (!chain || table_empty[1]);
+  assign status_idle[1] = element_idle[1];
+
   for (genvar e = 0; e < 2; e++) begin : g_status
-    assign status[32*e +: 32] = {13'd0, mode_effective[e], 5'd0, element_idle[e], stores_done,
+    assign status[32*e +: 32] = {13'd0, mode_effective[e], 5'd0, status_idle[e], stores_done,
                                  changing, outstanding[e]};
   end
 
