@@ -108,7 +108,8 @@ Code 7 behaves as off, and ``STATUS`` shows 7.
 Input words
   A load address is the byte address in bits [43:0] of the input word, and
   bits [63:44] are ignored. In store align the leader takes
-  ``{byte_mask[7:0]}`` in bits [55:48] and the address in bits [43:0]. A byte
+  ``{byte_mask[7:0]}`` in bits [55:48] and the address in bits [43:0], and
+  ignores the other bits. A byte
   mask of zero there means all eight bytes, so a store never leaves with a zero
   mask. The partner takes the store data.
 
@@ -129,8 +130,10 @@ Releases
   its data exactly as the L1 returned it (or the value, for follower value),
   and the entry becomes free. In indirect align both elements of the pair hand
   over the words of the same iteration on the same edge, so the pair releases
-  only when both output registers can take a word. A chain hands its words out
-  on the leader's port. Store align releases a store to the L1 instead of to
+  only when both output registers can take a word. The oldest complete
+  iteration is chosen when the pair picks, up to two iterations ahead of the
+  output registers, so an iteration that completes while the PE stalls can
+  follow younger ones. A chain hands its words out on the leader's port. Store align releases a store to the L1 instead of to
   the PE, and neither element of the pair drives ``pe_out``.
 
 Indirect align and followers
@@ -141,7 +144,9 @@ Indirect align and followers
   order that the tag FIFO replays to it. The leader stops releasing while the
   tag FIFO has fewer than 8 free entries. An entry of the tag FIFO is freed
   when every follower has read it. A follower that lags by the full depth
-  therefore holds the leader back but loses nothing.
+  therefore holds the leader back but loses nothing. A follower can hand over
+  an iteration before the leader pair does, because the leader logs an
+  iteration when it picks it.
 
 Unit-stride throughput
   One element alone sustains one access per cycle when its stream spreads over
@@ -227,7 +232,7 @@ header word.
 ========== ============= ===============================================================
 Bits       Field         Meaning
 ========== ============= ===============================================================
-[31:30]    op            0 write, 1 read, 2 BIST start, 3 ignored
+[31:30]    op            0 write, 1 read, 2 BIST start, 3 ignored (a header alone)
 [29:10]    reserved      must be 0
 [9:0]      address       register address, ``{stop[3:0], offset[5:0]}``
 ========== ============= ===============================================================
@@ -254,7 +259,7 @@ Element registers (offset ``4e + n`` in the quad's stop):
 ====== ========== ==== ========= ==================================================================
 Offset Name       Type Reset     Fields
 ====== ========== ==== ========= ==================================================================
-4e+0   MODE       RW   0         [2:0] mode, [3] log (leader only: release order goes to the tag FIFO)
+4e+0   MODE       RW   0         [2:0] mode, [3] log (leader in indirect align only: release order goes to the tag FIFO)
 4e+1   STATUS     RO   0x600     [7:0] L1 requests outstanding, [8] inputs closed for a mode change,
                                  [9] stores_done, [10] idle, [18:16] mode in effect
 ====== ========== ==== ========= ==================================================================
@@ -293,7 +298,7 @@ Top registers (stop 8):
 Offset Name              Type Reset        Fields
 ====== ================= ==== ============ ==================================================
 0x00   TOP_ID            RO   0x42524c01   identification
-0x01   TOP_TAG_CONTROL   RW   0            [0] enable, [2:1] leader quad, [3] leader pair
+0x01   TOP_TAG_CONTROL   RW   0            [0] enable, [2:1] quad of the pair whose leader has the log bit (otherwise nothing is logged), [3] read back only
 0x02   TOP_FOLLOWERS     RW   0            [15:0] follower element mask
 0x03   TOP_BIST_RESULT   RO   0            [0] done, [1] fail, [31:8] fail bit of macro 0 to 23
 0x04   TOP_AWAKE         RO   0x1f         [3:0] quad awake, [4] port partition awake
@@ -306,7 +311,8 @@ tag FIFO before the leader pair takes its first address. A ``MODE`` write to a
 follower clears its replay queue without returning the replay credits, and
 the tag FIFO may still send it tags of the old loop, so write
 ``TOP_TAG_CONTROL`` or ``TOP_FOLLOWERS`` again after changing a follower's
-mode. Do the same after changing the mode of the leader pair, once its
+mode. Do the same after a ``MODE`` write to a follower's partner, which
+clears the follower's replay queue too. Do the same after changing the mode of the leader pair, once its
 ``STATUS`` no longer shows the inputs closed, because an iteration that the
 leader logs while its write takes effect is discarded with the rest of its
 data. Rewrite the tag FIFO only while every follower is idle or after its
