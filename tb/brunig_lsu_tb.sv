@@ -128,6 +128,7 @@ module brunig_lsu_tb;
   int l1_drop_percent = 0;
   int l1_order = ORDER_RANDOM;
   logic l1_hold = 1'b0;
+  logic [BANKS-1:0] l1_hold_bank = '0;
   int l1_due_align = 0;
   int l1_errors [BANKS];
   int l1_outstanding [BANKS];
@@ -143,7 +144,7 @@ module brunig_lsu_tb;
       .ready_mode   (l1_ready_mode),
       .drop_percent (l1_drop_percent),
       .order_mode   (l1_order),
-      .hold         (l1_hold),
+      .hold         (l1_hold || l1_hold_bank[b]),
       .due_align    (l1_due_align),
       .req_valid    (l1_req_valid[b]),
       .req_ready    (l1_req_ready[b]),
@@ -1719,6 +1720,115 @@ module brunig_lsu_tb;
     run_phase(3, 4000);
     l1_order = ORDER_RANDOM;
     l1_due_align = 0;
+
+    chain_idle_sweep(4, 0);
+    chain_idle_sweep(5, 6);
+  endtask
+
+  // The chain takes 65 addresses and the PE takes the first 64 words, so
+  // iteration 64 holds the only tag, in the partner's buffer. Its answer
+  // waits on bank 3 until the given delay after the STATUS read is started.
+  task automatic chain_idle_trial(input int leader, input int reader, input int delay, output logic [31:0] value, output int offset);
+    localparam int READ_LEAD = 4;
+    logic [31:0] after;
+    int deadline;
+
+    // restart the chain at tag 0
+    cfg_write(mode_address(leader), 32'(MODE_CHAIN));
+    cfg_write(mode_address(leader + 1), 32'(MODE_OFF));
+    wait_applied();
+
+    // load the chain with the last answer held
+    l1_hold_bank[3] = 1'b1;
+    for (int n = 0; n < BUFFER_DEPTH; n++)
+      stock[leader].push_back(64'h0E_0000_0000 + 64'(leader) * 64'h10_0000 + 64'(32 * n + 8 * (n % 3)));
+    stock[leader].push_back(64'h0E_0000_0000 + 64'(leader) * 64'h10_0000 + 64'(32 * BUFFER_DEPTH + 24));
+    give(leader, -1);
+    deadline = cycle + 400;
+    while ((transfer_count[leader] < BUFFER_DEPTH || in_count[leader] <= BUFFER_DEPTH || !requested[leader][BUFFER_DEPTH])
+           && cycle < deadline) @(posedge clk);
+    out_ready_mode[leader] = READY_HELD_LOW;
+    if (transfer_count[leader] < BUFFER_DEPTH || !requested[leader][BUFFER_DEPTH])
+      fail($sformatf("chain %0d/%0d handed over %0d words and took %0d addresses, expected 64 and 65", leader, leader + 1,
+                     transfer_count[leader], in_count[leader]));
+
+    // read STATUS while the answer arrives
+    fork
+      begin
+        settle(READ_LEAD);
+        cfg_read(status_address(reader), value);
+      end
+      begin
+        settle(delay);
+        l1_hold_bank[3] = 1'b0;
+      end
+    join
+    deadline = cycle + 100;
+    while (!pe_out_valid[leader] && cycle < deadline) @(posedge clk);
+    offset = rsp_cycle[leader][BUFFER_DEPTH] - reply_header_cycle;
+    if (!pe_out_valid[leader]) fail($sformatf("chain %0d/%0d never presented the word of iteration 64", leader, leader + 1));
+
+    // The PE holds ready low and the word stays in the output register.
+    // The leader must therefore read busy at every offset.
+    if (reader == leader) begin
+      if (value[10])
+        fail($sformatf("STATUS of chain leader %0d reads %08h, idle 1 while it still holds the word of tag 64 (answered at header %s%0d)",
+                       leader, value, offset < 0 ? "" : "+", offset));
+      if (value[18:16] != MODE_CHAIN || value[9:8] != 2'b10 || value[7:0] > 8'd1)
+        fail($sformatf("STATUS of chain leader %0d reads %08h, expected mode 2, stores_done 1 and at most 1 outstanding", leader, value));
+    end else if (value[18:16] != MODE_OFF) begin
+      fail($sformatf("STATUS of chain partner %0d reads %08h, mode %0d where its own MODE holds 0", reader, value, value[18:16]));
+    end
+
+    // hand the word over, then the leader is idle
+    out_ready_mode[leader] = READY_ALWAYS;
+    deadline = cycle + 100;
+    while (transfer_count[leader] <= BUFFER_DEPTH && cycle < deadline) @(posedge clk);
+    settle(4);
+    cfg_read(status_address(leader), after);
+    if (after != {13'd0, MODE_CHAIN, 5'd0, 1'b1, 1'b1, 1'b0, 8'd0})
+      fail($sformatf("STATUS of chain leader %0d reads %08h after the PE took every word, expected 00020600", leader, after));
+  endtask
+
+  // Sweep the answer of tag 64 across the STATUS sample point, one cycle a
+  // trial. The last offsets that read nothing outstanding fall between the
+  // answer reaching the quad and its word reaching the output register.
+  task automatic chain_idle_sweep(input int phase, input int leader);
+    localparam int FIRST_DELAY = 3;
+    localparam int TRIALS = 15;
+    logic [31:0] value;
+    int offset [TRIALS];
+    logic [1:0] seen;
+    int window;
+    string idle_pattern;
+    string count_pattern;
+
+    progress($sformatf("phase %0d: STATUS of chain leader %0d while the answer to tag 64 arrives", phase, leader));
+    set_l1(3, 3, READY_ALWAYS, 0);
+    seen = '0;
+    window = -1;
+    idle_pattern = "";
+    count_pattern = "";
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      chain_idle_trial(leader, leader, FIRST_DELAY + trial, value, offset[trial]);
+      seen[value[7:0] != 8'd0] = 1'b1;
+      if (value[7:0] == 8'd0) window = trial;
+      idle_pattern = {idle_pattern, value[10] ? "1" : "0"};
+      count_pattern = {count_pattern, value[7:0] != 8'd0 ? "1" : "0"};
+      if (offset[trial] != offset[0] + trial)
+        fail($sformatf("chain %0d/%0d: trial %0d answered tag 64 at header %0d, expected %0d", leader, leader + 1, trial,
+                       offset[trial], offset[0] + trial));
+    end
+    progress($sformatf("answer offsets %0d to %0d from the read header: idle %s, outstanding %s",
+                       offset[0], offset[TRIALS - 1], idle_pattern, count_pattern));
+    if (seen != 2'b11) fail($sformatf("chain %0d/%0d: the sweep did not cross the STATUS sample point", leader, leader + 1));
+
+    // read the partner at the last offset with nothing outstanding
+    if (window >= 0) begin
+      chain_idle_trial(leader, leader + 1, FIRST_DELAY + window, value, offset[window]);
+      progress($sformatf("STATUS of chain partner %0d reads %08h with tag 64 answered at header %s%0d", leader + 1, value,
+                         offset[window] < 0 ? "" : "+", offset[window]));
+    end
   endtask
 
   // store align, stores_done, loads after and racing stores
