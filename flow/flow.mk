@@ -105,7 +105,7 @@ ABSTRACT_SOURCE ?= final
 abstract_checkpoint = $(if $(filter place,$(ABSTRACT_SOURCE)),8_place,$(call flow_position,$(1),final)_final)
 define flow_abstract_rules
 $(FLOW_BUILD)/$(1)/stamps/abstract.key: $(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key flow-stamps-force
-	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/abstract_lef.py flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) \
+	@$(PYTHON) flow/stamp.py $$@ flow/stages/abstract.tcl flow/abstract_lef.py flow/backend.tcl $(flow_common) $(wildcard constraints/$(1)/*.sdc) flow/$(1)/settings.tcl\#Views \
 		$(FLOW_BUILD)/$(1)/stamps/$(ABSTRACT_SOURCE).key
 
 $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.key $(FLOW_BUILD)/$(1)/$(call abstract_checkpoint,$(1)).odb

@@ -17,16 +17,17 @@ if {![info exists timing_model] || !$timing_model} {
 # Inputs from the top's ports
 # At the top these paths see 5% OCV on the whole clock path of their
 # reference register and of their capturing flop, less the trunk that the
-# two share. With the clock entering at the die's centre line, that is
-# some 10 ps more than this level's own analysis sees, and flat timing
-# finds 4 to 6 ps more than block timing. The flow's repair and ECO
-# therefore close these inputs 15 ps early for setup. The hold side goes in
-# after the flow's own hold repair, and only where setup allows, since hold
-# buffers at an input port delay every path from it. An 80 ps setup margin
-# with a 30 ps hold margin in this file broke setup by 52 ps at global
-# route (run r10).
+# two share, which this level's own analysis does not see. In run r30 flat
+# timing read the PE inputs 35 ps worse than this level's func mode did
+# (pe_out_ready into catch_data: +34.9 ps here, -0.3 ps flat), against the
+# 15 ps that the flow's repair and ECO then closed them early. They now
+# close them 45 ps early for setup, as the port partition does its L1
+# inputs. The hold side goes in after the flow's own hold repair, and only
+# where setup allows, since hold buffers at an input port delay every path
+# from it. An 80 ps setup margin with a 30 ps hold margin in this file broke
+# setup by 52 ps at global route (run r10).
 if {![info exists timing_model] || !$timing_model} {
-    set_input_delay {*}$outside -max 465 [get_ports {pe_in_valid* pe_in_data* pe_out_ready*}]
+    set_input_delay {*}$outside -max 495 [get_ports {pe_in_valid* pe_in_data* pe_out_ready*}]
     set hold_budget_inputs [get_ports {pe_in_valid* pe_in_data* pe_out_ready* scan_in* ring_in_* rst_n wake}]
     set hold_budget_ps 15
 }

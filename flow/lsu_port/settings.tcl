@@ -78,6 +78,11 @@ set patch_hold_margin_ps 5
 set patch_hold_setup_ps 40
 set patch_hold_cell BUFx2_ASAP7_75t_R
 
+# Views
+# The top's root gate drives the port partition's clk pin with these rising
+# slews (ps, run r30), which the timing view starts its clock from.
+set clock_pin_slew {ss 39 tt 25 ff 18}
+
 # Routing
 # The clock keeps to M4 and above, where the wires are wider. The four
 # request and return buses converge here, and a quarter of the tracks held

@@ -23,6 +23,12 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# Start the clock with the top's slew
+# An ideal edge at clk left the quad's clock tree in its view about 15 ps
+# shorter than flat timing found it (run r30), so every arc began from too
+# early a clock.
+set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk]
+
 # Write the timing view
 # The model must not carry the source latency, which the top supplies.
 set_clock_latency -source 0 [all_clocks]
