@@ -8,12 +8,13 @@ power plans, and the design's own hazards. Rows R1 to R10 come from that
 review, rows S1 to S5 from a second review worked the same way, rows I1 to I3
 from the first routed implementation, rows I4 and I5 from the first
 routed top, rows C1 to C13 from a reading of the records, pending list,
-scripts and pictures of runs r07 to r09, and rows D1 to D5 from defects of
-release 1.0 that directed inputs and a reading of its constraints showed. Each row gives the failing case, its
+scripts and pictures of runs r07 to r09, rows D1 to D5 from defects of
+release 1.0 that directed inputs and a reading of its constraints showed,
+and row D6 from a directed input on the RTL of fcba556. Each row gives the failing case, its
 severity, the fix now in "Brunig-LSU plan" and "Brunig-LSU interface" (or the
 reason for none), and the test or run that covers it. Testbench runs are named
 by their plusarg. A status of "passed" means that every named bench run passed
-on the RTL of commit fcba556, and that the named model passed with
+on the RTL of commit add9a71, and that the named model passed with
 ``make model``. "Not yet run" means that the run does not exist yet or has not
 passed yet.
 
@@ -600,3 +601,19 @@ passed yet.
        file
      - derate applied; flat timing still misses by 2.4 ps on configuration
        and PE inputs (r30, in the pending list)
+   * - D6
+     - A chain leader's ``STATUS`` reads idle while its last word lies in the
+       partner's buffer. With 65 iterations on chain 0/1 and the answer to
+       iteration 64 (entry 64, in element 1's buffer) arriving three cycles
+       after the header of a ``STATUS`` read, the reply reads 0x00020600
+       (idle 1, nothing outstanding) while the word is returned and not yet
+       handed over. Software that waits for idle before a ``MODE`` write
+       would discard it.
+     - high
+     - The leader's ``idle`` bit also waits for the partner's table while
+       the pair is a chain. The partner's own bit reads 0 while the leader's
+       entries are there.
+     - bench run ``chain``, phases 4 and 5 (the answer swept from 2 cycles
+       before to 12 after the read header, on chains 0/1 and 6/7); they fail
+       on the RTL of fcba556
+     - passed

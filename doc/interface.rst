@@ -269,7 +269,9 @@ response has not yet come back to it. A partner in a pair mode shows its own
 ``MODE`` field in [18:16]. ``stores_done`` is 1 when no store that the pair accepted (address or data) is
 still waiting in the element, in its buffer or for its L1 response. It is read
 on the leader of a store pair. ``idle`` is 1 when the element holds no tag, no
-replay tag, no word in its skid and no word in its output register. The quad's ``idle`` bit
+replay tag, no word in its skid and no word in its output register. A chain
+leader's ``idle`` also covers its entries 64 to 127 in the partner's buffer,
+and the partner's ``idle`` reads 0 while those entries hold words. The quad's ``idle`` bit
 also reads 0 during the drain window after reset, because the quad stays awake
 to count it.
 

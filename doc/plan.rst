@@ -820,41 +820,42 @@ the FIFO's own flops over 182 ps, and its hold repair then broke setup by
 Interface margins
 ~~~~~~~~~~~~~~~~~
 
-A path between a top register and a partition's flop is charged 5% OCV on
-both of its clock paths, less the part they share. The partition's own
-analysis charges the same 5% on its own tree (about 240 ps on each side),
-and the top adds the trunk past the point the two paths share. Where the
-two sit on one branch, that is about 50 ps on each side, and 5 ps in all.
-Where they sit on different branches, the paths share only the 120 ps to
-the centre, and about 150 ps on each side add 15 ps. Flat timing also finds
-4 to 6 ps more inside a block than block timing does. Each partition
-therefore closes the inputs that come from the top's ports 15 ps early for
-setup (in its flow SDC) and for hold (applied after the flow's own hold
-repair, and only where setup allows). The top's own inputs get their
-margins in the top's own repair.
+Flat timing counts every input delay of the top from the register nearest
+the hierarchy's mean clock arrival, which is a quad's flop. The top's own
+analysis counts it from the mean of the top's own registers, which lies
+about 21 ps earlier (664.7 against 685.7 ps at SS in run r30). Every path
+from a top port into a top register is therefore read 21 ps worse flat
+than in the top's sign-off. A path from a top port into a partition also
+carries 5% OCV on the clock paths of the reference flop and the capturing
+flop, which share only the trunk up to the centre buffer, so some 490 ps of
+the launching side and 420 ps of the capturing side are unshared. The
+partition's own analysis sees none of that. In r30 flat timing read such
+paths 35 ps (quad PE inputs) to 44 ps (port L1 inputs) worse than the
+partition's own ``func`` analysis.
 
-Flat timing of the release run r22 shows that this derivation is short.
-The reference register that sign-off picks at the hierarchy's mean arrival
-is a quad's flop, and its clock path shares only the trunk up to the
-centre buffer with the port partition's flops. Each partition's own tree
-is then unshared as well, and the trunk's first wire is longer than
-planned, so 5% OCV falls on some 490 ps of the launching side and 420 ps
-of the capturing side, about 45 ps in all. The port partition's L1 inputs
-met by 2.0 ps in r21 and missed by 7.3 ps in r22.
+The flows' own mode therefore closes each input early for setup by more
+than that offset:
 
-The port partition's own ``func`` analysis of r22's routed block read the
-two worst of those paths at +28.5 and +34.5 ps, where flat timing read
--7.3 and -1.9 ps: 36 ps apart. Since commit 5be3335 the port partition
-therefore closes its L1 inputs 45 ps early for setup (36 ps and 9 ps to
-spare); its ``func`` analysis of the rebuilt block (run r24) reads every L1
-input path at +64 ps or more. The quads' PE inputs missed nothing, but
-flat timing met ``pe_in_valid[6]`` by only 1.2 ps where the quad's own
-analysis read +71.8 ps: the top's BUFx2 port buffer took 56 ps into
-10.7 fF of wire and left an 89 ps slew at the quad's pin, while each
-partition allows 50 ps for the top's wiring. The top's flow mode therefore
-closes its PE and L1 inputs 20 ps early, so that its repair sizes those
-port buffers and wires for the OCV that the partitions' views do not
-carry.
+================================== ============ =========================
+Inputs                             Level        Closed early (setup)
+================================== ============ =========================
+PE inputs                          ``lsu_quad`` 45 ps
+L1 inputs                          ``lsu_port`` 45 ps
+PE and L1 inputs (top wiring)      top          45 ps
+Configuration inputs, ``rst_n``    top          40 ps
+================================== ============ =========================
+
+Each partition allows 50 ps for the top's wiring on these inputs, and the
+top's margin makes its repair size the port buffers and wires within it.
+The hold side of each partition's inputs is closed 15 ps early after the
+flow's own hold repair, and only where setup allows. Outputs gain from the
+later reference, and the top's configuration outputs close 10 ps early only
+because sign-off read them 5 ps worse than the flow's ECO.
+
+A partition's timing view starts its clock from the rising slew that the
+top's root gate drives into its ``clk`` pin (quad 56, 35 and 25 ps, port
+39, 25 and 18 ps at SS, TT and FF in r30). With an ideal edge, the quad's
+clock tree in its view was about 15 ps shorter than flat timing found it.
 
 Link outputs
 ~~~~~~~~~~~~
@@ -908,16 +909,15 @@ run r16), and flat timing reads hold inside a partition 4 to 6 ps worse than
 the partition alone.
 
 In the partitions the flow's mode also closes the inputs that come from the
-top's ports (PE inputs of the quad, L1 inputs of the port partition) 15 ps
-early, as the interface margins above derive.
+top's ports 45 ps early, as "Interface margins" above derives.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the ``rtl/`` of commit fcba556. It differs from that of
-release 1.0 (commit 8a93ca5) by the mends of three defects that directed tests
-found (review rows D1 to D3), and by a register on the tag FIFO's wake cause
-for each quad, which the top's timing needed after those mends. A later RTL
+The RTL is frozen at the ``rtl/`` of commit add9a71. It differs from that of
+release 1.0 (commit 8a93ca5) by the mends of four defects that directed tests
+found (review rows D1 to D3 and D6), and by a register on the tag FIFO's wake
+cause for each quad, which the top's timing needed after those mends. A later RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit message.
 
