@@ -12,21 +12,10 @@ one ``lsu_port`` partition is centred under them, with the top's own logic in
 the corners beside it. What the ports and registers do is specified in
 "Brunig-LSU interface".
 
-Every figure in this note names the run that it comes from: r22, the
-release run, for every level, with the earlier tops r08 and r14 where r22
-has no figure. The outlines, positions, pins and straps of r22 are the same
-as those of r19 and r21. The block is not signed off; the README
-lists what is open. The LEF and Liberty that ``make handoff`` writes are the
-reference for positions and timing, and the tables below hold the figures
-of the named runs.
-
-These notes describe release 1.0, built from commit ba7bf2a. Later
-commits change the port partition's cells (its L1 inputs close 45 ps
-earlier and its hold repair uses delay cells), the top's port buffers and
-the patch stage, but no pin, outline, strap, port budget or mode; run r26
-on those commits draws 61.7 mW in the port partition (62.1 mW in r22).
-The README gives the figures of the release run r27 (commit bae4493),
-which has the outlines, pins, straps and budgets of r22.
+The figures in these notes come from run r31, the layout delivered at
+commit <COMMIT>. The block is not signed off, and the README lists what is
+open. The LEF and Liberty that ``make handoff`` writes are the reference for
+positions and timing.
 
 Outline and placement
 ---------------------
@@ -35,26 +24,26 @@ Place the block north up (R0), with the PE array against its north edge,
 the L1 banks against its south edge and the tile router to its west. Its
 origin is the south-west corner of the outline.
 
-=============================== ======================== =====
-Item                            Size                     Run
-=============================== ======================== =====
-block outline                   438.912 x 145.800 um     r22
-``lsu_quad`` outline, four      103.680 x 83.160 um      r22
-``lsu_port`` outline            177.120 x 44.280 um      r22
-channel between quads           6.048 um                 r22
-channel above ``lsu_port``      9.720 um                 r22
-strip inside each edge          3.024 to 4.320 um        r22
-=============================== ======================== =====
+=============================== ============================================
+Item                            Size
+=============================== ============================================
+block outline                   438.912 x 145.800 um
+``lsu_quad`` outline, four      103.680 x 83.160 um
+``lsu_port`` outline            177.120 x 44.280 um
+channel between quads           6.048 um
+channel above ``lsu_port``      9.720 um
+strip inside each edge          3.024 um (west, east), 4.320 um (south, north)
+=============================== ============================================
 
-=========== ===================== =====
-Instance    Origin (um)           Run
-=========== ===================== =====
-``u_quad0`` (3.024, 58.320)       r22
-``u_quad1`` (112.752, 58.320)     r22
-``u_quad2`` (222.480, 58.320)     r22
-``u_quad3`` (332.208, 58.320)     r22
-``u_port``  (130.896, 4.320)      r22
-=========== ===================== =====
+=========== =====================
+Instance    Origin (um)
+=========== =====================
+``u_quad0`` (3.024, 58.320)
+``u_quad1`` (112.752, 58.320)
+``u_quad2`` (222.480, 58.320)
+``u_quad3`` (332.208, 58.320)
+``u_port``  (130.896, 4.320)
+=========== =====================
 
 The top routes signals on M2 to M7 and carries power on M8 and M9. The LEF
 lists the top's own shapes as obstructions on M1 to M9, not one closed
@@ -65,10 +54,11 @@ Pins
 ----
 
 Every signal pin lies on the outline, on M5 on the north and south edges and
-on M4 on the west edge, on every second track (0.096 um apart). The east edge
-has no pins. The table gives each group as the pin script places it, with its
-span along the edge in run r08 (x for the north and south edges, y for the
-west edge).
+on M4 on the west edge, on every second track (0.096 um apart). Three pairs
+of L1 bits on the south edge sit on adjacent tracks (0.048 um apart), where
+the partition pins that they feed are that close. The east edge has no pins.
+The table gives each group as the pin script places it, with its span along
+the edge (x for the north and south edges, y for the west edge).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +67,7 @@ west edge).
    * - Edge
      - Ports
      - Order and place
-     - Span in run r08 (um)
+     - Span (um)
    * - north
      - ``pe_in_*`` and ``pe_out_*`` of elements 0 to 3
      - Each pin lies straight above the quad pin that it feeds, so element e
@@ -85,19 +75,19 @@ west edge).
        ``pe_in_valid``,
        ``pe_in_ready``, ``pe_in_data`` in bit order, ``pe_out_valid``,
        ``pe_out_ready`` and ``pe_out_data`` in bit order, from west to east.
-     - 10.2 to 103.8
+     - 9.7 to 100.0
    * - north
      - the same of elements 4 to 7
      - over ``u_quad1``
-     - 124.3 to 217.9
+     - 119.4 to 209.7
    * - north
      - the same of elements 8 to 11
      - over ``u_quad2``
-     - 238.3 to 331.9
+     - 229.1 to 319.5
    * - north
      - the same of elements 12 to 15
      - over ``u_quad3``
-     - 352.4 to 446.0
+     - 338.8 to 429.2
    * - north
      - ``scan_in[8q+7:8q]``, ``scan_out[8q+7:8q]``
      - over the west and east ends of quad q
@@ -107,7 +97,7 @@ west edge).
      - Under ``u_port``, bank 0 at the west, each bank with ``l1_req_valid``,
        ``l1_req_ready``, ``l1_req_data`` in bit order, ``l1_rsp_valid`` and
        ``l1_rsp_data`` in bit order.
-     - 150.2 to 169.9, 195.6 to 215.3, 240.9 to 260.7, 286.3 to 306.1
+     - 143.2 to 163.0, 187.5 to 207.3, 231.8 to 251.5, 276.0 to 295.7
    * - south
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - beside the west and east ends of ``u_port``
@@ -115,23 +105,21 @@ west edge).
    * - south
      - ``clk``
      - on the die's vertical centre line
-     - not yet routed (see below)
+     - 219.5
    * - west
      - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``, ``cfg_out_valid``,
        ``cfg_out_ready``, ``cfg_out_data``, ``rst_n``, ``test_mode``,
        ``scan_en``, ``scan_in[43:40]``, ``scan_out[43:40]``
      - one row in this order from the south, with buses in bit order,
        centred halfway between the die's south edge and the quad row
-     - 24.9 to 32.5
+     - 25.5 to 32.9
 
-The pin counts in run r08 are 2,176 on the north edge, 844 on the south edge
-and 80 on the west edge, 3,100 in all.
+The block has 2,176 pins on the north edge, 845 on the south edge and 79 on
+the west edge, 3,100 in all.
 
 The clock port sits on the south edge on the die's vertical centre line, at
-x = 219.468 um on M5 (run r22), between the pins of banks 1 and 2. From there
-the clock trunk reaches every partition's root gate within about 170 um. In
-runs r08 and r09 ``clk`` sat in the west row, and the trunk took some 470 ps
-at SS to the far quad (run r09).
+x = 219.468 um on M5, between the pins of banks 1 and 2. From there the clock
+trunk reaches every partition's root gate within about 170 um.
 
 Power
 -----
@@ -141,28 +129,28 @@ height of the block. Each net has a strap every 10 um, and the two nets
 alternate 5 um apart. Connect your grid to every strap. The sign-off
 analysis feeds each strap over its whole length as an ideal source.
 
-======== ======= ===================================== ======================= =====
-Pin      Straps  Strap centres (x, um)                 Extent (y, um)          Run
-======== ======= ===================================== ======================= =====
-``VDD``  43      15.54, 25.54, ... 435.54 (10 um step) 0.531 to 145.269        r22
-``VSS``  43      10.54, 20.54, ... 430.54 (10 um step) 0.531 to 145.269        r22
-======== ======= ===================================== ======================= =====
+======== ======= ===================================== =======================
+Pin      Straps  Strap centres (x, um)                 Extent (y, um)
+======== ======= ===================================== =======================
+``VDD``  43      15.54, 25.54, ... 435.54 (10 um step) 0.531 to 145.269
+``VSS``  43      10.54, 20.54, ... 430.54 (10 um step) 0.531 to 145.269
+======== ======= ===================================== =======================
 
 The power below comes from the sign-off power analysis of the testbench's
 sustained workload, and the currents from the 0.7 V supply of the IR
 analysis. The top counts each partition with the power of its own sign-off
 run. The current is the same on ``VDD`` and ``VSS``.
 
-====================================== ========= ========== =====
-Part                                   Power     Current    Run
-====================================== ========= ========== =====
-``lsu_quad``, each of four             35.8 mW   51.1 mA    r22
-``lsu_port``                           62.1 mW   88.8 mA    r22
-top's own cells                        3.3 mW    4.7 mA     r22
-block                                  208.4 mW  297.8 mA   r22
-mean per ``VDD`` strap (43)                      6.9 mA     r22
-mean per ``VSS`` strap (43)                      6.9 mA     r22
-====================================== ========= ========== =====
+====================================== ================ =================
+Part                                   Power            Current
+====================================== ================ =================
+``lsu_quad``, each of four             35.7 mW [r30]    51.0 mA [r30]
+``lsu_port``                           61.7 mW [r30]    88.1 mA [r30]
+top's own cells                        3.3 mW [r30]     4.7 mA [r30]
+block                                  207.9 mW [r30]   297.0 mA [r30]
+mean per ``VDD`` strap (43)                             6.9 mA [r30]
+mean per ``VSS`` strap (43)                             6.9 mA [r30]
+====================================== ================ =================
 
 The port partition draws most of its power in its staging macros, so the
 straps over it (x = 131 to 308 um) carry more than the mean.
@@ -173,17 +161,17 @@ counted from ideal supplies at the M9 straps ("Brunig-LSU plan", section
 "Power"). The block therefore takes the whole 3% below its M9 pins, and any
 drop in your grid up to those pins adds to it.
 
-============== ====== =============================== =====
-Level          Share  Measured                        Run
-============== ====== =============================== =====
-``lsu_quad``   1%     0.86%                           r22
-``lsu_port``   1%     0.75%                           r22
-top grid       2%     1.38% on VDD, 1.82% on VSS      r22
-============== ====== =============================== =====
+============== ====== ==============================================
+Level          Share  Measured
+============== ====== ==============================================
+``lsu_quad``   1%     0.73% on VDD [r30], 0.63% on VSS [r30]
+``lsu_port``   1%     0.77% on VDD [r30], 0.64% on VSS [r30]
+top grid       2%     1.37% on VDD [r30], 1.80% on VSS [r30]
+============== ====== ==============================================
 
 The top's drop is worst over the port partition, whose current the analysis
 draws at its centre (219.456 um) on each of its M6 straps. A narrow VSS M7
-strap sits right over that point. Without it, run r18 read 2.42% on VSS.
+strap sits right over that point to keep the VSS drop within its share.
 
 Clock
 -----
@@ -191,28 +179,27 @@ Clock
 ``clk`` drives a trunk from a buffer at the clock port to one root clock gate
 per partition, and the top's own tree. The gates that stop the clock of an
 idle partition (see Sleep and wake) sit behind the trunk, so the load at
-``clk`` does not change with sleep. It is 7.38 fF at SS, 7.49 fF at TT and
-7.66 fF at FF in the top's Liberty of the r08 hierarchy.
+``clk`` does not change with sleep. It is 1.18 fF at SS, 1.26 fF at TT and
+1.39 fF at FF in the top's Liberty [r30].
 
 The insertion delay below runs from ``clk`` to the clock pins of every
 register in the block, with a ``BUFx2_ASAP7_75t_R`` driving ``clk`` as the
 SDC assumes, on extracted parasitics. The port budgets count from the mean
 arrival at the top's own registers, which is the last column.
 
-======== =========================== ========== ================ ==================== =====
-Corner   Every register, min to max  Mean       Partitions'      Top's own registers, Run
-                                                means apart      mean
-======== =========================== ========== ================ ==================== =====
-SS       623.5 to 671.7 ps           649.9 ps   18.1 ps          630.9 ps             r22
-FF       353.5 to 394.8 ps           376.3 ps   23.2 ps          367.4 ps             r22
-======== =========================== ========== ================ ==================== =====
+======== =========================== ================ ================ ====================
+Corner   Every register, min to max  Mean             Partitions'      Top's own registers,
+                                                      means apart      mean
+======== =========================== ================ ================ ====================
+SS       611.2 to 663.7 ps [r30]     645.7 ps [r30]   23.3 ps [r30]    625.1 ps [r30]
+FF       344.0 to 388.7 ps [r30]     372.5 ps [r30]   26.1 ps [r30]    363.0 ps [r30]
+======== =========================== ================ ================ ====================
 
 ``make check-clock-balance`` measures SS and FF only, and reads each
 partition with the slew that the top delivers at its ``clk`` pin. The mean
-is weighted by register count. The levels' means lie within 27.1 ps at SS
-(the top's registers and quad 1) and 23.2 ps at FF (the port partition and
-quad 1), inside the 30 ps that the plan allows. Run r08, whose clock
-entered on the west edge, read 642.8 to 810.7 ps at SS.
+is weighted by register count. The levels' means lie within 28.2 ps at SS
+[r30] (the top's registers and quad 2) and 26.1 ps at FF [r30] (the port
+partition and quad 1), inside the 30 ps that the plan allows.
 
 Your clock must deliver the following at ``clk``:
 
@@ -287,13 +274,15 @@ With these budgets the PE array has 400 ps after the reference edge to drive
 capture ``pe_out_*``. The same holds for the L1 banks with 450 ps and for the
 tile router with 550 ps. A min delay of 0 means that your data must not
 change before the reference edge, and that your registers must need no hold
-time after it. In run r22 the ring meets every budget in every mode and
-corner in its own sign-off. Its outputs keep 63.1 ps of setup slack at SS
-and 72.4 ps of hold slack at FF, and its inputs' thinnest margin is hold at
-FF, 10.4 ps on ``rst_n``. Flat timing of the same hierarchy, with both
-levels' netlists, misses setup by 7.3 ps at SS on ``l1_rsp_valid[1]`` into
-the port partition, so the L1 banks should deliver their inputs some 10 ps
-inside the 450 ps budget until that is closed.
+time after it. The ring meets every budget in every mode and corner in its
+own sign-off. Its outputs keep 125.7 ps of setup slack at SS [r30] and
+72.4 ps of hold slack at FF [r30], and its inputs' thinnest margin is hold at
+FF, 9.0 ps on ``pe_out_ready[7]`` [r30]. Flat timing of the same hierarchy,
+with both levels' netlists, misses setup at SS by 2.4 ps [r30] on
+``cfg_out_ready`` into the configuration decoder and by 0.3 ps [r30] on
+``pe_out_ready[11]`` into quad 2, and meets hold at FF by 3.6 ps [r30]. Until
+that is closed, the tile router and the PE array should deliver those ready
+inputs some 5 ps [r30] inside their budgets.
 
 Reset
 -----
@@ -324,18 +313,18 @@ The table counts edges from edge 0, the first rising edge of ``clk`` at which
    * - ``cfg_in``
      - ``cfg_in_ready`` rises after edge 1
      - edge 2
-     - RTL, bench of run r08
+     - RTL, testbench
    * - ``l1_rsp``
      - responses sampled at edges up to 128 are dropped, because the L1 is
        not reset with the ring, and ``PORT_DROPPED`` counts those dropped at
        edges 1 to 128
      - edge 129
-     - RTL, bench of run r08
+     - RTL, testbench
    * - ``pe_in``
      - ``pe_in_ready`` stays low for the 128-cycle drain, and then only
        rises for an element that has been given a mode
      - edge 131
-     - bench of run r08
+     - testbench
    * - ``l1_req``, ``pe_out``, ``cfg_out``
      - valid stays low until reset ends, and rises only once there is a
        request, a word or a reply to send
@@ -400,13 +389,13 @@ clock rate. Every element must be off when you send it, and every
 ``cfg_out`` as one word equal to ``TOP_BIST_RESULT``, which you can also read
 later. The buffer contents are undefined after the test.
 
-====================== ================ =====================================
-Figure                 Value            Run
-====================== ================ =====================================
-header to reply        659 cycles       r22, in RTL and on the routed netlists
-limit                  5,000 cycles     specification
-reply with no failure  ``0x00000001``   r22
-====================== ================ =====================================
+====================== ================== ==========================================
+Figure                 Value              Source
+====================== ================== ==========================================
+header to reply        659 cycles [r30]   RTL, synthesized and routed netlists
+limit                  5,000 cycles       specification
+reply with no failure  ``0x00000001``     RTL, synthesized and routed netlists
+====================== ================== ==========================================
 
 ======= ======================================================================
 Bits    ``TOP_BIST_RESULT``
@@ -435,22 +424,23 @@ ring after scan, because functional operation is not defined while it is
 high. ``test_mode`` opens every root clock gate and holds ``l1_req_valid``
 and ``pe_out_valid`` low. With ``scan_en`` high the flip-flops shift at
 100 MHz. There are 44 chains, each within one partition, and the longest
-sets the shift length of 467 cycles.
+sets the shift length of 467 cycles [r30].
 
-============ =============== ======= ================ ============================ =====
-Bits         Partition       Chains  Flops a chain    Pins (x or y, um)            Run
-============ =============== ======= ================ ============================ =====
-0 to 7       ``u_quad0``     8       404 to 405       north, in 5.7, out 107.7     r08
-8 to 15      ``u_quad1``     8       404 to 405       north, in 119.8, out 221.7   r08
-16 to 23     ``u_quad2``     8       404 to 405       north, in 233.8, out 335.8   r08
-24 to 31     ``u_quad3``     8       404 to 405       north, in 347.9, out 449.8   r08
-32 to 39     ``u_port``      8       466 to 467       south, in 140.1, out 315.5   r08
-40 to 43     top             4       270              west, y = 31.8 to 32.5       r08
-============ =============== ======= ================ ============================ =====
+============ =============== ======= ================== ============================
+Bits         Partition       Chains  Flops a chain      Pins (x or y, um)
+============ =============== ======= ================== ============================
+0 to 7       ``u_quad0``     8       404 to 405 [r30]   north, in 5.7, out 103.4
+8 to 15      ``u_quad1``     8       404 to 405 [r30]   north, in 115.5, out 213.1
+16 to 23     ``u_quad2``     8       404 to 405 [r30]   north, in 225.2, out 322.8
+24 to 31     ``u_quad3``     8       404 to 405 [r30]   north, in 334.9, out 432.5
+32 to 39     ``u_port``      8       466 to 467 [r30]   south, in 133.6, out 304.7
+40 to 43     top             4       271 to 272 [r30]   west, in 32.3, out 32.7
+============ =============== ======= ================== ============================
 
-Each chain's eight (or four) pins sit side by side from the position given.
-``make check-scan-shift`` shifts a pattern through all 44 chains of the
-routed netlists of run r08 and passes.
+Each group's eight (or four) pins of ``scan_in`` and of ``scan_out`` sit side
+by side, 0.096 um apart, from the position given. ``make check-scan-shift``
+shifts a pattern through all 44 chains of the routed netlists and passes
+[r30].
 
 Hand-off views
 --------------
@@ -460,8 +450,9 @@ levels ``lsu_quad``, ``lsu_port`` and ``brunig_lsu``. It reads each level's
 routed database, GDS, netlist and parasitics as they stand in ``build/``, and
 on a clean checkout it first runs the whole flow, which takes hours. Run
 ``make flow-all`` first if a flow script has changed since the levels were
-routed. On the routed hierarchy of run r08, ``make handoff`` took 97 s, most
-of it in the three sessions that write the top's LEF and Liberty.
+routed. With every level routed, ``make handoff`` writes the views in about
+64 s [r30], most of it in the three sessions that write the top's LEF and
+Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +475,10 @@ of it in the three sessions that write the top's LEF and Liberty.
      - every level
      - Timing model, written in a session that reads that corner alone, in
        the flow's own mode (scan and BIST free, so the arcs of every mode are
-       present), with no driving cell and no source latency. The top's reads
-       its partitions' models and its own extracted parasitics. The models
-       carry no power.
+       present), with no driving cell and no source latency. A partition's
+       model starts its clock from the slew that the top's root gate drives
+       into its ``clk`` pin. The top's reads its partitions' models and its own
+       extracted parasitics. The models carry no power.
    * - ``LEVEL.v``
      - every level
      - Routed netlist without fill and tap cells. The top's instantiates
@@ -511,8 +503,8 @@ every view above is present and opens as its format, reads every LEF and
 Liberty in OpenROAD, links the top's LEF and Liberty into an empty tile that
 instantiates ``brunig_lsu`` once, and compares their pins. It also requires
 each level's clock insertion to fall from the SS view to the FF view, which
-fails for a view written with several corners loaded. On the views of run r08
-it passed in 6 s.
+fails for a view written with several corners loaded. It passes in about
+4 s [r30].
 
 Figures that rest on the register files' typical-only models are estimates.
 The kit has only a typical view of each register file, so every corner reads
