@@ -15,7 +15,8 @@ design_json_brunig_lsu ?= design.json
 flow_backend := stitch cts repair groute droute eco patch final
 flow_stages_lsu_quad := floorplan pins macros taps pdn scan place $(flow_backend)
 flow_stages_lsu_port := floorplan pins macros taps pdn scan place $(flow_backend)
-flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(flow_backend)
+# The top adds a hold margin at its own input ports after the patch.
+flow_stages_brunig_lsu := floorplan macros pins taps pdn scan place $(filter-out final,$(flow_backend)) porthold final
 flow_partitions := lsu_quad lsu_port
 flow_corners := ss tt ff
 
@@ -38,6 +39,7 @@ flow_inputs_groute = flow/backend.tcl flow/$(1)/settings.tcl\#Hold\ repair flow/
 flow_inputs_droute = flow/$(1)/settings.tcl\#Routing
 flow_inputs_eco = flow/stages/eco_apply.tcl $(wildcard constraints/$(1)/*.sdc)
 flow_inputs_patch = flow/stages/patch_apply.tcl $(wildcard constraints/$(1)/*.sdc) flow/$(1)/settings.tcl\#Patch flow/$(1)/settings.tcl\#Routing
+flow_inputs_porthold = flow/stages/patch_apply.tcl $(wildcard constraints/$(1)/*.sdc) flow/$(1)/settings.tcl\#Port\ hold flow/$(1)/settings.tcl\#Routing
 flow_inputs_final = flow/backend.tcl
 
 flow_rtl = $(if $(wildcard $(design_json_$(1))),$(shell $(PYTHON) flow/design_files.py $(design_json_$(1)) files))

@@ -89,6 +89,15 @@ set patch_hold_margin_ps 5
 set patch_hold_setup_ps 80
 set patch_hold_cell BUFx2_ASAP7_75t_R
 
+# Port hold
+# Flat timing reads hold from the top's input ports 6.2 ps worse than the
+# top's own analysis at FF (run r31), so a port keeps 12 ps. The delay cell
+# takes about 13 ps at FF and 26 ps at SS into an input buffer, which the
+# port's 60 ps of setup slack pays for with flat timing's offset to spare.
+set port_hold_margin_ps 12
+set port_hold_setup_ps 60
+set port_hold_cell HB1xp67_ASAP7_75t_R
+
 # Clock tree
 # The trunk's branches and the top's own tree get delay buffers until
 # their flops lie within this much of each other.
