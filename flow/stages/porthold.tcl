@@ -35,7 +35,8 @@ set work_dir $level_dir/porthold
 file mkdir $work_dir/reports
 set handle [open $work_dir/patch_edits.tcl w]
 set cells 0
-foreach port [lsort [get_full_name [all_inputs]]] {
+set ports [lsort [lmap object [all_inputs] {get_full_name $object}]]
+foreach port $ports {
     if {$port eq "clk"} {
         continue
     }
