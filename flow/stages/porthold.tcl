@@ -40,13 +40,18 @@ foreach port $ports {
     if {$port eq "clk"} {
         continue
     }
-    set hold_paths [find_timing_paths -path_delay min -from [get_ports $port] -group_path_count 1]
-    set setup_paths [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1]
-    if {![llength $hold_paths] || ![llength $setup_paths]} {
+    # A later search frees the path ends of the one before, so each slack
+    # is read at once.
+    set paths [find_timing_paths -path_delay min -from [get_ports $port] -group_path_count 1]
+    if {![llength $paths]} {
         continue
     }
-    set hold [sta::time_sta_ui [[lindex $hold_paths 0] slack]]
-    set setup [sta::time_sta_ui [[lindex $setup_paths 0] slack]]
+    set hold [sta::time_sta_ui [[lindex $paths 0] slack]]
+    set paths [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1]
+    if {![llength $paths]} {
+        continue
+    }
+    set setup [sta::time_sta_ui [[lindex $paths 0] slack]]
     if {$hold >= $port_hold_margin_ps} {
         continue
     }
