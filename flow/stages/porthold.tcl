@@ -59,14 +59,16 @@ foreach port $ports {
         puts [format "porthold: %s hold %.1f ps left, setup %.1f ps" $port $hold $setup]
         continue
     }
-    set net [get_nets -of_objects [get_ports $port]]
-    set loads [lmap pin [get_pins -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} continue
-        get_full_name $pin
-    }]
-    lassign [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getInst] getLocation] x y
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
     incr cells
-    puts $handle [list patch_buffer [get_full_name $net] $loads [expr {double($x) / $units}] [expr {double($y) / $units}] \
+    puts $handle [list patch_buffer [$net getName] $loads [expr {double($x) / $units}] [expr {double($y) / $units}] \
         patch_buffer_port_$cells patch_net_port_$cells $port_hold_cell]
     puts [format "porthold: %s hold %.1f ps, setup %.1f ps, delay cell" $port $hold $setup]
 }
