@@ -597,10 +597,9 @@ passed yet.
        had about 11 ps less derate than the integration notes state.
      - medium
      - The flat run applies the 10% derate to the register files.
-     - flat timing of runs r29 and r30, whose worst paths pass no register
+     - flat timing of runs r29 to r31, whose worst paths pass no register
        file
-     - derate applied; flat timing still misses by 2.4 ps on configuration
-       and PE inputs (r30, in the pending list)
+     - passed (r31: +12.0 ps setup at SS, +1.5 ps hold at FF)
    * - D6
      - A chain leader's ``STATUS`` reads idle while its last word lies in the
        partner's buffer. With 65 iterations on chain 0/1 and the answer to

@@ -12,10 +12,10 @@ one ``lsu_port`` partition is centred under them, with the top's own logic in
 the corners beside it. What the ports and registers do is specified in
 "Brunig-LSU interface".
 
-The figures in these notes come from run r31, the layout delivered at
-commit <COMMIT>. The block is not signed off, and the README lists what is
-open. The LEF and Liberty that ``make handoff`` writes are the reference for
-positions and timing.
+The figures in these notes come from run r31, the layout delivered from the
+RTL of commit add9a71 and the flow of commit 48edcca, which is signed off.
+The README lists what stays open. The LEF and Liberty that ``make handoff``
+writes are the reference for positions and timing.
 
 Outline and placement
 ---------------------
@@ -144,12 +144,12 @@ run. The current is the same on ``VDD`` and ``VSS``.
 ====================================== ================ =================
 Part                                   Power            Current
 ====================================== ================ =================
-``lsu_quad``, each of four             35.7 mW [r30]    51.0 mA [r30]
-``lsu_port``                           61.7 mW [r30]    88.1 mA [r30]
-top's own cells                        3.3 mW [r30]     4.7 mA [r30]
-block                                  207.9 mW [r30]   297.0 mA [r30]
-mean per ``VDD`` strap (43)                             6.9 mA [r30]
-mean per ``VSS`` strap (43)                             6.9 mA [r30]
+``lsu_quad``, each of four             35.8 mW          51.1 mA
+``lsu_port``                           61.7 mW          88.1 mA
+top's own cells                        3.4 mW           4.8 mA
+block                                  208.2 mW         297.4 mA
+mean per ``VDD`` strap (43)                             6.9 mA
+mean per ``VSS`` strap (43)                             6.9 mA
 ====================================== ================ =================
 
 The port partition draws most of its power in its staging macros, so the
@@ -164,9 +164,9 @@ drop in your grid up to those pins adds to it.
 ============== ====== ==============================================
 Level          Share  Measured
 ============== ====== ==============================================
-``lsu_quad``   1%     0.73% on VDD [r30], 0.63% on VSS [r30]
-``lsu_port``   1%     0.77% on VDD [r30], 0.64% on VSS [r30]
-top grid       2%     1.37% on VDD [r30], 1.80% on VSS [r30]
+``lsu_quad``   1%     0.80% on VDD, 0.90% on VSS
+``lsu_port``   1%     0.77% on VDD, 0.64% on VSS
+top grid       2%     1.37% on VDD, 1.80% on VSS
 ============== ====== ==============================================
 
 The top's drop is worst over the port partition, whose current the analysis
@@ -180,7 +180,7 @@ Clock
 per partition, and the top's own tree. The gates that stop the clock of an
 idle partition (see Sleep and wake) sit behind the trunk, so the load at
 ``clk`` does not change with sleep. It is 1.18 fF at SS, 1.26 fF at TT and
-1.39 fF at FF in the top's Liberty [r30].
+1.39 fF at FF in the top's Liberty.
 
 The insertion delay below runs from ``clk`` to the clock pins of every
 register in the block, with a ``BUFx2_ASAP7_75t_R`` driving ``clk`` as the
@@ -191,15 +191,15 @@ arrival at the top's own registers, which is the last column.
 Corner   Every register, min to max  Mean             Partitions'      Top's own registers,
                                                       means apart      mean
 ======== =========================== ================ ================ ====================
-SS       611.2 to 663.7 ps [r30]     645.7 ps [r30]   23.3 ps [r30]    625.1 ps [r30]
-FF       344.0 to 388.7 ps [r30]     372.5 ps [r30]   26.1 ps [r30]    363.0 ps [r30]
+SS       685.6 to 734.4 ps           700.7 ps         15.1 ps          707.4 ps
+FF       395.7 to 428.3 ps           411.4 ps         9.4 ps           416.9 ps
 ======== =========================== ================ ================ ====================
 
 ``make check-clock-balance`` measures SS and FF only, and reads each
 partition with the slew that the top delivers at its ``clk`` pin. The mean
-is weighted by register count. The levels' means lie within 28.2 ps at SS
-[r30] (the top's registers and quad 2) and 26.1 ps at FF [r30] (the port
-partition and quad 1), inside the 30 ps that the plan allows.
+is weighted by register count. The levels' means lie within 15.1 ps at SS
+(quad 3 and the port partition) and 11.3 ps at FF (the port partition and
+the top's registers), inside the 30 ps that the plan allows.
 
 Your clock must deliver the following at ``clk``:
 
@@ -275,14 +275,15 @@ capture ``pe_out_*``. The same holds for the L1 banks with 450 ps and for the
 tile router with 550 ps. A min delay of 0 means that your data must not
 change before the reference edge, and that your registers must need no hold
 time after it. The ring meets every budget in every mode and corner in its
-own sign-off. Its outputs keep 125.7 ps of setup slack at SS [r30] and
-72.4 ps of hold slack at FF [r30], and its inputs' thinnest margin is hold at
-FF, 9.0 ps on ``pe_out_ready[7]`` [r30]. Flat timing of the same hierarchy,
-with both levels' netlists, misses setup at SS by 2.4 ps [r30] on
-``cfg_out_ready`` into the configuration decoder and by 0.3 ps [r30] on
-``pe_out_ready[11]`` into quad 2, and meets hold at FF by 3.6 ps [r30]. Until
-that is closed, the tile router and the PE array should deliver those ready
-inputs some 5 ps [r30] inside their budgets.
+own sign-off. Its outputs keep 120.8 ps of setup slack at SS and 69.5 ps of
+hold slack at FF, and its inputs' thinnest margins are 49.9 ps of setup at
+SS (``cfg_in_data[30]``) and 13.2 ps of hold at FF (``cfg_in_valid``). Flat
+timing of the whole hierarchy, with every level's netlist, meets setup by
+12.0 ps at SS and hold by 1.5 ps at FF, the latter on ``scan_in`` into a
+quad's first scan flop. Flat timing counts the input delays from the mean
+arrival of every register in the block, which lies about 7 ps before the
+top's own at SS and 6 ps at FF, so it reads setup from the top's ports that
+much better and hold that much worse than the ring's sign-off.
 
 Reset
 -----
@@ -392,7 +393,7 @@ later. The buffer contents are undefined after the test.
 ====================== ================== ==========================================
 Figure                 Value              Source
 ====================== ================== ==========================================
-header to reply        659 cycles [r30]   RTL, synthesized and routed netlists
+header to reply        659 cycles         RTL, synthesized and routed netlists
 limit                  5,000 cycles       specification
 reply with no failure  ``0x00000001``     RTL, synthesized and routed netlists
 ====================== ================== ==========================================
@@ -424,23 +425,22 @@ ring after scan, because functional operation is not defined while it is
 high. ``test_mode`` opens every root clock gate and holds ``l1_req_valid``
 and ``pe_out_valid`` low. With ``scan_en`` high the flip-flops shift at
 100 MHz. There are 44 chains, each within one partition, and the longest
-sets the shift length of 467 cycles [r30].
+sets the shift length of 467 cycles.
 
 ============ =============== ======= ================== ============================
 Bits         Partition       Chains  Flops a chain      Pins (x or y, um)
 ============ =============== ======= ================== ============================
-0 to 7       ``u_quad0``     8       404 to 405 [r30]   north, in 5.7, out 103.4
-8 to 15      ``u_quad1``     8       404 to 405 [r30]   north, in 115.5, out 213.1
-16 to 23     ``u_quad2``     8       404 to 405 [r30]   north, in 225.2, out 322.8
-24 to 31     ``u_quad3``     8       404 to 405 [r30]   north, in 334.9, out 432.5
-32 to 39     ``u_port``      8       466 to 467 [r30]   south, in 133.6, out 304.7
-40 to 43     top             4       271 to 272 [r30]   west, in 32.3, out 32.7
+0 to 7       ``u_quad0``     8       404 to 405         north, in 5.7, out 103.4
+8 to 15      ``u_quad1``     8       404 to 405         north, in 115.5, out 213.1
+16 to 23     ``u_quad2``     8       404 to 405         north, in 225.2, out 322.8
+24 to 31     ``u_quad3``     8       404 to 405         north, in 334.9, out 432.5
+32 to 39     ``u_port``      8       466 to 467         south, in 133.6, out 304.7
+40 to 43     top             4       271 to 272         west, in 32.3, out 32.7
 ============ =============== ======= ================== ============================
 
 Each group's eight (or four) pins of ``scan_in`` and of ``scan_out`` sit side
 by side, 0.096 um apart, from the position given. ``make check-scan-shift``
-shifts a pattern through all 44 chains of the routed netlists and passes
-[r30].
+shifts a pattern through all 44 chains of the routed netlists and passes.
 
 Hand-off views
 --------------
@@ -450,8 +450,8 @@ levels ``lsu_quad``, ``lsu_port`` and ``brunig_lsu``. It reads each level's
 routed database, GDS, netlist and parasitics as they stand in ``build/``, and
 on a clean checkout it first runs the whole flow, which takes hours. Run
 ``make flow-all`` first if a flow script has changed since the levels were
-routed. With every level routed, ``make handoff`` writes the views in about
-64 s [r30], most of it in the three sessions that write the top's LEF and
+routed. With every level routed, ``make handoff`` writes the views in a few
+minutes, most of it in the three sessions that write the top's LEF and
 Liberty.
 
 .. list-table::
@@ -504,7 +504,7 @@ Liberty in OpenROAD, links the top's LEF and Liberty into an empty tile that
 instantiates ``brunig_lsu`` once, and compares their pins. It also requires
 each level's clock insertion to fall from the SS view to the FF view, which
 fails for a view written with several corners loaded. It passes in about
-4 s [r30].
+4 s.
 
 Figures that rest on the register files' typical-only models are estimates.
 The kit has only a typical view of each register file, so every corner reads

@@ -855,7 +855,14 @@ because sign-off read them 5 ps worse than the flow's ECO.
 A partition's timing view starts its clock from the rising slew that the
 top's root gate drives into its ``clk`` pin (quad 56, 35 and 25 ps, port
 39, 25 and 18 ps at SS, TT and FF in r30). With an ideal edge, the quad's
-clock tree in its view was about 15 ps shorter than flat timing found it.
+clock tree in its view was 20 ps shorter at SS (235 against 255 ps in
+r31). The top's tree balances its own registers against those views, so
+since r31 the top's own mean arrival lies about 7 ps after the
+hierarchy's at SS and 6 ps at FF. Flat timing then reads setup from the
+top's ports that much better and hold that much worse than the top's own
+analysis. After the patch, the top's port-hold stage therefore gives each
+input port 12 ps of hold at FF, with an HB1xp67 delay cell where the port
+keeps at least 60 ps of setup slack at SS.
 
 Link outputs
 ~~~~~~~~~~~~
